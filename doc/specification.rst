@@ -100,7 +100,7 @@ bits 0, 12, 4, 16 and 8.
      - UHBR (raw value, bit 0 first)
      - HBR
    * - alignment sequence
-     - 10'h3CC, 10'h0F3, 10'h3CC, 10'h0F3
+     - 10'h3CC, 10'h0F3, 10'h0F3, 10'h3CC
      - K28.5, K28.5, then two payload-free symbols K28.1, K28.1
    * - frame control, no stuffing
      - 10'h155

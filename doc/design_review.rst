@@ -1,0 +1,171 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. Each finding below was shown with a
+failing case, and the plan was changed where a fix is given. A second round of
+cases, read from the same plan, follows as S1 to S6. The last column names the
+test or run that covers each fix. Runs are those of the top-level testbench
+(see the verification plan) unless another check is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The rate mux selector flops were reset from the link synchronizer,
+       which is clocked by the mux output. With both legs closed at reset,
+       clk_link never starts and the block never leaves reset.
+     - high
+     - Each leg has its own reset synchronizer on its own word clock. Reset
+       closes both legs, the named leg opens on release, and the link
+       synchronizer releases two clk_link edges later.
+     - link_reset and link_down runs; four-state reset simulation
+   * - R2
+     - After a rate switch with both clocks running, 0 to 2 words were taken
+       at the wrong width, depending on the phase of three clocks, so counts
+       varied from run to run.
+     - high
+     - A rate write holds the datapath in reset across the switch (counters,
+       maps and registers kept), the datapath takes its rate from the newly
+       opened leg, and counting runs only while locked.
+     - rate_switch run; rate-switch netlist simulation
+   * - R3
+     - Every map macro reads and writes in every cycle at UHBR, so an APB read
+       or clear had no free cycle, and with the map gate closed it never
+       completed.
+     - high
+     - Reads are captured from the read-modify-write as the stream passes the
+       word, or read directly when idle with the gate held open by a
+       registered request. A clear zeroes the add stage over one codeword.
+       Long waits end in pslverr.
+     - maps run
+   * - R4
+     - D28.5 with one bit flipped reads as K28.5. Counting payload by received
+       class slipped the pattern pointer, and every later symbol was wrong.
+     - high
+     - Every symbol is classed by its frame position. Stuffing is announced in
+       the frame control, voted over copies whose codes are at least three
+       bits apart. A control code in a payload position is a symbol error.
+     - codewords_hbr run
+   * - R5
+     - A three-error codeword whose degree-2 locator has one root in range
+       wrote a correction that the decoder never made.
+     - high
+     - Located positions and values are held until the verdict and are added
+       only for corrected codewords, three frames later.
+     - codewords run, maps compared with the model
+   * - R6
+     - The trigger path left out the classification register and the table
+       read, nine stages against eight. Decoder verdicts were 200 cycles late.
+     - high
+     - Classification is positional, the table is fetched ahead, and the
+       trigger uses compare errors and a third actual symbol error, both
+       known at the compare stage. err_trigger rises five edges after the
+       last lane's input register.
+     - skew run, trigger latency check at the largest skew
+   * - R7
+     - The clock path in LVT came to about 411 ps of insertion against
+       350 ps.
+     - high
+     - Every clock-path cell is SLVT, the gates are sized as branch drivers,
+       and a trial tree must show 320 ps or less.
+     - clock skew and insertion script on every run from the first tree
+   * - R8
+     - With decoders ahead of deskew, corrections and actual errors reached a
+       map up to 10 cycles apart on one lane and in step on another.
+     - medium
+     - The decoders take symbols at the deskew output, with a fixed latency.
+     - skew and workload runs, errors on every lane
+   * - R9
+     - The platform's dont-use list bars scan flops, clock gates and the HB
+       delay cells, and overwrites a design's own list.
+     - medium
+     - DONT_USE_CELLS is set on make's command line without them.
+     - CI floorplan and scan check
+   * - R10
+     - A placement blockage leaves rows, so rails and via stacks crossed the
+       PLL keep-out.
+     - medium
+     - Rows are cut inside the keep-out before the grid is built, and the
+       grid treats it as an obstruction on M1 to M5.
+     - CI floorplan check (no M1 to M5 shape inside the keep-out)
+   * - R11
+     - Four map macros with 10 um channels need 164.4 um against a core about
+       150 um tall.
+     - medium
+     - Macros abut within each column, channels only on the pin side,
+       columns against the south edge, trigger pins at the free north end.
+     - CI floorplan check; layout picture
+   * - R12
+     - Sign-off holds port registers within about 50 ps of their mean at
+       UHBR, and the 80 ps skew budget allows 72 ps.
+     - medium
+     - Port registers stay within 25 ps of their mean at SS and FF, with the
+       trigger and status registers on a branch matched to the input
+       registers.
+     - clock skew script, port-register window
+   * - R13
+     - Setting DESKEW_DEPTH by cell count moves the tolerated skew after the
+       tests are written.
+     - not adopted
+     - The requirements set the depth from the first synthesis. The
+       specification, model and bench derive the skew from DESKEW_DEPTH.
+     - skew run at the depth's limit
+   * - R14
+     - The IR drop limit is shared between levels.
+     - not adopted
+     - The block is the only level, so the 3% is its own, measured from its
+       M8 and M9 pins.
+     - signoff ir check
+   * - S1
+     - One or two active lanes: a vote across lanes cannot outvote a single
+       flipped D28.5, and two lanes tie. The vote also sat before deskew,
+       where lanes are up to 16 words apart.
+     - high
+     - Classification is positional and needs no vote. The only vote, on the
+       stuffing flag, runs after deskew over two copies per lane of codes
+       that one bit error cannot exchange.
+     - codewords_hbr run with one lane
+   * - S2
+     - At UHBR 132-bit blocks are not whole words or symbols, so one class per
+       symbol could not count payload.
+     - high
+     - The codeword length at UHBR is 198 symbols, so a frame holds exactly
+       30 blocks. Header positions follow from the word's place in the frame
+       and the pointer counts payload in bits.
+     - every UHBR run
+   * - S3
+     - In test_mode both trees carry scan_clk but are not balanced. With
+       scan_en at 1 in every timed mode, capture hold between them was never
+       checked.
+     - high
+     - The shift mode holds only test_mode and leaves scan_en free, so shift
+       and capture paths between the two trees are timed as one clock.
+     - shift mode timing at SS and FF
+   * - S4
+     - A stopped word clock leaves its leg enable set, so the other leg never
+       opens, and link_rst_n could not clear it.
+     - high
+     - The leg enable flops clear asynchronously from their leg's reset, and
+       a stopped word clock rests low. They are off the scan chains.
+     - link_down run
+   * - S5
+     - A clear during traffic zeroed the whole word again on its second visit
+       (position w + 128) and erased the count of position w.
+     - medium
+     - Only the first visit of each word in the clearing codeword starts from
+       zero.
+     - maps run
+   * - S6
+     - Flops behind a closed lane or map gate saw no edge during their
+       synchronous reset and kept stale alignment.
+     - medium
+     - Every gate is held open while its branch is in reset, and the datapath
+       reset lasts at least four clk_link edges.
+     - lane_gating run
