@@ -7,8 +7,17 @@ include flow/flow.mk
 
 ci: lint bench ci-place early check-floorplan
 
+# elaboration of the whole block against the kit cells and macros it instantiates
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LINT_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module cerredo_dprx $(shell $(PYTHON) scripts/rtl_files.py) rtl/models/*.sv
+	mkdir -p build/lint
+	yosys -q -l build/lint/yosys.log -p "read_liberty -lib $(LINT_LIBS); read_slang $(shell $(PYTHON) scripts/rtl_files.py); hierarchy -check -top cerredo_dprx"
 
 cases:
 	$(PYTHON) tests/gen_cases.py

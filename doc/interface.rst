@@ -135,13 +135,15 @@ The slave is APB3. Every access takes at least one wait state. Registers in
 the APB domain answer in the cycle after the access phase starts. Registers in
 the link domain are reached through a request and acknowledge handshake, and
 apb_pready stays low until the link domain answers. If no answer comes within
-256 pclk cycles, the access completes with apb_pslverr, a write has no effect
-and a read returns zero. This happens while the link domain is in reset, while
-clk_link is stopped, and during a rate switch.
+256 pclk cycles, the access completes with apb_pslverr and a read returns
+zero. This happens while the link domain is in reset and while clk_link is
+stopped. During a rate switch an access waits until the new leg runs.
 
-Note that the handshake is withdrawn at the timeout. If the link domain leaves
-reset, or its clock starts, within two link cycles of the timeout, it may still
-carry out a write that was reported as failed.
+Note that the handshake is withdrawn at the timeout. A write that timed out
+because clk_link stopped after the request entered the link domain's
+synchronizer is carried out when the clock starts again, although it was
+reported as failed. A write that timed out during a link reset has no
+effect.
 
 An access to an address not listed completes at once with apb_pslverr. A write
 to a read-only register completes with apb_pslverr and no effect. While
@@ -340,7 +342,11 @@ Rate write during a switch
 
 Link domain in reset or clk_link stopped
    Link-domain registers time out after 256 pclk cycles with apb_pslverr.
-   APB-domain registers answer as usual.
+   APB-domain registers answer as usual. While link_rst_n is low both legs
+   are closed and clk_link stops, so the link registers and the status
+   outputs keep their values until two clk_link edges after the leg opens
+   again, when the link reset clears them. LINK_STATUS shows LINK_RESET
+   while no leg is open.
 
 APB reset
    Ends any access in progress without a response. The link domain finishes

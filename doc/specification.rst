@@ -480,7 +480,8 @@ so it changes on the first edge of the new clock.
 Clock gates
 ~~~~~~~~~~~
 
-Each lane has one clock gate, open while the lane is active. The eight map
+Lanes 1 to 3 each have a clock gate, open while the lane is active. Lane 0
+is active in every configuration and runs on the free tree. The eight map
 engines share one gate, open while MAP_EN is set or a map access is pending.
 Every gate enable is a flop output. While the reset of a gate's branch is
 asserted the gate is held open, so every flop behind it sees its synchronous
@@ -503,7 +504,8 @@ Release order of the link reset:
    link flop is clocked while its reset is asserted.
 4. The datapath reset is held for four more clk_link edges.
 
-A link reset alone clears every link-domain register: configuration (to its
+A link reset alone clears every link-domain register when its release
+reaches clk_link (clk_link stops while link_rst_n is low): configuration (to its
 reset values), counters, snapshots, alignment, deskew and lock. It does not
 clear the maps or the pattern table, whose contents are kept, or are unknown
 after power-up. It does not touch the APB domain. APB accesses that need the

@@ -118,7 +118,6 @@ module cerredo_dprx
 
   // link registers
   logic         run;
-  logic [2:0]   lane_count;
   logic [3:0]   lane_active;
   logic [1:0]   pattern;
   logic         scramble;
@@ -137,7 +136,7 @@ module cerredo_dprx
   logic [6:0]   map_word;
   logic [7:0]   map_done;
   logic [7:0][63:0] map_rdata;
-  logic [3:0]   lane_clock_enable;
+  logic [3:1]   lane_clock_enable;
   logic         map_clock_enable;
 
   dprx_link_regs u_link_regs (
@@ -152,7 +151,6 @@ module cerredo_dprx
     .ack_rdata         (ack_rdata),
     .ack_error         (ack_error),
     .run               (run),
-    .lane_count        (lane_count),
     .lane_active       (lane_active),
     .pattern           (pattern),
     .scramble          (scramble),
@@ -186,13 +184,19 @@ module cerredo_dprx
   logic             frame_valid;
   logic             stuff;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+  // lane 0 is active in every configuration, so it runs on the free tree
+  assign lane_clk[0] = clk_link;
+
+  for (genvar lane = 1; lane < LANES; lane++) begin : gen_gate
     dprx_clock_gate u_lane_gate (
       .clk_in      (clk_link),
       .enable      (lane_clock_enable[lane]),
       .test_enable (scan_en),
       .clk_out     (lane_clk[lane])
     );
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
 
     dprx_lane_frontend u_frontend (
       .clk         (lane_clk[lane]),
