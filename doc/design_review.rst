@@ -25,7 +25,7 @@ test or run that covers each fix. Runs are those of the top-level testbench
      - Each leg has its own reset synchronizer on its own word clock. Reset
        closes both legs, the named leg opens on release, and the link
        synchronizer releases two clk_link edges later.
-     - link_reset and link_down runs; four-state reset simulation
+     - link_reset run; four-state reset simulation
    * - R2
      - After a rate switch with both clocks running, 0 to 2 words were taken
        at the wrong width, depending on the phase of three clocks, so counts
@@ -52,7 +52,7 @@ test or run that covers each fix. Runs are those of the top-level testbench
      - Every symbol is classed by its frame position. Stuffing is announced in
        the frame control, voted over copies whose codes are at least three
        bits apart. A control code in a payload position is a symbol error.
-     - codewords_hbr run
+     - lanes run (one and two lanes at HBR)
    * - R5
      - A three-error codeword whose degree-2 locator has one root in range
        wrote a correction that the decoder never made.
@@ -81,7 +81,8 @@ test or run that covers each fix. Runs are those of the top-level testbench
        map up to 10 cycles apart on one lane and in step on another.
      - medium
      - The decoders take symbols at the deskew output, with a fixed latency.
-     - skew and workload runs, errors on every lane
+     - codewords run (zero skew) and skew run (largest skew), errors on
+       every lane
    * - R9
      - The platform's dont-use list bars scan flops, clock gates and the HB
        delay cells, and overwrites a design's own list.
@@ -131,7 +132,7 @@ test or run that covers each fix. Runs are those of the top-level testbench
      - Classification is positional and needs no vote. The only vote, on the
        stuffing flag, runs after deskew over two copies per lane of codes
        that one bit error cannot exchange.
-     - codewords_hbr run with one lane
+     - lanes run (one and two lanes at HBR)
    * - S2
      - At UHBR 132-bit blocks are not whole words or symbols, so one class per
        symbol could not count payload.
@@ -154,7 +155,7 @@ test or run that covers each fix. Runs are those of the top-level testbench
      - high
      - The leg enable flops clear asynchronously from their leg's reset, and
        a stopped word clock rests low. They are off the scan chains.
-     - link_down run
+     - link_reset run
    * - S5
      - A clear during traffic zeroed the whole word again on its second visit
        (position w + 128) and erased the count of position w.

@@ -161,7 +161,8 @@ The payload source is one of:
 
 The PRBS generators are Fibonacci registers loaded with all ones at the first
 payload bit of a frame. Each payload bit is the feedback bit (the XOR of the
-two tapped stages), which is then shifted in.
+two tapped stages), which is then shifted in. A tap at stage k holds the bit
+shifted in k steps earlier, so PRBS7 gives b(n) = b(n-7) XOR b(n-6).
 
 When scrambling is enabled, payload bits are XORed with a keystream before
 encoding. At UHBR the keystream register follows x^23 + x^21 + x^16 + x^8 +
@@ -227,8 +228,8 @@ all active lanes must leave the FIFOs together in every frame. A mismatch, or
 an active lane losing alignment, ends the deskewed state.
 
 The latest lane's word passes the deskew stage in one cycle. The tolerated
-lane-to-lane skew is ``DESKEW_DEPTH`` words: 16 ns at UHBR and 19.75 ns at
-HBR.
+lane-to-lane skew is ``DESKEW_DEPTH`` words between the earliest and the
+latest lane, bit offsets aside: 16 ns at UHBR and 19.75 ns at HBR.
 
 Lock and sync
 -------------
@@ -293,7 +294,14 @@ stream. Each count below runs only on compared words.
 
 The receive side decodes HBR symbols with an 8b/10b decoder that keeps its own
 running disparity (negative at each frame start, parity symbols skipped), and
-descrambles payload at both rates with the keystream above.
+descrambles payload at both rates with the keystream above. After every symbol
+but parity the receive disparity follows the sub-block rule on the received
+bits, whether the group is valid or not, and a code error is a group that is
+not in the column of the current disparity. At HBR a data symbol counts one
+payload error when it holds a control code, an invalid group or another byte.
+A disparity error alone is not a payload error.
+
+The run of bad words restarts at every frame start.
 
 Every 32-bit count saturates at its largest value. Checked words has 48 bits.
 
@@ -373,7 +381,8 @@ updates later (198 - 128), and the read-modify-write takes three stages
 While the block is locked and MAP_EN is set, every compared symbol updates its
 position: the actual count by one when the symbol is wrong. The corrections
 found for codeword c are held until its verdict and, when the decoder
-corrected it, added at their positions during frame c+3, in the same update as
+reports it corrected (a miscorrection included), added at their positions
+during frame c+3, in the same update as
 that frame's actual error. A correction whose position is not compared in
 frame c+3 is dropped. Pending corrections are dropped when the lock is lost.
 

@@ -1,0 +1,506 @@
+CERREDO-DPRX verification
+=========================
+
+The block is verified at its ports by one self-checking testbench, which runs
+twelve short runs on the RTL and on the netlists. Each run plays PHY streams
+built by a transmitter model, drives an APB script, and checks every count, map
+word and trigger against figures that a separate reference model has computed
+from the same streams. The transmitter, the model and the testbench are
+written from the CERREDO-DPRX specification and the CERREDO-DPRX interface
+document, not from the RTL.
+
+Reference model
+---------------
+
+``model/dprx_model.py`` is a word-level model of the receiver. It takes the
+PHY lines as the testbench presents them, the configuration and the span of
+deskewed words that are compared, and gives every counter, the eight maps, the
+words that raise err_trigger and the map words captured by reads at full rate.
+It finds the alignment pattern of each lane by itself and checks that the lane
+skew is within ``DESKEW_DEPTH`` words.
+
+The model carries its own GF(2^10) arithmetic and a t = 2 Reed-Solomon
+decoder that follows the decoder result table of the specification case by
+case, including the count of roots in range. It regenerates the expected
+stream from the received stuffing vote, decodes 8b/10b with its own running
+disparity, descrambles at both rates, keeps the per-codeword record of actual
+errors, and applies the verdict rules, the sync rules and the map rules
+(corrections held until frame c+3, clears over one codeword).
+
+Transmitter
+-----------
+
+``model/dprx_transmitter.py`` builds frames exactly as the specification
+gives them: alignment sequence, two frame control copies, the stuffing slot,
+the UHBR block headers, payload from the pattern table, PRBS7 or PRBS31 with
+or without scrambling, 8b/10b coding with running disparity at HBR, and raw
+Reed-Solomon parity. It then delays each lane by whole words and a bit offset,
+flips the symbol bits that a case asks for, and can replace lines with idle
+zeros or a lane with noise. At HBR the unused bits 20n+19 to 20n+10 carry a
+fixed scramble, which the block must ignore.
+
+Transmitter and model share only the 8b/10b code table in
+``model/dprx_8b10b.py``, which checks itself against known code groups when
+it is loaded. The parity is computed by polynomial division in the
+transmitter and by solving the syndrome equations in the model, and the two
+PRBS and keystream registers are written separately.
+
+Case generator
+--------------
+
+``python3 tests/gen_cases.py`` (plain Python 3.11, standard library only)
+writes every folder under ``tests/cases`` from fixed seeds, and a second run
+gives identical files. A run name given as an argument limits it to that case.
+It reads ``DESKEW_DEPTH`` from ``rtl/dprx_pkg.sv``, so the skew run stays at
+the limit of the deskew FIFOs when the depth changes.
+
+The generator refuses to write a case unless these checks pass:
+
+* the model finds no error at all in the stream without its injected errors;
+* the model finds exactly the injected symbols in every compared word;
+* the alignment pattern appears in each active lane only at frame starts;
+* every error-carrying frame is certainly compared and is followed by four
+  clean compared frames;
+* the script and every expected value, apart from checked words, come out the
+  same at four timing corners (early and late lock, early and late end of lock
+  and of a timed request).
+
+Each of these checks has been seen to fail on a deliberately wrong model,
+transmitter or case.
+
+Timing of a run
+---------------
+
+A run is exact only where APB timing cannot move a count. Errors are placed
+in frames that are certainly compared. The lock needs about four frames after
+the stream starts, so error-carrying UHBR streams start errors at frame 8 and
+HBR streams at frame 7, and the WAIT_LOCK bound is set so that a lock seen
+within it started no later than the frame before the first error. Every
+stream ends with at least four clean frames before RUN is cleared, so that the
+last verdicts and the corrections that follow them are in. Counters are read
+only after RUN is cleared and a SNAPSHOT is written.
+
+A STREAM op that restarts a file always follows within one frame a link reset,
+an APB reset, a rate write or a CONTROL write that restarts the datapath, so
+the front ends cannot align on the old stream.
+
+A run that must act at a given point of a frame (the map read, the map clear
+and the end of lock in the maps run) times its single APB write from the
+STREAM op with WAIT_WORDS alone. The result is the same for any arrival
+between 5 and 80 ns after the wait ends and any map update 4 to 14 cycles
+after the word's last line.
+
+Checked words depend on when the lock starts and ends, so they are checked
+against a range. The range assumes that a link-domain write takes effect 5 to
+80 ns after its op starts, that status_lock is seen within 15 word clocks of
+the lock, and that a word is compared 2 to 12 cycles after its last line, and
+it is then widened by 32 words on each side. Every other count, verdict, map
+word and trigger cycle is exact.
+
+Runs
+----
+
+Skew is the spread of the lanes' arrival lines in words, and D stands for
+``DESKEW_DEPTH``. The last column names the findings of the design review
+that each run shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rate
+     - Lanes
+     - Skew
+     - Pattern
+     - Injected
+     - Checked
+     - Covers
+   * - workload
+     - UHBR
+     - 4
+     - 3 words, bit offsets
+     - PRBS31, scrambled
+     - one or two wrong symbols per lane in frames 8 to 24
+     - every count, maps of lane 0, FIGURE checked_mbps
+     - throughput, activity
+   * - workload_hbr
+     - HBR
+     - 4
+     - 3 words, bit offsets
+     - PRBS7, scrambled
+     - one or two wrong symbols per lane in frames 7 to 9
+     - every count, FIGURE checked_mbps_hbr
+     - throughput
+   * - rate_switch
+     - UHBR, HBR, UHBR
+     - 4
+     - 1 word
+     - PRBS31, scrambled
+     - errors in each rate, the UHBR stream played twice
+     - counts and maps summed over three locks, RATE fields, a RATE write
+       that keeps the select, a RATE write refused during a switch
+     - R2
+   * - link_reset
+     - UHBR, HBR
+     - 4
+     - 2 words
+     - PRBS7
+     - errors before and after each reset
+     - counts cleared by each reset, reset values read in the first access,
+       release in each rate, release with clk_uhbr stopped, a stopped
+       clk_hbr freed by a link reset and a switch to UHBR
+     - R1, S4
+   * - apb_reset
+     - UHBR, HBR
+     - 4
+     - 2 words
+     - PRBS31
+     - errors before and after each reset
+     - counts kept across the reset, RATE back to UHBR, first access after
+       release, unlisted address, write to ID
+     - R1, R2
+   * - codewords
+     - UHBR
+     - 4
+     - 0
+     - PRBS31, scrambled
+     - on every lane and interleave: one and two errors, three errors with one
+       root in range, with two roots in range and with none, a codeword
+       pattern, four errors, errors in alignment, frame control, header,
+       stuffing and parity symbols, errors at w and w + 128
+     - verdict counts, every map word in use, TRIGGERS with mask bit 1 alone
+     - R5, R8 at zero skew
+   * - codewords_hbr
+     - HBR
+     - 4
+     - 1 word
+     - PRBS7, scrambled
+     - as codewords, with data substitutions that keep the disparity, plus an
+       invalid code group, a disparity error, a frame control copy turned into
+       the other code and a broken K28.5
+     - verdict counts, code and payload errors, every map word in use
+     - R5
+   * - skew
+     - UHBR
+     - 4
+     - D words, offsets 0 to 11 bits
+     - PRBS31
+     - the same codewords on the earliest and the latest lane, errors on
+       every lane
+     - err_trigger against triggers.hex, counts, maps
+     - R6, R8 at the largest skew
+   * - lanes
+     - HBR
+     - 1, then 2
+     - 1 word, lanes 2 and 3 noise
+     - table, unscrambled
+     - D28.5 read as K28.5 at either disparity, K28.3 and K23.7 read as data,
+       one frame control copy lost
+     - counts show no slip, table write refused while RUN is set
+     - R4, S1
+   * - maps
+     - UHBR
+     - 4
+     - 0
+     - PRBS31
+     - errors at positions 10 and 138 of map 0 and 120 of map 3 in every
+       frame 8 to 16
+     - read at full rate between the updates of w and w + 128, clear of map 0
+       at full rate, reads idle and gated, end of lock between held
+       corrections
+     - R3, S5
+   * - link_down
+     - UHBR
+     - 4
+     - 1 word
+     - PRBS31, scrambled
+     - sixteen bad words, two runs of fifteen, then six frames of idle lines
+     - out-of-sync words, verdicts withheld, loss and return of lock,
+       CLEAR_COUNTERS
+     - lock and sync rules
+   * - lane_gating
+     - UHBR
+     - 1, 4, 2, 4
+     - 2 words
+     - PRBS7
+     - errors on active and gated lanes
+     - gated lanes not counted, lanes working after a link reset and after an
+       APB reset that found them gated, SNAPSHOT with CLEAR_COUNTERS
+     - S6
+
+Every UHBR run carries block headers at their fixed frame bits, so the payload
+count of S2 is exercised throughout.
+
+Expected figures
+----------------
+
+Stimulus lengths are in lines of each file. The counts are the sums over
+lanes at each counter read of the run, and verdicts are given as corrected,
+miscorrected and uncorrectable codewords.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Bit errors
+     - Code errors
+     - Payload errors
+     - Verdicts
+     - Out of sync
+     - Triggers
+   * - workload
+     - 5,940 UHBR
+     - 160
+     - 0
+     - 150
+     - 68, 0, 0
+     - 0
+     - 87
+   * - workload_hbr
+     - 7,112 HBR
+     - 82
+     - 0
+     - 15
+     - 12, 0, 0
+     - 0
+     - 15
+   * - rate_switch
+     - 2,970 UHBR, 6,096 HBR
+     - 114
+     - 0
+     - 69
+     - 32, 0, 0
+     - 0
+     - 41
+   * - link_reset
+     - 2,772 UHBR, 6,096 HBR
+     - 12, 36, 36, 36, 12
+     - 0
+     - 11, 8, 8, 8, 11
+     - 8, 0, 0 each
+     - 0
+     - 8 each
+   * - apb_reset
+     - 2,772 UHBR, 6,096 HBR
+     - 120
+     - 0
+     - 70
+     - 32, 0, 0
+     - 0
+     - 49
+   * - codewords
+     - 4,158 UHBR
+     - 739
+     - 0
+     - 585
+     - 32, 12, 20
+     - 0
+     - 22
+   * - codewords_hbr
+     - 8,636 HBR
+     - 669
+     - 5
+     - 113
+     - 20, 12, 20
+     - 0
+     - 122
+   * - skew
+     - 3,564 UHBR
+     - 168
+     - 0
+     - 156
+     - 20, 0, 1
+     - 0
+     - 23
+   * - lanes
+     - 7,620 HBR
+     - 13, 43
+     - 5, 15
+     - 2, 6
+     - 5, 0, 0 then 14, 0, 0
+     - 0
+     - 5, 14
+   * - maps
+     - 4,356 UHBR
+     - 408
+     - 0
+     - 408
+     - 69, 0, 0
+     - 0
+     - 0
+   * - link_down
+     - 8,316 UHBR
+     - 3,708, 17
+     - 0
+     - 3,612, 17
+     - 2, 0, 9 then 8, 0, 0
+     - 122, 0
+     - 52, 8
+   * - lane_gating
+     - 2,772 UHBR
+     - 8, 22, 56
+     - 0
+     - 7, 21, 53
+     - 2, 0, 0 then 8, 0, 0 then 20, 0, 0
+     - 0
+     - 4, 10, 26
+
+The twelve runs play 79,276 words in all.
+
+Points settled by the model
+---------------------------
+
+Where the specification leaves a choice, the model takes the one below, and
+the cases depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Topic
+     - Rule in the model
+   * - PRBS and keystream registers
+     - A tap at stage k takes the bit shifted in k steps earlier, so PRBS7
+       gives b(n) = b(n-7) XOR b(n-6) from seven ones.
+   * - HBR payload errors
+     - A data symbol is a wrong byte when its group is a control code, is no
+       data group in either column, or decodes to another byte. A disparity
+       error alone is not a payload error.
+   * - HBR receive disparity
+     - After each symbol but parity the disparity follows the standard
+       sub-block rule applied to the received bits, valid or not. A code error
+       is a group that is not in the column of the current disparity, so a
+       control code read at the wrong disparity counts once where it arrives
+       and any later symbol that the slip makes illegal counts again.
+   * - Corrections in the maps
+     - Added whenever the decoder's own result is corrected, also for
+       codewords that the comparator counts as miscorrected.
+   * - Correction at position 0
+     - Applied in the update of position 0 of frame c+3, in the cycle the
+       verdict arrives.
+   * - Trigger mask bit 1
+     - Fires in the word in which a codeword's count of wrong symbols becomes
+       three. A codeword takes at most one symbol from each word at both
+       rates.
+   * - Largest skew
+     - D words between the earliest and the latest arrival line of a deskewed
+       word, with bit offsets on both lanes.
+   * - Trigger line
+     - The stream line that holds the last bit of the last-arriving lane's
+       word.
+   * - Missing alignment pattern
+     - One frame without the pattern on a lane, from a symbol error, keeps the
+       lane aligned and deskewed.
+   * - Frame control votes at HBR
+     - K28.0 and K28.3 of either disparity vote.
+   * - Bad-word run
+     - Restarts at every frame start. No case places a run across a frame
+       boundary.
+   * - SWITCHING
+     - Still set when the APB access that follows a RATE write arrives.
+
+Not covered
+-----------
+
+Saturation of the 32-bit counters, of the 48-bit checked word and of the
+16-bit map counts is not reached by any run. No case loses sync in the last
+word of a frame, carries a bad-word run across a frame boundary or changes the
+table length while RUN is set. Scan shift is checked by its own simulation.
+
+Case files
+----------
+
+Each run NAME has a folder ``tests/cases/NAME`` written by
+``tests/gen_cases.py``. The files are in ``$readmemh`` form, one value per
+line, and the first line of each is a comment naming the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - stim_uhbr.hex, stim_hbr.hex
+     - one 80-bit ``phy_rx_data`` value per word clock cycle of that rate.
+       After the last line the player repeats the last frame (198 lines at
+       UHBR, 508 at HBR) for ever, and those lines are clean.
+   * - script.hex
+     - one 96-bit operation per line, ``{op[7:0], a[23:0], b[31:0],
+       c[31:0]}``, run in order
+   * - triggers.hex
+     - in the skew run only, one 32-bit stream line index per line, for the
+       words whose error must raise err_trigger
+
+.. list-table:: Script operations
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Action
+   * - 01
+     - WRITE
+     - APB write of b to a, which must complete without pslverr
+   * - 02
+     - WRITE_ERR
+     - APB write of b to a, which must complete with pslverr
+   * - 03
+     - READ
+     - APB read of a, (data & c) must equal (b & c), no pslverr
+   * - 04
+     - READ_ERR
+     - APB read of a, which must complete with pslverr
+   * - 05
+     - READ_RANGE
+     - APB read of a, b <= data <= c, no pslverr
+   * - 10
+     - STREAM
+     - start playing the UHBR (a = 0) or HBR (a = 1) file from its first
+       line, from the next edge of that word clock
+   * - 11
+     - WAIT_WORDS
+     - wait a cycles of the word clock being played
+   * - 12
+     - WAIT_LOCK
+     - wait until status_lock is high, failing after a word clock cycles
+   * - 13
+     - WAIT_PCLK
+     - wait a pclk cycles
+   * - 14
+     - WAIT_UNLOCK
+     - wait until status_lock is low, failing after a word clock cycles
+   * - 20
+     - LINK_RESET
+     - hold link_rst_n low for a pclk cycles
+   * - 21
+     - APB_RESET
+     - hold presetn low for a pclk cycles
+   * - 22
+     - CLOCK_STOP
+     - stop the clocks in mask a low (bit 0 clk_uhbr, bit 1 clk_hbr)
+   * - 23
+     - CLOCK_START
+     - restart the clocks in mask a
+   * - 30
+     - MEASURE_START
+     - start counting word clock cycles with status_lock high
+   * - 31
+     - MEASURE_END
+     - print FIGURE checked_mbps (c = 0) or checked_mbps_hbr (c = 1) from
+       the snapshot of checked words, for a lanes of b bits
+   * - 32
+     - TRIGGERS_ON
+     - check every err_trigger pulse against triggers.hex from now on
+   * - 33
+     - TRIGGERS_OFF
+     - stop checking, and fail if a listed trigger in between was not seen
+   * - FF
+     - END
+     - the run passes if nothing failed
+
+A trigger line i is presented after word clock edge i and captured at edge
+i + 1, counted from 0 at the first edge after STREAM. err_trigger must be high
+in the cycle after edge i + 6 and at no other time unless listed. The
+repeated last frame raises no trigger.
+
+The testbench toggles clk_uhbr with a 1.0 ns period, clk_hbr with 1.2345 ns,
+and pclk and scan_clk with 10 ns, holds test_mode, scan_en and scan_in low,
+and starts with link_rst_n and presetn low for 10 pclk cycles.
