@@ -207,7 +207,7 @@ lanes have their clocks gated off and are not compared.
 
 Each lane front end registers its PHY word and searches for the alignment
 sequence at every bit offset (0 to 19 at UHBR, 0 to 9 at HBR) in a window of
-two words. At UHBR the search pattern is the whole first word of the frame
+40 bits (two words at UHBR, three at HBR). At UHBR the search pattern is the whole first word of the frame
 (10'h3CC, 10'h0F3). At HBR it is K28.5 of negative disparity followed by K28.5
 of positive disparity. A lane becomes aligned when the pattern has been found
 at the same offset twice, one frame period apart. From then on the lane marks
@@ -218,7 +218,9 @@ Deskew
 ------
 
 Each lane writes its aligned words into a FIFO of ``DESKEW_DEPTH`` words in
-flops. ``DESKEW_DEPTH`` is 16, within the planned range of 8 to 24.
+flops. ``DESKEW_DEPTH`` is 8. The plan allowed 8 to 24 and left the choice to
+the first synthesis, which gave 51,006 cells at a depth of 8, 52,935 at 16 and
+54,955 at 24, so 8 comes nearest the 50,000 estimate.
 
 While not deskewed, a lane whose FIFO output holds the first word of a frame
 waits until every active lane shows a first word at its output, and then all
@@ -229,7 +231,7 @@ an active lane losing alignment, ends the deskewed state.
 
 The latest lane's word passes the deskew stage in one cycle. The tolerated
 lane-to-lane skew is ``DESKEW_DEPTH`` words between the earliest and the
-latest lane, bit offsets aside: 16 ns at UHBR and 19.75 ns at HBR.
+latest lane, bit offsets aside: 8 ns at UHBR and 9.88 ns at HBR.
 
 Lock and sync
 -------------
@@ -302,6 +304,12 @@ payload error when it holds a control code, an invalid group or another byte.
 A disparity error alone is not a payload error.
 
 The run of bad words restarts at every frame start.
+
+The expected frame control of a frame follows the received vote, because the
+stuffing flag is the transmitter's choice. The comparator therefore takes the
+vote itself at the frame control words, by the rule above, and the
+regenerator sends parity that matches the frame control it assumed, adjusted
+by a fixed correction of the last data symbol when the vote differs.
 
 Every 32-bit count saturates at its largest value. Checked words has 48 bits.
 
@@ -378,8 +386,8 @@ Word w holds positions w and w + 128. At UHBR a word recurs no sooner than 70
 updates later (198 - 128), and the read-modify-write takes three stages
 (read, add, write), so no bypass is needed.
 
-While the block is locked and MAP_EN is set, every compared symbol updates its
-position: the actual count by one when the symbol is wrong. The corrections
+While the block is locked and MAP_EN is set, from the next frame start on,
+every compared symbol updates its position: the actual count by one when the symbol is wrong. The corrections
 found for codeword c are held until its verdict and, when the decoder
 reports it corrected (a miscorrection included), added at their positions
 during frame c+3, in the same update as

@@ -1,7 +1,7 @@
 package dprx_pkg;
 
   // sizing
-  localparam int DESKEW_DEPTH = 16;
+  localparam int DESKEW_DEPTH = 8;
   localparam int LANES = 4;
 
   // framing
