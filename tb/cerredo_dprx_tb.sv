@@ -12,6 +12,7 @@ module cerredo_dprx_tb;
   localparam int TRIGGER_LATENCY = 6;
   localparam int RESET_CYCLES = 10;
   localparam int STATUS_SETTLE_WORDS = 256;
+  localparam int LOCK_STATUS_SLACK = 8;
   localparam real HBR_PERIOD = 1.2345;
   localparam real PCLK_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 10.0;
@@ -19,8 +20,10 @@ module cerredo_dprx_tb;
   localparam real APB_DELAY = 1.0;
 
   // allow a link-domain access the 256-cycle answer bound plus both synchronizers
-  localparam int APB_WAIT_LIMIT = 272;
+  localparam int APB_ANSWER_CYCLES = 256;
+  localparam int APB_WAIT_LIMIT = APB_ANSWER_CYCLES + 16;
 
+  localparam logic [15:0] CONTROL = 16'h0010;
   localparam logic [15:0] COMMAND = 16'h0030;
   localparam logic [15:0] CHECKED_LO = 16'h0150;
   localparam logic [15:0] CHECKED_HI = 16'h0154;
@@ -125,6 +128,8 @@ module cerredo_dprx_tb;
   logic        measure_frozen = 1'b0;
   longint      lock_cycles = 0;
   int          link_awake = 0;
+  logic [3:0]  active_lanes = 4'b1111;
+  int          lock_mismatch_words = 0;
   int          presetn_low_edges = 0;
   int          script_line = 0;
   logic        failed = 1'b0;
@@ -249,6 +254,16 @@ module cerredo_dprx_tb;
         fail($sformatf("err_trigger while status_lock=%b", status_lock));
     end
 
+    // lock against alignment and rate
+    if (link_awake == STATUS_SETTLE_WORDS && status_lock === 1'b1
+        && ((status_aligned & active_lanes) !== active_lanes || status_uhbr !== (played_rate == UHBR)))
+      lock_mismatch_words++;
+    else
+      lock_mismatch_words = 0;
+    if (lock_mismatch_words > LOCK_STATUS_SLACK)
+      fail($sformatf("status_lock=1 with status_aligned=%b for active lanes %b and status_uhbr=%b for the %s stream",
+                     status_aligned, active_lanes, status_uhbr, played_rate == UHBR ? "uhbr" : "hbr"));
+
     -> played_tick;
   endtask
 
@@ -353,6 +368,14 @@ module cerredo_dprx_tb;
       fail($sformatf("apb access to 0x%04h completed without a wait state", address));
     if (apb_domain(address) && waits != 1)
       fail($sformatf("apb access to 0x%04h took %0d wait states where 1 is specified", address, waits));
+
+    // treat a long wait that ends in pslverr as a timeout, which may not come before the answer bound
+    if (!apb_domain(address) && error === 1'b1 && waits > APB_ANSWER_CYCLES / 4 && waits < APB_ANSWER_CYCLES - 2)
+      fail($sformatf("apb access to 0x%04h timed out after %0d wait states", address, waits));
+
+    // active lanes
+    if (write && error === 1'b0 && {address[15:2], 2'b00} == CONTROL)
+      active_lanes = wdata[2:1] == 2'd0 ? 4'b0001 : wdata[2:1] == 2'd1 ? 4'b0011 : 4'b1111;
   endtask
 
   // case loading
@@ -596,6 +619,7 @@ module cerredo_dprx_tb;
       OP_LINK_RESET: begin
         @(posedge pclk);
         link_rst_n <= 1'b0;
+        active_lanes = 4'b1111;
         repeat (a) @(posedge pclk);
         link_rst_n <= 1'b1;
       end
