@@ -535,6 +535,10 @@ active rate equals the rate select afterwards, the link datapath is held in
 reset exactly as during a rate switch. Link configuration, counters, maps and
 the table are kept.
 
+While link_rst_n is low, clk_link is stopped, so err_trigger and the status
+outputs keep the values they had when the clock stopped. They clear two
+clk_link edges after the leg opens again.
+
 PHY data is ignored until the link reset has ended and alignment is found
 again.
 
