@@ -195,7 +195,9 @@ module dprx_apb (
   end
 
   always_ff @(posedge clk) begin
-    if (local_access) begin
+    if (!rst_n) begin
+      prdata <= 32'd0;
+    end else if (local_access) begin
       prdata <= local_rdata;
     end else if (link_done) begin
       prdata <= ack_rdata;

@@ -420,10 +420,17 @@ module dprx_comparator
     );
   end
 
+  // a link reset clears RUN and frees the counters before this stage is flushed, so clear it then but not in a rate switch
   always_ff @(posedge clk) begin
-    corrected_count <= ones8(corrected);
-    miscorrected_count <= ones8(miscorrected);
-    uncorrectable_count <= ones8(uncorrectable);
+    if (rst && !run) begin
+      corrected_count <= 4'd0;
+      miscorrected_count <= 4'd0;
+      uncorrectable_count <= 4'd0;
+    end else begin
+      corrected_count <= ones8(corrected);
+      miscorrected_count <= ones8(miscorrected);
+      uncorrectable_count <= ones8(uncorrectable);
+    end
   end
 
   // corrections wait for the codeword start of their map, one word later for
@@ -509,8 +516,13 @@ module dprx_comparator
       end
     end
 
+    // cleared as the codeword counts
     always_ff @(posedge clk) begin
-      payload_error_count[lane] <= {1'b0, payload_ones[2 * lane]} + {1'b0, payload_ones[2 * lane + 1]};
+      if (rst && !run) begin
+        payload_error_count[lane] <= 5'd0;
+      end else begin
+        payload_error_count[lane] <= {1'b0, payload_ones[2 * lane]} + {1'b0, payload_ones[2 * lane + 1]};
+      end
     end
   end
 
