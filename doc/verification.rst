@@ -147,8 +147,11 @@ that each run shows.
      - PRBS7
      - errors before and after each reset
      - counts cleared by each reset, reset values read in the first access,
-       release in each rate, release with clk_uhbr stopped, a stopped
-       clk_hbr freed by a link reset and a switch to UHBR
+       counters, snapshots, MAP_SELECT and MAP_DATA cleared by a reset that
+       finds the gates of lanes 1 to 3 and of the maps closed, release in
+       each rate, release with clk_uhbr stopped, a stopped clk_hbr freed by
+       a link reset and a switch to UHBR, and a stopped clk_uhbr freed by a
+       link reset and a switch to HBR
      - R1, S4
    * - apb_reset
      - UHBR, HBR
@@ -167,8 +170,12 @@ that each run shows.
      - on every lane and interleave: one and two errors, three errors with one
        root in range, with two roots in range and with none, a codeword
        pattern, four errors, errors in alignment, frame control, header,
-       stuffing and parity symbols, errors at w and w + 128
-     - verdict counts, every map word in use, TRIGGERS with mask bit 1 alone
+       stuffing and parity symbols, errors at w and w + 128, one frame
+       control copy of every lane turned into the stuffing code in two frames
+       without stuffing (a tie, so no stuffing), and two corrected errors at
+       w and w + 128 in each of frames 18 to 147
+     - verdict counts, every map word in use with both counts of both halves
+       past 128, TRIGGERS with mask bit 1 alone
      - R5, R8 at zero skew
    * - codewords_hbr
      - HBR
@@ -177,7 +184,9 @@ that each run shows.
      - PRBS7, scrambled
      - as codewords, with data substitutions that keep the disparity, plus an
        invalid code group, a disparity error, a frame control copy turned into
-       the other code and a broken K28.5
+       the other code in a frame with stuffing, the first copy of every lane
+       turned into the stuffing code in a frame without (a tie), and a broken
+       K28.5
      - verdict counts, code and payload errors, every map word in use
      - R5
    * - skew
@@ -214,9 +223,11 @@ that each run shows.
      - 4
      - 1 word
      - PRBS31, scrambled
-     - sixteen bad words, two runs of fifteen, then six frames of idle lines
-     - out-of-sync words, verdicts withheld, loss and return of lock,
-       CLEAR_COUNTERS
+     - sixteen bad words on three lanes in each of four frames, with one
+       error in each codeword of the fourth lane, two runs of fifteen, then
+       six frames of idle lines
+     - out-of-sync words, verdicts and map corrections withheld, loss and
+       return of lock, CLEAR_COUNTERS
      - lock and sync rules
    * - lane_gating
      - UHBR
@@ -275,12 +286,12 @@ miscorrected and uncorrectable codewords.
      - 41
    * - link_reset
      - 2,772 UHBR, 6,096 HBR
-     - 12, 36, 36, 36, 12
+     - 12, 0, 36, 36, 36, 12, 36
      - 0
-     - 11, 8, 8, 8, 11
-     - 8, 0, 0 each
+     - 11, 0, 8, 8, 8, 11, 8
+     - 8, 0, 0 each, none in the second
      - 0
-     - 8 each
+     - 8, 0, 8, 8, 8, 8, 8
    * - apb_reset
      - 2,772 UHBR, 6,096 HBR
      - 120
@@ -290,21 +301,21 @@ miscorrected and uncorrectable codewords.
      - 0
      - 49
    * - codewords
-     - 4,158 UHBR
-     - 739
+     - 30,096 UHBR
+     - 7,059
      - 0
-     - 585
-     - 32, 12, 20
+     - 6,825
+     - 1,080, 12, 20
      - 0
      - 22
    * - codewords_hbr
-     - 8,636 HBR
-     - 669
-     - 5
+     - 9,652 HBR
+     - 681
+     - 9
      - 113
-     - 20, 12, 20
+     - 24, 12, 20
      - 0
-     - 122
+     - 123
    * - skew
      - 3,564 UHBR
      - 168
@@ -330,13 +341,13 @@ miscorrected and uncorrectable codewords.
      - 0
      - 0
    * - link_down
-     - 8,316 UHBR
-     - 3,708, 17
+     - 8,712 UHBR
+     - 6,275, 17
      - 0
-     - 3,612, 17
+     - 6,115, 17
      - 2, 0, 9 then 8, 0, 0
-     - 122, 0
-     - 52, 8
+     - 488, 0
+     - 107, 8
    * - lane_gating
      - 2,772 UHBR
      - 8, 22, 56
@@ -346,7 +357,7 @@ miscorrected and uncorrectable codewords.
      - 0
      - 4, 10, 26
 
-The twelve runs play 79,276 words in all.
+The twelve runs play 106,626 words in all.
 
 Points settled by the model
 ---------------------------
@@ -406,6 +417,14 @@ Saturation of the 32-bit counters, of the 48-bit checked word and of the
 16-bit map counts is not reached by any run. No case loses sync in the last
 word of a frame, carries a bad-word run across a frame boundary or changes the
 table length while RUN is set. Scan shift is checked by its own simulation.
+
+The release order of the link reset and the four-edge datapath hold are not
+checked to the edge. Both end a few clk_link edges after link_rst_n rises or
+a hold is withdrawn, and the testbench knows neither moment to the edge,
+because link_rst_n is released on a pclk edge that coincides with a word
+clock edge and APB writes reach the link domain through synchronizers. A
+datapath reset one or two edges shorter still lasts two edges or more, and it
+only moves the start of the alignment search by those edges.
 
 Case files
 ----------
@@ -500,6 +519,12 @@ A trigger line i is presented after word clock edge i and captured at edge
 i + 1, counted from 0 at the first edge after STREAM. err_trigger must be high
 in the cycle after edge i + 6 and at no other time unless listed. The
 repeated last frame raises no trigger.
+
+A lane needs two sightings of the pattern a frame apart, so a bit of
+status_aligned that falls must stay low for at least one frame of the played
+rate, less 8 words for the pipeline. The testbench checks this in every run.
+Each run clears RUN while the stream goes on, so every active lane realigns
+on a stream that it was already aligned to.
 
 The testbench toggles clk_uhbr with a 1.0 ns period, clk_hbr with 1.2345 ns,
 and pclk and scan_clk with 10 ns, holds test_mode, scan_en and scan_in low,

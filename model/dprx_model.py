@@ -482,8 +482,16 @@ class Block:
         arrival = [(starts[lane] + width - 1) // width for lane in active]
         assert max(arrival) - min(arrival) <= DESKEW_DEPTH, "skew beyond the deskew depth"
 
+        # cut the words from a bit string, because a shift of the whole stream for every word is slow
+        lane_words = {}
+        for lane in active:
+            text = format(streams[lane], "b")[::-1].ljust(len(lines) * width, "0")
+            count = (len(text) - starts[lane]) // width
+            lane_words[lane] = [int(text[starts[lane] + j * width:starts[lane] + (j + 1) * width][::-1], 2)
+                                for j in range(count)]
+
         def received(lane, j):
-            return (streams[lane] >> (starts[lane] + j * width)) & ((1 << width) - 1)
+            return lane_words[lane][j]
 
         def last_line(j):
             return max((starts[lane] + (j + 1) * width - 1) // width for lane in active)

@@ -13,6 +13,7 @@ module cerredo_dprx_tb;
   localparam int RESET_CYCLES = 10;
   localparam int STATUS_SETTLE_WORDS = 256;
   localparam int LOCK_STATUS_SLACK = 8;
+  localparam int REALIGN_SLACK = 8;
   localparam real HBR_PERIOD = 1.2345;
   localparam real PCLK_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 10.0;
@@ -52,7 +53,7 @@ module cerredo_dprx_tb;
   // design ports
   logic        clk_uhbr;
   logic        clk_hbr;
-  logic        link_rst_n;
+  logic        link_rst_n = 1'b1;
   logic [79:0] phy_rx_data;
   logic        pclk;
   logic        presetn;
@@ -130,6 +131,9 @@ module cerredo_dprx_tb;
   int          link_awake = 0;
   logic [3:0]  active_lanes = 4'b1111;
   int          lock_mismatch_words = 0;
+  logic [3:0]  aligned_before = '0;
+  logic [3:0]  searching = '0;
+  int          search_words [4];
   int          presetn_low_edges = 0;
   int          script_line = 0;
   logic        failed = 1'b0;
@@ -263,6 +267,21 @@ module cerredo_dprx_tb;
     if (lock_mismatch_words > LOCK_STATUS_SLACK)
       fail($sformatf("status_lock=1 with status_aligned=%b for active lanes %b and status_uhbr=%b for the %s stream",
                      status_aligned, active_lanes, status_uhbr, played_rate == UHBR ? "uhbr" : "hbr"));
+
+    // two sightings a frame apart, so a lane that drops its alignment stays down for a frame
+    for (int lane = 0; lane < 4; lane++) begin
+      if (aligned_before[lane] === 1'b1 && status_aligned[lane] === 1'b0) begin
+        searching[lane] = 1'b1;
+        search_words[lane] = 0;
+      end else if (searching[lane] && status_aligned[lane] === 1'b0) begin
+        search_words[lane]++;
+      end else if (searching[lane] && status_aligned[lane] === 1'b1) begin
+        searching[lane] = 1'b0;
+        if (search_words[lane] < (played_rate == UHBR ? UHBR_FRAME : HBR_FRAME) - REALIGN_SLACK)
+          fail($sformatf("lane %0d aligned again %0d words after it lost alignment", lane, search_words[lane]));
+      end
+      aligned_before[lane] = status_aligned[lane];
+    end
 
     -> played_tick;
   endtask
@@ -671,7 +690,6 @@ module cerredo_dprx_tb;
   // reset and script
   initial begin
     logic finished;
-    link_rst_n = 1'b0;
     presetn = 1'b0;
     phy_rx_data = '0;
     apb_paddr = '0;
@@ -684,6 +702,10 @@ module cerredo_dprx_tb;
     scan_in = '0;
 
     load_case();
+
+    // the link reset synchronizer has no clock while both legs are closed, so it needs a falling edge
+    #0.1;
+    link_rst_n = 1'b0;
 
     repeat (RESET_CYCLES) @(posedge pclk);
     link_rst_n <= 1'b1;

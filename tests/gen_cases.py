@@ -632,7 +632,8 @@ def codeword_errors(stream, rng, first_frame):
 
 def case_codewords(run, depth):
     rng = random.Random(103)
-    frames = 21
+    long_frames = range(18, 148)
+    frames = long_frames[-1] + 5
     stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs31", True),
                         lanes_at((0, 0), (0, 0), (0, 0), (0, 0)),
                         stuffed(frames, {10, 14}))
@@ -653,6 +654,19 @@ def case_codewords(run, depth):
         for interleave in range(2):
             address = 20 + 9 * lane + interleave
             stream.codeword(15, lane, interleave, [(address, 1 << lane), (address + 128, 0x300)])
+
+    # frames without stuffing where one copy of every lane turns into the stuffing code, a tie that
+    # leaves the frame without stuffing, first copy in frame 16 and second in frame 17
+    for lane in range(4):
+        stream.flip(16, lane, 4, 0x3FF)
+        stream.flip(17, lane, 5, 0x3FF)
+
+    # two corrected errors a codeword at w and w + 128 of every map, until both counts of both halves pass 128
+    for frame in long_frames:
+        for lane in range(4):
+            for interleave in range(2):
+                address = 50 + 2 * lane + interleave
+                stream.codeword(frame, lane, interleave, [(address, 0x041 << lane), (address + 128, 0x00F)])
     run.add_stream(stream)
 
     run.write_control(pattern="prbs31", scramble=True)
@@ -660,7 +674,7 @@ def case_codewords(run, depth):
     run.write_control(run=True, map_enable=True, trigger_mask=2)
     run.stream(UHBR)
     run.wait_lock(8)
-    run.wait_until_compared(20)
+    run.wait_until_compared(frames - 1)
     run.write_control(run=False)
     run.check_counters()
     run.check_maps(nonzero_words(run) + [(0, 127), (7, 0)])
@@ -669,7 +683,7 @@ def case_codewords(run, depth):
 
 def case_codewords_hbr(run, depth):
     rng = random.Random(104)
-    frames = 17
+    frames = 19
     stream = CaseStream(HBR, transmitter.Source(HBR, "prbs7", True),
                         lanes_at((1, 0), (0, 4), (1, 9), (0, 0)),
                         stuffed(frames, {9, 13}))
@@ -685,6 +699,12 @@ def case_codewords_hbr(run, depth):
     sent = stream.transmitter.frame_symbols(True)[5]
     stream.flip(13, 3, 5, sent ^ hbr_group(model.K28_0, hbr_disparity_before(stream, 13, 5), True))
     stream.flip(13, 3, 503, 0x2A5)
+
+    # the first frame control copy of every lane in frame 14 turned into the stuffing code, a tie
+    # that leaves the frame without stuffing
+    sent = stream.transmitter.frame_symbols(False)[4]
+    for lane in range(4):
+        stream.flip(14, lane, 4, sent ^ hbr_group(model.K28_3, hbr_disparity_before(stream, 14, 4), True))
     run.add_stream(stream)
 
     run.switch_rate(HBR)
@@ -693,7 +713,7 @@ def case_codewords_hbr(run, depth):
     run.write_control(run=True, map_enable=True, trigger_mask=3)
     run.stream(HBR)
     run.wait_lock(7)
-    run.wait_until_compared(17)
+    run.wait_until_compared(18)
     run.write_control(run=False)
     run.check_counters()
     run.check_maps(nonzero_words(run))
@@ -785,18 +805,27 @@ def case_link_reset(run, depth):
     config = dict(pattern="prbs7", trigger_mask=1)
 
     # uhbr, reset in mid-traffic
-    run.write_control(run=True, **config)
+    run.clear_maps()
+    run.write_control(run=True, map_enable=True, **config)
     run.stream(UHBR)
     run.wait_lock(8)
     run.wait_until_compared(13)
     run.write_control(run=False)
     run.check_counters()
+    run.check_maps(nonzero_words(run)[-1:])
+
+    # the reset finds the gates of lanes 1 to 3 and of the maps closed
+    run.write_control(lanes=1, map_enable=False)
     run.write_control(run=True)
     run.untracked_lock(8 * 198)
     run.link_reset()
     run.read(CONTROL, CONTROL_RESET, CONTROL_MASK)
-    run.read(BIT_ERRORS_0, 0)
+    for address in (MAP_SELECT, MAP_DATA0, MAP_DATA1):
+        run.read(address, 0)
+    for name in run.block.snapshot_counters.error_fields():
+        run.read(counter_address(name), 0)
     run.read(CHECKED_LO, 0)
+    run.check_counters()
 
     # release with hbr selected
     run.switch_rate(HBR)
@@ -843,6 +872,20 @@ def case_link_reset(run, depth):
     run.check_counters()
     run.read(RATE, 0x201, 0x701, link=False)
     run.op(CLOCK_START, 2)
+
+    # the same with uhbr selected, and the hbr leg opens after the reset
+    run.op(CLOCK_STOP, 1)
+    run.read_error(CONTROL, timeout=True)
+    run.link_reset()
+    run.switch_rate(HBR)
+    run.stream(HBR)
+    run.write_control(run=True, **config)
+    run.wait_lock(7)
+    run.read(RATE, 0x400, 0x701, link=False)
+    run.wait_until_compared(12)
+    run.write_control(run=False)
+    run.check_counters()
+    run.op(CLOCK_START, 1)
     run.end()
 
 
@@ -997,18 +1040,22 @@ def case_maps(run, depth):
 
 def case_link_down(run, depth):
     rng = random.Random(110)
-    frames = 42
+    frames = 44
     stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs31", True),
-                        lanes_at((1, 0), (0, 0), (1, 5), (0, 12)), stuffed(frames, {9, 30}))
+                        lanes_at((1, 0), (0, 0), (1, 5), (0, 12)), stuffed(frames, {9, 32}))
     stream.codeword(8, 0, 0, [(5, 0x00F)])
     stream.codeword(8, 1, 1, find_pattern(stream, 8, 1, [50, 60, 70], rng, "no root"))
 
-    # sixteen bad words end the sync for the rest of frame 9, and frame 9 gets no verdict
-    stream.codeword(9, 2, 1, [(20, 0x080)])
-    for word in range(60, 80):
-        for lane in range(4):
-            stream.flip(9, lane, 2 * word, 0x3FF)
-            stream.flip(9, lane, 2 * word + 1, 0x3FF)
+    # sixteen bad words on three lanes end the sync for the rest of the frame, which gets no verdict,
+    # so the one error in each codeword of the fourth lane is corrected by the decoder but not in its map
+    for frame, kept in ((9, 0), (12, 1), (13, 2), (14, 3)):
+        stream.codeword(frame, kept, 0, [(20, 0x080)])
+        stream.codeword(frame, kept, 1, [(30, 0x001)])
+        for word in range(60, 80):
+            for lane in range(4):
+                if lane != kept:
+                    stream.flip(frame, lane, 2 * word, 0x3FF)
+                    stream.flip(frame, lane, 2 * word + 1, 0x3FF)
     stream.codeword(10, 3, 0, [(30, 0x001)])
 
     # two runs of fifteen bad words keep the sync
@@ -1018,29 +1065,31 @@ def case_link_down(run, depth):
             stream.flip(11, lane, 2 * word + 1, 0x3FF)
 
     # idle lines take the link down for six frames, then errors after the relock
-    stream.transmitter.idle(22 * 198, 28 * 198)
-    sparse_errors(stream, range(37, 39), rng)
+    stream.transmitter.idle(24 * 198, 30 * 198)
+    sparse_errors(stream, range(39, 41), rng)
     run.add_stream(stream)
     config = dict(run=True, pattern="prbs31", scramble=True, trigger_mask=3)
 
-    run.write_control(**config)
+    run.clear_maps()
+    run.write_control(map_enable=True, **config)
     run.stream(UHBR)
     run.wait_lock(8)
-    run.wait_until_compared(15)
+    run.wait_until_compared(18)
     run.write_control(run=False)
     run.check_counters()
+    run.check_maps([(index, address) for index in range(8) for address in (5, 20, 30, 60)])
 
-    run.write_control(pattern="prbs7")
+    run.write_control(pattern="prbs7", map_enable=False)
     run.write_control(**config)
     run.stream(UHBR)
     run.untracked_lock(8 * 198)
-    run.op(WAIT_UNLOCK, 26 * 198)
+    run.op(WAIT_UNLOCK, 28 * 198)
     run.read(LINK_STATUS, 0x0, 0x1, link=False)
     run.end_untracked()
-    run.elapsed = (22 * 198.0, 28 * 198.0)
-    run.wait_lock(37, earliest=30)
+    run.elapsed = (24 * 198.0, 30 * 198.0)
+    run.wait_lock(39, earliest=32)
     run.timed_clear_counters()
-    run.wait_until_compared(42)
+    run.wait_until_compared(44)
     run.write_control(run=False)
     run.check_counters()
     run.end()
@@ -1116,8 +1165,6 @@ CASES = [
     ("link_down", case_link_down),
     ("lane_gating", case_lane_gating),
 ]
-
-BIT_ERRORS_0 = 0x100
 
 
 def nonzero_words(run, maps=range(8)):
