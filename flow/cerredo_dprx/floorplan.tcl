@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] scan.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set map_master [$db findMaster fakeregfile_128x64]
+set table_master [$db findMaster fakeram_256x128]
+set map_width [expr {[$map_master getWidth] / double($dbu)}]
+set map_height [expr {[$map_master getHeight] / double($dbu)}]
+set table_height [expr {[$table_master getHeight] / double($dbu)}]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# area to place
+# registers that the scan swap will replace count at their scan twin's area, so the outline
+# holds the netlist that is placed rather than the one synthesized.
+lassign [scan_plan $block] swaps kept
+set twins [dict create {*}$swaps]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $twins $inst]} {
+    set master [$db findMaster [dict get $twins $inst]]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline
+# with a core of width w, height 1.2 w and a keep-out of w/4 on a side, the area outside the
+# keep-out is 1.1375 w^2, and 54% of it holds the cells and macros.
+set utilization 0.54
+set aspect 1.2
+set width [expr {sqrt(($cell_area + $macro_area) / ($utilization * ($aspect - 1.0 / 16)))}]
+set core_width [snap_up $width $site_width]
+set core_height [snap_up [expr {$aspect * $core_width}] $row_height]
+set keepout [snap_up [expr {$core_width / 4}] $row_height]
+set margin [expr {8 * $row_height}]
+set core_x $margin
+set core_y $margin
+set core_right [expr {$core_x + $core_width}]
+set core_top [expr {$core_y + $core_height}]
+set die_width [expr {$core_right + $margin}]
+set die_height [expr {$core_top + $margin}]
+
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y $core_right $core_top]
+source $::env(MAKE_TRACKS)
+
+# keep-out for the phy pll
+# rows are cut so that no cell and no rail lands there, and the routing obstruction on M1 to M5 and
+# the vias between them reaches out to the die edge, so the router and the grid both stay out. The
+# first row above the keep-out is cut as well, since its lower rail would lie on the keep-out edge.
+set keepout_right [expr {$core_x + $keepout}]
+set keepout_top [expr {$core_y + $keepout}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] > round($keepout_top * $dbu) || [$box xMin] >= round($keepout_right * $dbu)} {
+    continue
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set sites [expr {[$row getSiteCount] - round($keepout / $site_width)}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {round($keepout_right * $dbu)}] $y $orient HORIZONTAL \
+    $sites [$site getWidth]
+}
+odb::dbBlockage_create $block [expr {round($core_x * $dbu)}] [expr {round($core_y * $dbu)}] \
+  [expr {round($keepout_right * $dbu)}] [expr {round($keepout_top * $dbu)}]
+foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] 0 0 \
+    [expr {round($keepout_right * $dbu)}] [expr {round($keepout_top * $dbu)}]
+}
+
+# map macros
+# lane n's two maps share the nth row of both columns, interleave 0 in the inner column, which
+# follows the lane order of the phy pins on the west edge. Pins face west into the channel,
+# the outer column is flush with the east core edge, and both columns start at the south edge.
+# a macro is 124.4 rows tall and 154.8 sites wide, so each is stacked at a whole number of rows, and
+# the outer column stands 44 nm short of the core edge, to keep every macro on the placement grid.
+set channel 10.8
+set map_pitch [snap_up $map_height $row_height]
+set outer_x [expr {$core_x + [snap_down [expr {$core_width - $map_width}] $site_width]}]
+set inner_x [expr {$core_x + [snap_down [expr {$outer_x - $core_x - $channel - $map_width}] $site_width]}]
+set maps 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $map_master} {
+    continue
+  }
+  if {![regexp {gen_map\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    error "no map index in [$inst getName]"
+  }
+  set lane [expr {$index / 2}]
+  set x [expr {$index % 2 ? $outer_x : $inner_x}]
+  set y [expr {$core_y + $lane * $map_pitch}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  incr maps
+}
+if {$maps != 8} {
+  error "expected 8 map macros, found $maps"
+}
+
+# pattern table
+# the table sits at the north edge with its pin edge on the core's centre line, so the pins face
+# the regenerator at the centre.
+set tables 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $table_master} {
+    continue
+  }
+  set x [expr {$core_x + [snap_down [expr {$core_width / 2}] $site_width]}]
+  set y [expr {$core_y + [snap_down [expr {$core_height - $table_height}] $row_height]}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  incr tables
+}
+if {$tables != 1} {
+  error "expected one pattern table, found $tables"
+}
+
+# pins
+proc place_side {pins layer side low high die_width die_height} {
+  set step [expr {($high - $low) / ([llength $pins] + 1)}]
+  set size {0.216 0.024}
+  if {$side eq "north"} {
+    set size {0.024 0.216}
+  }
+  set position [expr {$low + $step}]
+  foreach pin $pins {
+    switch $side {
+      west {set location [list 0 $position]}
+      east {set location [list $die_width $position]}
+      north {set location [list $position $die_height]}
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+
+proc bus {name first last} {
+  set bits {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# west strip above the keep-out, lanes from the south with the clocks at its middle
+set west [concat [bus phy_rx_data 0 39] clk_uhbr link_rst_n clk_hbr [bus phy_rx_data 40 79]]
+place_side $west M4 west $keepout_top $core_top $die_width $die_height
+
+# north edge, scan at the west end, then apb with each write and read bit side by side
+set north [concat scan_clk test_mode scan_en [bus scan_in 0 7] [bus scan_out 0 7] \
+  pclk presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 0 15]]
+for {set i 0} {$i < 32} {incr i} {
+  lappend north "apb_pwdata\[$i\]" "apb_prdata\[$i\]"
+}
+lappend north apb_pready apb_pslverr
+place_side $north M5 north $core_x $core_right $die_width $die_height
+
+# east edge, above the map columns
+set east [concat err_trigger status_lock [bus status_aligned 0 3] status_uhbr]
+place_side $east M4 east [expr {$core_y + 4 * $map_pitch}] $core_top $die_width $die_height
+
+# record of the derivation, for the floorplan check
+set record [open $::env(REPORTS_DIR)/floorplan.json w]
+puts $record [format {{"cell_area_um2": %.3f, "macro_area_um2": %.3f, "utilization": %.2f, "aspect": %.2f,
+ "core": [%.3f, %.3f, %.3f, %.3f], "keepout_um": %.3f, "channel_um": %.3f, "site_um": [%.3f, %.3f],
+ "swapped_registers": %d, "kept_registers": %d}} \
+  $cell_area $macro_area $utilization $aspect $core_x $core_y $core_right $core_top $keepout $channel \
+  $site_width $row_height [expr {[llength $swaps] / 2}] [llength $kept]]
+close $record

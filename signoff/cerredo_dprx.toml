@@ -1,0 +1,103 @@
+include = "signoff/cerredo_dprx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/cerredo_dprx/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cerredo_dprx/base/6_final.odb"
+gds = "build/flow/results/asap7/cerredo_dprx/base/6_final.gds"
+
+[[mode]]
+name = "uhbr"
+sdc = ["constraints/uhbr.sdc"]
+
+[[mode]]
+name = "hbr"
+sdc = ["constraints/hbr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps registers for scan flops after the floorplan and stitches eight chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n", "presetn"]
+modes = ["uhbr", "hbr"]
+reason = "outside pins, asserted without a clock and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["link_rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift both pins drive the resets directly and are timed as inputs"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "set before use and held by case analysis in every mode"
+
+# rate mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.select_uhbr*"]
+reason = "rate select into each leg's own word clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_rate_mux.uhbr_on*", "u_clocks.u_rate_mux.hbr_on*"]
+reason = "each leg enable into the other leg and into the apb domain"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clocks.u_rate_mux.uhbr_on*"]
+to = ["u_link_reset.rate_uhbr*"]
+modes = ["hbr"]
+reason = "in hbr the uhbr leg is closed and its enable stays low while clk_link samples it"
+
+# apb and link handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req*", "u_apb.hold_request*"]
+reason = "request and hold into the link domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write*", "u_apb.req_addr*", "u_apb.req_wdata*"]
+reason = "held stable from before req rises until ack is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_regs.ack*", "u_link_reset.u_hold_sync.q*"]
+reason = "acknowledge and hold acknowledge into the apb domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_regs.ack_rdata*", "u_link_regs.ack_error*"]
+reason = "held stable from before ack rises until req falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_comparator.locked*", "u_comparator.in_sync*", "u_deskew.deskewed*", "gen_lane*u_frontend.aligned*", "u_link_reset.datapath_rst*"]
+reason = "link status bits, each read alone in the apb domain"
+
+[power]
+workload = "test=workload"
