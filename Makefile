@@ -23,12 +23,12 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
 
-early: place
+early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff-early
 
 clean:

@@ -108,9 +108,7 @@
   "flow": {
     "config": "flow/cerredo_dprx/config.mk",
     "sdc": [
-      "constraints/uhbr.sdc",
-      "constraints/hbr.sdc",
-      "constraints/shift.sdc"
+      "constraints/uhbr.sdc"
     ]
   },
   "goal": {
