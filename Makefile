@@ -4,6 +4,7 @@ PYTHON ?= python3
 .PHONY: ci lint cases bench mutants early check signoff clean
 
 include flow/flow.mk
+include scripts/checks.mk
 
 ci: lint bench ci-place early check-floorplan
 

@@ -35,6 +35,7 @@
     "rtl/dprx_status.sv",
     "rtl/dprx_symbol_decode.sv",
     "rtl/dprx_sync.sv",
+    "rtl/dprx_sync_clear.sv",
     "rtl/dprx_table_ram.sv"
   ],
   "inc": [],

@@ -13,11 +13,14 @@ module dprx_link_reset (
 
   logic [1:0] release_count;
 
-  // hold from the apb domain
-  dprx_sync u_hold_sync (
-    .clk (clk),
-    .d   (hold_request),
-    .q   (hold_ack)
+  // hold from the apb domain. clk_link is stopped during a link reset, so the
+  // synchronizer clears without a clock and the apb side never reads an
+  // unknown acknowledge.
+  dprx_sync_clear u_hold_sync (
+    .clk     (clk),
+    .clear_n (rst_n),
+    .d       (hold_request),
+    .q       (hold_ack)
   );
 
   // datapath reset
