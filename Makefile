@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/timing.mk
 
 ci: lint bench ci-place early check-floorplan
 

@@ -642,5 +642,9 @@ macro clock pin at SS with derate, both muxes included, and skew at most
      - 35
 
 The same structure in LVT comes to about 410 ps, so every cell on the clock
-path is SLVT. The registers on port paths (PHY input registers, trigger and
+path is SLVT. SLVT cells may make up at most 35% of all cells, and LVT is
+unrestricted.
+
+The clock-gating checks on the rate mux legs and on every lane and map gate
+must be met in every mode at SS and FF. The registers on port paths (PHY input registers, trigger and
 status registers) stay within 25 ps of their mean arrival at SS and FF.

@@ -1,0 +1,325 @@
+set mode $::env(TIMING_MODE)
+set corner [string toupper $::env(TIMING_CORNER)]
+set odb_file $::env(TIMING_ODB)
+set spef_file $::env(TIMING_SPEF)
+set prefix $::env(TIMING_PREFIX)
+
+read_db $odb_file
+set block [ord::get_db_block]
+
+# liberty of each flavour the netlist uses, at this corner only
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set flavours {}
+dict for {name master} $masters {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> tag] && $tag ni $flavours} {
+    lappend flavours $tag
+  }
+}
+foreach tag $flavours {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_${date}.lib*]
+    if {[llength $files] != 1} {
+      puts stderr "clock_report: expected one $group ${tag}VT $corner library, found [llength $files]"
+      exit 1
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+dict for {name master} $masters {
+  if {[$master isBlock]} {
+    read_liberty $lib_dir/$name.lib
+  }
+}
+
+# a cell without a timing view would be timed as a black box and drop out of every path
+set untimed {}
+dict for {name master} $masters {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  if {[sta::find_liberty_cell $name] eq "NULL"} {
+    lappend untimed $name
+  }
+}
+if {[llength $untimed]} {
+  puts stderr "clock_report: no Liberty view at $corner for [join $untimed {, }]"
+  exit 1
+}
+
+proc is_repeater {master_name} {
+  set cell [sta::find_liberty_cell $master_name]
+  return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+# parasitics, read again after the constraints because a later set_load is timed wrongly until then
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# clock wires are estimated on M5, as the tree builder sees them
+set_wire_rc -clock -layer M5
+proc load_parasitics {spef_file} {
+  if {$spef_file eq ""} {
+    estimate_parasitics -placement
+  } else {
+    read_spef $spef_file
+  }
+}
+load_parasitics $spef_file
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+load_parasitics $spef_file
+set parasitics [expr {$spef_file eq "" ? "estimated" : "SPEF"}]
+
+# a clock net left out of the parasitics would be timed as an ideal wire
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare {}
+foreach name [lrange [split [string trim $annotation] \n] 1 end] {
+  set pin [sta::find_pin [string trim $name]]
+  if {[string first / $name] < 0 || $pin eq "NULL" || [$pin net] eq "NULL"} {
+    continue
+  }
+  if {[llength [get_property $pin clocks]]} {
+    lappend bare [string trim $name]
+  }
+}
+if {[llength $bare]} {
+  puts stderr "clock_report: [llength $bare] clock nets have no parasitics, such as the one driven by [lindex $bare 0]"
+  exit 1
+}
+
+# a database without a tree would still give arrivals, all of them wrong
+set root [get_property [get_clocks clk_link] sources]
+set direct {}
+foreach load [get_pins -of_objects [get_nets -of_objects $root] -filter "direction == input"] {
+  if {![is_repeater [get_property [get_cells -of_objects $load] ref_name]]} {
+    lappend direct [get_full_name $load]
+  }
+}
+if {[llength $direct]} {
+  puts stderr "clock_report: $odb_file has no clock tree, the clk_link root drives [llength $direct] pins other than buffers, such as [lindex $direct 0]"
+  exit 1
+}
+
+# gate enable slacks, for the gating table
+set link_master [dict get {uhbr clk_uhbr hbr clk_hbr shift scan_clk} $mode]
+set file [open $prefix.gating.tsv w]
+puts $file "# database\t$odb_file"
+puts $file "# parasitics\t[expr {$spef_file eq "" ? "estimated" : $spef_file}]"
+puts $file "# mode\t$mode"
+puts $file "# corner\t$corner"
+puts $file "# link master\t$link_master"
+puts $file "gate\tclocks\tsetup_ps\thold_ps"
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $gate -filter "name == ENA"]
+  set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+  set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+  set slacks {}
+  foreach side {slack_max slack_min} {
+    set slack [get_property $enable $side]
+    lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? [format %.1f $slack] : "untimed"}]
+  }
+  puts $file "[get_full_name $gate]\t[join $clocks ,]\t[join $slacks \t]"
+}
+close $file
+
+if {$mode ni {uhbr hbr}} {
+  exit 0
+}
+
+# sinks of the link tree and of the open leg's own selector flops
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+set flops {}
+set selectors {}
+set problems {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+  if {$inst in $macros} {
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  set arrival [get_property $pin arrival_max_rise]
+  if {"clk_link" in $clocks} {
+    dict set flops $inst $arrival
+  } elseif {"${link_master}_control" in $clocks} {
+    dict set selectors $inst $arrival
+  }
+}
+if {![dict size $flops]} {
+  lappend problems "no flop on clk_link"
+}
+
+# sram clock pins, which the tree builder leaves out
+set srams {}
+foreach name $macros {
+  set inst [$block findInst $name]
+  set found 0
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name ni {clk rclk wclk}} {
+      continue
+    }
+    incr found
+    set pin [sta::find_pin $name/$pin_name]
+    if {"clk_link" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend problems "$name/$pin_name gets no clk_link"
+      continue
+    }
+    dict set srams $name/$pin_name [get_property $pin arrival_max_rise]
+  }
+  if {!$found} {
+    lappend problems "$name has no clock pin"
+  }
+}
+
+# the edge at the word-clock pin, as the timing report shows it after the driving cell
+set word_net [[$block findBTerm $link_master] getNet]
+set pin_arrival ""
+foreach iterm [$word_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set arrival [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$pin_arrival eq "" || $arrival < $pin_arrival} {
+      set pin_arrival $arrival
+    }
+  }
+}
+if {$pin_arrival eq ""} {
+  lappend problems "$link_master drives nothing"
+  set pin_arrival 0
+}
+
+# phy input registers, whose D is reached from phy_rx_data through buffers, delay cells or inverters
+set port_registers {}
+set inputs 0
+foreach bterm [$block getBTerms] {
+  if {![string match {phy_rx_data*} [$bterm getName]]} {
+    continue
+  }
+  incr inputs
+  set nets [list [$bterm getNet]]
+  set registers {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [dict exists $flops [$inst getName]]} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  if {![llength $registers]} {
+    lappend problems "[$bterm getName] reaches no input register"
+  }
+  foreach register $registers {
+    dict set port_registers $register [dict get $flops $register]
+  }
+}
+if {!$inputs} {
+  lappend problems "no phy_rx_data port"
+}
+
+# trigger and status registers, found back from the port through buffers and inverters
+set outputs 0
+foreach bterm [$block getBTerms] {
+  if {![string match {status_*} [$bterm getName]] && [$bterm getName] ne "err_trigger"} {
+    continue
+  }
+  incr outputs
+  set net [$bterm getNet]
+  set register ""
+  while {$register eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[dict exists $flops [$inst getName]]} {
+      set register [$inst getName]
+    } elseif {[is_repeater [[$inst getMaster] getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set net [$input getNet]
+        }
+      }
+    } else {
+      break
+    }
+  }
+  if {$register eq ""} {
+    lappend problems "[$bterm getName] is not driven by a register"
+  } else {
+    dict set port_registers $register [dict get $flops $register]
+  }
+}
+if {!$outputs} {
+  lappend problems "no err_trigger or status port"
+}
+
+# figures, all from late arrivals
+set insertion 0.0
+set skew 0.0
+set window 0.0
+if {[dict size $flops]} {
+  set tree [dict values [dict merge $flops $srams]]
+  set insertion [expr {[tcl::mathfunc::max {*}$tree {*}[dict values $selectors]] - $pin_arrival}]
+  set skew [expr {[tcl::mathfunc::max {*}$tree] - [tcl::mathfunc::min {*}$tree]}]
+}
+if {[dict size $port_registers]} {
+  set arrivals [dict values $port_registers]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach arrival $arrivals {
+    set window [expr {max($window, abs($arrival - $mean))}]
+  }
+}
+
+set misses {}
+foreach {name value limit} [list insertion $insertion 350 skew $skew 80 window $window 25] {
+  if {$value > $limit} {
+    lappend misses [format "%s %.1f > %d" $name $value $limit]
+  }
+}
+if {[llength $problems]} {
+  set verdict "not measured: [join $problems {; }]"
+} elseif {[llength $misses]} {
+  set verdict "miss: [join $misses {; }]"
+} else {
+  set verdict pass
+}
+foreach problem $problems {
+  puts stderr "clock_report: $mode $corner: $problem"
+}
+
+set file [open $prefix.sinks.tsv w]
+puts $file "pin\tkind\tarrival_ps"
+foreach {kind sinks} [list flop $flops sram $srams selector $selectors port_register $port_registers] {
+  dict for {name arrival} $sinks {
+    puts $file [format "%s\t%s\t%.1f" $name $kind $arrival]
+  }
+}
+close $file
+
+set file [open $prefix.clock.tsv w]
+puts $file [join {mode corner parasitics flops sram_pins port_registers pin_ps insertion_ps skew_ps window_ps verdict} \t]
+puts $file [format "%s\t%s\t%s\t%d\t%d\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $mode $corner $parasitics \
+  [dict size $flops] [dict size $srams] [dict size $port_registers] $pin_arrival $insertion $skew $window $verdict]
+close $file

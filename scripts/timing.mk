@@ -1,0 +1,38 @@
+PYTHON ?= python3
+
+# database with a built clock tree, and its extracted parasitics where there are any
+TIMING_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SPEF ?=
+TIMING_DIR = build/timing/$(basename $(notdir $(TIMING_ODB)))
+TIMING_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+
+CLOCK_SESSIONS = $(foreach mode,uhbr hbr,$(foreach corner,ss ff,$(TIMING_DIR)/$(mode)_$(corner)))
+GATING_SESSIONS = $(CLOCK_SESSIONS) $(TIMING_DIR)/shift_ss $(TIMING_DIR)/shift_ff
+
+.PHONY: timing-checks check-clock-tree check-slvt check-gating timing-rerun
+
+timing-checks: check-clock-tree check-slvt check-gating
+
+# Every mode and corner is timed again on each call, in an openroad session of its own, so that
+# no figure outlives the database it came from. Run make with -j3 to time three at once.
+$(TIMING_DIR)/%.log: timing-rerun
+	@mkdir -p $(TIMING_DIR)
+	@rm -f $(TIMING_DIR)/$*.*.tsv
+	@echo "timing $* on $(TIMING_ODB)"
+	@TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  TIMING_ODB=$(TIMING_ODB) TIMING_SPEF=$(SPEF) TIMING_PREFIX=$(TIMING_DIR)/$* \
+	  $(TIMING_OPENROAD) scripts/clock_report.tcl > $@ 2>&1 || \
+	  { grep -e "^clock_report" -e "^Error" -e "^\[ERROR" $@; echo "timing $* failed, see $@"; exit 1; }
+
+timing-rerun:
+
+check-clock-tree: $(addsuffix .log,$(CLOCK_SESSIONS))
+	@echo "clock arrivals from the word-clock pin on $(TIMING_ODB), late, in ps"
+	@awk 'FNR > 1 || NR == 1' $(addsuffix .clock.tsv,$(CLOCK_SESSIONS)) | column -t -s "$$(printf '\t')"
+	@awk -F '\t' 'FNR > 1 && $$NF != "pass" { failed = 1 } END { exit failed }' $(addsuffix .clock.tsv,$(CLOCK_SESSIONS))
+
+check-slvt:
+	openroad -no_splash -python -exit scripts/slvt_share.py $(TIMING_ODB)
+
+check-gating: $(addsuffix .log,$(GATING_SESSIONS))
+	$(PYTHON) scripts/gating_table.py --doc doc/clock_checks.rst $(addsuffix .gating.tsv,$(GATING_SESSIONS))
