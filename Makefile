@@ -6,6 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include flow/views.mk
 
 ci: lint bench ci-place early check-floorplan
 
