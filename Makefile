@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/cerredo_dprx.toml
 PYTHON ?= python3
 
-.PHONY: ci lint cases bench mutants early check signoff clean
+.PHONY: ci lint cases bench mutants early signoff clean
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -36,3 +36,14 @@ early:
 
 clean:
 	rm -rf build/*
+
+# every result from a clean checkout: layout, hand-off views, the sign-off run and the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+signoff: layout views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-reset NETLIST=$(VIEWS_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-rate-switch NETLIST=$(VIEWS_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory -k timing-checks SPEF=$(VIEWS_DIR)/cerredo_dprx_ss.spef || status=1; \
+	exit $$status
