@@ -148,7 +148,9 @@ test or run that covers each fix. Runs are those of the top-level testbench
      - high
      - The shift mode holds only test_mode and leaves scan_en free, so shift
        and capture paths between the two trees are timed as one clock.
-     - shift mode timing at SS and FF
+     - shift mode timing at SS and FF, which after the tree shows the case
+       (APB to link capture hold, -139.6 ps) and is open until the hold
+       repair of the routed database
    * - S4
      - A stopped word clock leaves its leg enable set, so the other leg never
        opens, and link_rst_n could not clear it.
