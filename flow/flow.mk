@@ -26,7 +26,7 @@ FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 # them is removed, and ORFS rebuilds that stage and those after it.
 FLOW_REFRESH = for file in $(2); do [ ! -f $(1) ] || [ ! $$file -nt $(1) ] || rm -f $(1); done
 
-.PHONY: synth floorplan place ci-place check-floorplan cts flow-clean
+.PHONY: synth floorplan place ci-place check-floorplan cts clock-report stage-timing route final gds layout eco picture flow-clean
 
 # ORFS copies the SDC only when it runs Yosys, so a changed SDC replaces that copy here, which
 # makes ORFS read it again from the synthesized netlist on.
@@ -68,7 +68,84 @@ check-floorplan: place
 	  --floorplan $(FLOW_REPORTS)/floorplan.json --chains $(FLOW_REPORTS)/scan_chains.tsv
 
 cts: place
+	$(call FLOW_REFRESH,$(FLOW_RESULTS)/4_1_cts.odb,flow/cerredo_dprx/cts_pre.tcl flow/cerredo_dprx/cts_post.tcl constraints/uhbr.sdc)
 	$(ORFS) cts
+
+# insertion and skew over every link register and SRAM clock pin, and the port register window,
+# in each functional mode at both corners, one corner a session as in sign-off
+CLOCK_ODB = $(FLOW_RESULTS)/4_cts.odb
+CLOCK_REPORT = $(FLOW_REPORTS)/clock_tree.txt
+
+clock-report:
+	rm -f $(CLOCK_REPORT)
+	for mode in uhbr hbr; do \
+	  for corner in slow fast; do \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl FLOW_ODB=$(CLOCK_ODB) \
+	      FLOW_REPORT=$(CLOCK_REPORT) $(FLOW_OPENROAD) flow/cerredo_dprx/clock_report.tcl || exit 1; \
+	  done; \
+	done
+	cat $(CLOCK_REPORT)
+
+# slack of a stage's database in every mode at both corners, with propagated clocks
+STAGE = 4_cts
+STAGE_TIMING = $(FLOW_REPORTS)/$(STAGE)_mode_timing.txt
+
+stage-timing:
+	rm -f $(STAGE_TIMING)
+	for mode in uhbr hbr shift; do \
+	  for corner in slow fast; do \
+	    FLOW_CLOCK_TREE=1 FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl \
+	      FLOW_ODB=$(FLOW_RESULTS)/$(STAGE).odb FLOW_REPORT=$(STAGE_TIMING) \
+	      $(FLOW_OPENROAD) flow/cerredo_dprx/mode_timing.tcl || exit 1; \
+	  done; \
+	done
+	cat $(STAGE_TIMING)
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) $(FLOW_WORK)/logs/asap7/cerredo_dprx/$(FLOW_RUN)/6_report.log $(FLOW_RESULTS)/6_final.sdc
+
+gds: final
+	$(ORFS) gds
+
+layout: gds
+
+# layout picture for the run records, drawn by KLayout's own Python from the final DEF
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PICTURE_DEF = $(FLOW_RESULTS)/6_final.def
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+
+picture:
+	$(KLAYOUT_PYTHON) flow/cerredo_dprx/layout_picture.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) \
+	  --out runs/layout.png
+
+# ECO rounds on the finished layout, one mode and one kind of repair a session, each routed
+# incrementally. The result is judged as a run of its own, which gets the final report and GDS.
+ECO_RUN = $(FLOW_RUN)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/cerredo_dprx/$(ECO_RUN)
+ECO_ROUNDS = hbr:setup shift:hold
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_RUN) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(strip $(FLOW_DONT_USE))'
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_0.odb
+	round=0; \
+	for step in $(ECO_ROUNDS); do \
+	  FLOW_ECO_MODE=$${step%%:*} FLOW_ECO_REPAIR=$${step##*:} FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl \
+	    FLOW_ECO_IN=$(ECO_RESULTS)/eco_$$round.odb FLOW_ECO_OUT=$(ECO_RESULTS)/eco_$$((round + 1)).odb \
+	    $(FLOW_OPENROAD) flow/cerredo_dprx/eco.tcl 2>&1 | tee $(ECO_RESULTS)/eco_$$((round + 1)).log; \
+	  [ -f $(ECO_RESULTS)/eco_$$((round + 1)).odb ] || exit 1; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $(ECO_RESULTS)/eco_$$round.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) do-6_report do-6_final.sdc do-gds
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -17,3 +17,10 @@ check-scan:
 # the synthesized netlist unless NETLIST names another
 check-rate-switch:
 	$(SIM_CHECKS) rate-switch --netlist $(or $(NETLIST),$(FLOW_RESULTS)/1_2_yosys.v)
+
+# placed layout picture for the runs folder: cells blue, SLVT cells orange, macros green, keep-out red
+PICTURE_ODB ?= $(PLACED_ODB)
+placement-picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=build/picture/boxes.txt openroad -python -no_init -no_splash -exit scripts/picture_boxes.py
+	$(PYTHON_EXE) scripts/picture_draw.py build/picture/boxes.txt runs/layout.png

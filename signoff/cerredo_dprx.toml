@@ -1,10 +1,16 @@
 include = "signoff/cerredo_dprx.limits.toml"
 design = "design.json"
+# a flat 51,000-cell block with nine SRAMs takes several times the stock time-outs
+patience = 3
+
+# the flow run whose layout is judged, as make's FLOW_RUN
+[vars]
+run = "base"
 
 [files]
-synth = "build/flow/results/asap7/cerredo_dprx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cerredo_dprx/base/6_final.odb"
-gds = "build/flow/results/asap7/cerredo_dprx/base/6_final.gds"
+synth = "build/flow/results/asap7/cerredo_dprx/$run/1_2_yosys.v"
+odb = "build/flow/results/asap7/cerredo_dprx/$run/6_final.odb"
+gds = "build/flow/results/asap7/cerredo_dprx/$run/6_final.gds"
 
 [[mode]]
 name = "uhbr"

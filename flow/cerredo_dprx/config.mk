@@ -33,6 +33,17 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 
+# timing repair at both corners, each with the SRAM views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# the test mux selects the clock ahead of each port's reference pin, where report_checks -from
+# does not end, so the stock metrics are left out and the flow reports each mode itself
+export SKIP_REPORT_METRICS = 1
+
 # clock tree
 export PRE_CTS_TCL = $(BLOCK_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/cts_post.tcl
@@ -42,3 +53,6 @@ export CTS_SDC_FILE = $(SDC_FILE)
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_pre.tcl

@@ -94,7 +94,11 @@ foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5} {
 # the outer column is flush with the east core edge, and both columns start at the south edge.
 # a macro is 124.4 rows tall and 154.8 sites wide, so each is stacked at a whole number of rows, and
 # the outer column stands 44 nm short of the core edge, to keep every macro on the placement grid.
-set channel 10.8
+# The channel is 11.232 um, not 10.8. At 10.8 um the access points of the inner column's pins fell
+# on a gcell edge, where detailed routing found no path to them (DRT-0255). The extra 432 nm is a
+# whole number of sites and of M3 and M5 pitches, since a shift of 270 nm put the pins off the M3
+# tracks and left 47 of their nets open (DRT-0206).
+set channel 11.232
 set map_pitch [snap_up $map_height $row_height]
 set outer_x [expr {$core_x + [snap_down [expr {$core_width - $map_width}] $site_width]}]
 set inner_x [expr {$core_x + [snap_down [expr {$outer_x - $core_x - $channel - $map_width}] $site_width]}]

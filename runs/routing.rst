@@ -1,0 +1,79 @@
+Routing
+=======
+
+Global routing of the second run found no overflow on any layer. The tree
+and its repair had added about 4,300 hold buffers, yet signals used only a
+third of M2 and M3 and less than a tenth of M4 to M7::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              439218        140423           31.97%             0 /  0 /  0
+   M3              627329        220291           35.12%             0 /  0 /  0
+   M4              469918         32665            6.95%             0 /  0 /  0
+   Total          2876504        452435           15.73%             0 /  0 /  0
+
+Detailed routing then stopped 13 minutes into its first pass::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net net4996 in worker of
+   routeBox ( 107730 87780 ) ( 111720 91770 ).
+   Failed to find a path between pin gen_map\[6\].u_map_engine.u_ram.u_macro/rdata_out[16]
+   and source aps: ( 336 639 3 ) (Idx) / ( 107730 105756 ) (coords)
+
+All 13 failures were pins of map macros 2, 4 and 6, the inner column, whose
+pin edge stands at x = 108.00 um. Every failing access point lies 270 nm west
+of that edge at x = 107.73 um, which is exactly a gcell edge (189 gcells of
+570 nm), and every failing worker starts there. The outer column's access
+points at 126.90 um fall inside a gcell, and none of them failed. Nothing
+else was near the points: the rows end 2 um short of the macros, and the only
+supply metal within 2 um is an M9 strap with its single-cut stacks at 105.6 um.
+
+The first attempt moved the gcell grid instead of the macros: global routing
+was run again with ``-grid_origin {285 0}``, half a gcell. The grid that it
+wrote to the database still started at 0 with a pitch of 570 nm, so the
+detailed router would have met the same edge, and that run was stopped.
+
+The inner column was then moved instead. In the third run the channel between
+the columns grew from 10.8 um to 11.07 um, five sites more, which put the inner
+column's access points at 107.46 um, half a gcell from the nearest edge. That
+run stopped before detailed routing, because the map gate, now placed at the
+middle of its registers, had been fixed on a row-end tap cell::
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    u_map_gate.u_cell (ICGx5_ASAP7_75t_SL) overlaps PHY_EDGE_ROW_204_1_Right_981 (TAPCELL_ASAP7_75t_L)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The gates are now placed there but left movable. In the fourth run detailed
+routing passed the point of the first failure and ran three passes (17,690,
+4,144 and 3,696 violations), then stopped on 47 open nets::
+
+   [ERROR DRT-0206] checkConnectivity error.
+
+Every open net ends short of a pin of the inner column (maps 2, 4 and 6), and
+most are driven by the HB4 delay cells that hold repair put on the SRAM inputs.
+A shift of 270 nm is 7.5 M3 pitches, so the column's pins no longer lay on the
+M3 tracks, as they had at 108.00 um. The channel is now 11.232 um, 432 nm more
+than planned, which is a whole number of sites (8), M3 pitches (12) and M5
+pitches (9). The access points then lie 137 nm inside a gcell.
+
+The fifth run, with that floorplan, was started from the floorplan step and had
+not reached detailed routing when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Inner column x (um)
+     - Detailed routing
+   * - 2
+     - 108.000
+     - DRT-0255 in the first pass, 13 pins
+   * - 4
+     - 107.730
+     - DRT-0206 after three passes, 47 open nets
+   * - 5
+     - 107.568
+     - not reached when written
+
+Note that the pins of maps 2 to 5 lie off the M4 tracks in every run, since the
+map pitch of 33.75 um is not a whole number of M4 pitches, and the router
+warned on each of their 210 signal pins (DRT-0419). Only the inner column
+failed.

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each run below is one pass of the flow from ``make`` in ``flow/flow.mk``. The
+slacks are worst figures at SS in uhbr, unless a mode is named, with the
+parasitics of the stage reached: placement estimates after the clock tree,
+global routing estimates at global route, and extracted parasitics from
+sign-off after routing. Hold is the worst figure over both corners. Area is
+the design area that the flow reports, the macros (3,651.6 um2) and taps
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - :doc:`clock_tree`
+   * - 2
+     - detailed route, stopped (DRT-0255)
+     - +30.6 (hbr -31.7)
+     - 0 (hbr -2,507.7)
+     - +12.8 (shift -139.6)
+     - 0
+     - not run
+     - not measured
+     - :doc:`clock_tree`, :doc:`routing`
+   * - 3
+     - global route, stopped (DPL-0033)
+     - +19.8 (hbr -55.7)
+     - 0 (hbr -5,461.3)
+     - +7.0 (shift -138.3)
+     - 0
+     - not run
+     - not measured
+     - :doc:`routing`
+   * - 4
+     - detailed route, stopped (DRT-0206)
+     - +19.8 (hbr -55.7)
+     - 0 (hbr -5,461.3)
+     - +7.0 (shift -138.3)
+     - 0
+     - 3,696 after pass 3
+     - 11,057 at floorplan
+     - :doc:`routing`
+   * - 5
+     - running when written
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`routing`
+
+Runs 3 and 4 share their floorplan, placement and clock tree, so their clock
+tree figures are equal. Run 1 wrote to the same folder as a CI test of another
+checkout, which shares the build link, and every later run uses
+``FLOW_RUN=layout`` for that reason. The hbr setup misses are the scan_en paths
+into the apb registers, which fall under the link-to-apb crossing bound, and
+the shift hold misses are apb-to-link capture paths. Both are left to the ECO
+rounds (``make eco``), which were written but have not run.

@@ -13,10 +13,13 @@ is hardened flat on ASAP7 as `cerredo_dprx`, with three modes on one layout
 ![block layout](runs/layout.png)
 
 **Status: not signed off.** The RTL, the testbench, coverage and mutants pass,
-and the flow runs through the clock tree with the clock targets met at
-placement. Routing, the hand-off views and the whole sign-off run are not
-finished; open items stand in [signoff/pending](signoff/pending) and the runs
-in [runs/](runs/).
+and the flow reaches detailed routing. Two routing runs stopped on pin access
+at the inner map column, and the run with the widened channel that follows
+them had not finished when this README was written. The hand-off views and the
+whole sign-off run are not done yet. Open items stand in
+[signoff/pending](signoff/pending) and the runs in [runs/](runs/runs.rst).
+The picture shows the block at global placement (cells blue, SLVT cells
+orange, SRAMs green, the PLL keep-out red), drawn by `make placement-picture`.
 
 ## Targets and results
 
@@ -25,23 +28,26 @@ in [runs/](runs/).
 | Checked throughput, UHBR workload | 80,000 bits/us | 80,000 | bench run `workload` |
 | Checked throughput, HBR workload | 32,400 bits/us | 32,401 | bench run `workload_hbr` |
 | Bench runs on the RTL | all pass | 12 of 12 | `make bench` |
-| Line and branch coverage | 90% | 99.4% lines, 99.0% branches | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | `make bench` |
+| Line and branch coverage | 90% | 99.36% lines, 99.01% branches | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | `make bench` |
 | Cells | about 50,000 | 51,006 at synthesis | runs/trial_synthesis.rst |
 | Trigger latency | 8 link cycles | 5 (bench assertion at the largest skew) | bench run `skew` |
 | Setup slack at SS, uhbr / hbr / shift | 0 ps | +94 / +166 / +873 ps at placement | `make place` |
-| Setup and hold after the tree | 0 ps | uhbr +30.6 / +20.4 ps; hbr setup -31.7 ps; shift hold -139.6 ps | runs/clock_tree.rst |
-| Clock insertion at SS, uhbr / hbr | 350 ps | 344.5 / 349.5 ps (placement parasitics) | runs/clock_tree.rst |
-| Clock skew at SS | 80 ps | 52.0 ps | runs/clock_tree.rst |
-| Port-register window | 25 ps | 6.9 ps | runs/clock_tree.rst |
-| SLVT share of cells | 35% | 11.3% at synthesis | `make check-slvt` |
+| Setup and hold after the tree | 0 ps | uhbr +19.8 / +7.0 ps; hbr setup -55.7 ps; shift hold -138.3 ps | run 4, runs/runs.rst |
+| Clock insertion at SS, uhbr / hbr | 350 ps | 350.6 / 355.7 ps (344.5 / 349.5 in run 2) | run 4, runs/clock_tree.rst |
+| Clock skew at SS | 80 ps | 57.6 ps | run 4, runs/clock_tree.rst |
+| Port-register window | 25 ps | 11.8 ps | run 4, runs/clock_tree.rst |
+| SLVT share of cells | 35% | 7.0% after global route (11.3% at synthesis) | run 4 |
 | Utilization outside the keep-out | 54% | 53.8% at placement | `make check-floorplan` |
 | Static IR drop per rail | 3% | not measured yet | |
+| Global route overflow | 0 | 0 | runs 2 to 4, runs/routing.rst |
 | DRC, LVS, antennas | clean | not run yet | |
 
 The throughput, coverage and mutant figures are from the commit that carries
-this README. The layout figures come from the runs named, on the RTL of the
-same commit.
+this README. The placement slacks come from the flow run just before the last
+RTL change (a clear on the hold acknowledge synchronizer), and the other
+layout figures from the runs named, on the RTL of this commit, with placement
+or global-route parasitics.
 
 ## Using it
 
