@@ -74,28 +74,39 @@ instead gave 498 ps, and a BUFx12 from the level above gave 365 ps.
      - 317.8 to 344.5
      - 6.9
      - 4,287
-   * - the same on the final floorplan
+   * - the same, channel of 11.07 um (runs 3 and 4)
      - 350.6 / 355.7
      - 293.0
      - 57.6
      - 318.0 to 350.6
      - 11.8
      - 4,326
+   * - the same, channel of 11.232 um (run 5)
+     - 346.1 / 351.2
+     - 291.4
+     - 54.8
+     - 315.3 to 346.1
+     - 11.5
+     - 4,256
 
-The final floorplan widens the channel between the map columns by 0.27 um
-(:doc:`routing`), and the placement that followed moved the tree by a few
-picoseconds. At FF the final tree gives 240.4 ps (uhbr) and 242.8 ps (hbr) of
-insertion and 48.5 ps of skew, with a port register window of 11.9 ps. The
-port registers needed no branch of their own: at SS the PHY input registers
-arrive at 299.5 to 316.8 ps and the trigger and status registers at 297.7 to
-317.8 ps. The hbr leg is 5 ps slower than the uhbr leg, and the latest sinks
-are SRAM clock pins, so the tree misses the 350 ps budget by 0.6 ps in uhbr
-and 5.7 ps in hbr before routing.
+The later floorplans widen the channel between the map columns
+(:doc:`routing`), and each new placement moved the tree by a few picoseconds.
+On the run 5 database the registers arrive at 291.4 to 326.8 ps and the SRAM
+clock pins at 315.3 to 346.1 ps at SS in uhbr, so the SRAM pins are the latest
+sinks and set both the insertion and most of the skew. The hbr leg is 5 ps
+slower than the uhbr leg, and the tree misses the 350 ps budget by 1.2 ps in
+hbr before routing. At FF it gives 235.4 ps (uhbr) and 237.8 ps (hbr) of
+insertion and 44.5 ps of skew. The port registers needed no branch of their
+own: at SS the PHY input registers arrive at 303.1 to 315.4 ps and the trigger
+and status registers at 298.0 to 317.9 ps, a window of 11.5 ps about their
+mean (12.3 ps at FF).
 
 What was not done
 -----------------
 
-The trunk is routed with the other clock nets on M4 to M7. Holding it to M6
-and M7 was not tried. The gates keep the root buffer that the tree builder
+The SRAM buffers could be fed a level higher, or placed nearer the level that
+feeds them, to bring the SRAM pins back to the registers' range. The trunk is
+routed with the other clock nets on M4 to M7. Holding it to M6 and M7 was not
+tried. The gates keep the root buffer that the tree builder
 puts behind each of them, since it builds a tree on every gate output, so the
 gated branches carry one stage more than the plan's budget assumed.

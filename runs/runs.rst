@@ -73,4 +73,7 @@ checkout, which shares the build link, and every later run uses
 ``FLOW_RUN=layout`` for that reason. The hbr setup misses are the scan_en paths
 into the apb registers, which fall under the link-to-apb crossing bound, and
 the shift hold misses are apb-to-link capture paths. Both are left to the ECO
-rounds (``make eco``), which were written but have not run.
+rounds (``make eco``), which have not run on a routed database. A trial of the
+hbr round's repair on run 4's globally routed database, with placement
+parasitics in place of extracted ones, resized 22 cells on the scan_en tree
+and took hbr setup from -52.9 ps to +10.2 ps. Its routing half was not tried.
