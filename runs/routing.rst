@@ -54,8 +54,16 @@ M3 tracks, as they had at 108.00 um. The channel is now 11.232 um, 432 nm more
 than planned, which is a whole number of sites (8), M3 pitches (12) and M5
 pitches (9). The access points then lie 137 nm inside a gcell.
 
-The fifth run, with that floorplan, was started from the floorplan step and had
-not reached detailed routing when this record was written.
+The fifth run, with that floorplan, stopped five minutes into detailed routing
+with DRT-0255 again, on 13 nets to pins of maps 2, 4 and 6. Its failing
+workers now ended at 107.73 um, next to the moved column, and their source
+access points lay on cell pins at 105.3 um and on gcell edges at 103.74 um.
+The gcell edge was therefore not the cause. The failures follow the inner
+column wherever it stands: its pins face the map engines across the 2 um
+halo only, while the outer column's pins face the channel between the
+columns. The sixth run keeps cells out of a further 4 um strip west of the
+inner column's halo, and was started from the floorplan step when this record
+was written.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +79,10 @@ not reached detailed routing when this record was written.
      - DRT-0206 after three passes, 47 open nets
    * - 5
      - 107.568
-     - not reached when written
+     - DRT-0255 in the first pass, 13 nets
+   * - 6
+     - 107.568, 4 um strip kept free
+     - running when written
 
 Note that the pins of maps 2 to 5 lie off the M4 tracks in every run, since the
 map pitch of 33.75 um is not a whole number of M4 pitches, and the router

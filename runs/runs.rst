@@ -55,9 +55,18 @@ included.
      - +7.0 (shift -138.3)
      - 0
      - 3,696 after pass 3
-     - 11,057 at floorplan
+     - not measured
      - :doc:`routing`
    * - 5
+     - detailed route, stopped (DRT-0255)
+     - +19.2 (hbr -56.2)
+     - 0 (hbr -4,373.2)
+     - +6.4 (shift -139.1)
+     - 0
+     - not run
+     - not measured
+     - :doc:`clock_tree`, :doc:`routing`
+   * - 6
      - running when written
      -
      -

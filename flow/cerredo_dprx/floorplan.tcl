@@ -122,6 +122,14 @@ if {$maps != 8} {
   error "expected 8 map macros, found $maps"
 }
 
+# pin channel of the inner column
+# The inner column's pins face the map engines across a 2 um halo only, and detailed routing found
+# no path to some of them (DRT-0255) wherever the column stood. Cells are kept out of a further
+# 4 um strip, so that its pins get a channel as the outer column's do.
+set pin_channel 4.0
+odb::dbBlockage_create $block [expr {round(($inner_x - 2.0 - $pin_channel) * $dbu)}] [expr {round($core_y * $dbu)}] \
+  [expr {round(($inner_x - 2.0) * $dbu)}] [expr {round(($core_y + 4 * $map_pitch) * $dbu)}]
+
 # pattern table
 # the table sits at the north edge with its pin edge on the core's centre line, so the pins face
 # the regenerator at the centre.
