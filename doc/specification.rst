@@ -616,7 +616,38 @@ rows, no cells and no M1 to M5 metal inside.
      - err_trigger and status pins
 
 Signals route on M1 to M7, power on M8 and M9 with M1 and M2 rails and a macro
-grid. The outline is fixed from the measured cell area.
+grid.
+
+The outline is fixed from the measured cell area. The floorplan step measures
+the synthesized netlist, each register that the scan step will replace
+counted at its scan flop's area, and the nine macros. With a core of width w,
+height 1.2 w and a keep-out of w/4 on a side, the area outside the keep-out is
+(1.2 - 1/16) w\ :sup:`2`, and 54% of it holds the cells and macros:
+
+.. math::
+
+   w = \sqrt{\frac{A_{cells} + A_{macros}}{0.54 \times (1.2 - 1/16)}}
+
+Both sides are rounded up to whole sites and rows, and the die adds eight rows
+(2.16 um) of margin on every side. Measured on the RTL of the first full pass
+(flow run 7, floorplan report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cell area, scan flops counted
+     - 7,275.9 um\ :sup:`2`
+   * - macro area
+     - 3,651.6 um\ :sup:`2`
+   * - core
+     - 133.38 x 160.11 um
+   * - die
+     - 137.70 x 164.43 um, 22,642 um\ :sup:`2`
+   * - keep-out
+     - 33.48 x 33.48 um
+
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~

@@ -22,23 +22,37 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-# ORFS tracks neither its hook scripts nor its own settings, so a stage database older than any of
-# them is removed, and ORFS rebuilds that stage and those after it.
-FLOW_REFRESH = for file in $(2); do [ ! -f $(1) ] || [ ! $$file -nt $(1) ] || rm -f $(1); done
+# ORFS goes by file dates and tracks neither its hook scripts nor its own settings. Each stage
+# therefore has a content stamp over its inputs (scripts/flow_stamp.py): where it is unchanged, the
+# stage's results are dated now, so that a fresh checkout reuses them; where it changed, the
+# stage's results and those of every later stage are removed, and ORFS runs them again.
+FLOW_BLOCK = flow/cerredo_dprx
+FLOW_STAMP = $(PYTHON) scripts/flow_stamp.py $(FLOW_RESULTS) \
+  --setting 'DONT_USE_CELLS=$(strip $(FLOW_DONT_USE))' \
+  --stage synth 1_ $(shell $(PYTHON) scripts/rtl_files.py) constraints/uhbr.sdc $(FLOW_BLOCK)/config.mk \
+  --stage floorplan 2_ $(addprefix $(FLOW_BLOCK)/,floorplan.tcl scan.tcl scan_swap.tcl pdn.tcl) \
+  --stage place 3_ $(addprefix $(FLOW_BLOCK)/,place.tcl scan.tcl) \
+  --stage cts 4_ $(addprefix $(FLOW_BLOCK)/,cts_pre.tcl cts_post.tcl) \
+  --stage route 5_ $(addprefix $(FLOW_BLOCK)/,route.mk grt_pre.tcl) \
+  --stage final 6_ $(FLOW_BLOCK)/final_pre.tcl
 
-.PHONY: synth floorplan place ci-place check-floorplan cts clock-report stage-timing route final gds layout eco picture flow-clean
+.PHONY: flow-stamp flow-adopt synth floorplan place ci-place check-floorplan cts clock-report stage-timing route final gds layout eco picture flow-clean
 
 # ORFS copies the SDC only when it runs Yosys, so a changed SDC replaces that copy here, which
 # makes ORFS read it again from the synthesized netlist on.
-synth:
-	$(call FLOW_REFRESH,$(FLOW_RESULTS)/1_synth.odb,flow/cerredo_dprx/config.mk)
+flow-stamp:
+	@$(FLOW_STAMP)
+
+# the present results as made from the present inputs, for results made before the stamps
+flow-adopt:
+	@$(FLOW_STAMP) --adopt
+
+synth: flow-stamp
 	[ ! -f $(FLOW_RESULTS)/1_2_yosys.sdc ] || cmp -s constraints/uhbr.sdc $(FLOW_RESULTS)/1_2_yosys.sdc || \
 	  cp constraints/uhbr.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) synth
 
 floorplan: synth
-	$(call FLOW_REFRESH,$(FLOW_RESULTS)/2_1_floorplan.odb,flow/cerredo_dprx/floorplan.tcl flow/cerredo_dprx/scan.tcl flow/cerredo_dprx/scan_swap.tcl)
-	$(call FLOW_REFRESH,$(FLOW_RESULTS)/2_4_floorplan_pdn.odb,flow/cerredo_dprx/pdn.tcl)
 	$(ORFS) floorplan
 
 # each mode's timing is read again only when the placed database or a constraint is newer than
@@ -46,7 +60,6 @@ floorplan: synth
 FLOW_TIMING = $(FLOW_REPORTS)/3_3_mode_timing.txt
 
 place: floorplan
-	$(call FLOW_REFRESH,$(PLACED_ODB),flow/cerredo_dprx/place.tcl flow/cerredo_dprx/scan.tcl)
 	$(ORFS) 3_3_place_gp
 	PRESERVE_PATHS=1 $(ORFS) vars
 	if [ ! -f $(FLOW_TIMING) ] || [ -n "$$(find $(PLACED_ODB) constraints flow/cerredo_dprx -newer $(FLOW_TIMING))" ]; then \
@@ -68,23 +81,13 @@ check-floorplan: place
 	  --floorplan $(FLOW_REPORTS)/floorplan.json --chains $(FLOW_REPORTS)/scan_chains.tsv
 
 cts: place
-	$(call FLOW_REFRESH,$(FLOW_RESULTS)/4_1_cts.odb,flow/cerredo_dprx/cts_pre.tcl flow/cerredo_dprx/cts_post.tcl constraints/uhbr.sdc)
 	$(ORFS) cts
 
 # insertion and skew over every link register and SRAM clock pin, and the port register window,
-# in each functional mode at both corners, one corner a session as in sign-off
-CLOCK_ODB = $(FLOW_RESULTS)/4_cts.odb
-CLOCK_REPORT = $(FLOW_REPORTS)/clock_tree.txt
-
+# in each functional mode at both corners on the clock tree database, with placement parasitics.
+# It is the own clock check of scripts/timing.mk, run on the stage that built the tree.
 clock-report:
-	rm -f $(CLOCK_REPORT)
-	for mode in uhbr hbr; do \
-	  for corner in slow fast; do \
-	    FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl FLOW_ODB=$(CLOCK_ODB) \
-	      FLOW_REPORT=$(CLOCK_REPORT) $(FLOW_OPENROAD) flow/cerredo_dprx/clock_report.tcl || exit 1; \
-	  done; \
-	done
-	cat $(CLOCK_REPORT)
+	$(MAKE) --no-print-directory check-clock-tree TIMING_ODB=$(FLOW_RESULTS)/4_cts.odb SPEF=
 
 # slack of a stage's database in every mode at both corners, with propagated clocks
 STAGE = 4_cts

@@ -54,5 +54,7 @@ export CTS_SDC_FILE = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+include $(BLOCK_DIR)/route.mk
+
 # final
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_pre.tcl

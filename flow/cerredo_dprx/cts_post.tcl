@@ -2,36 +2,71 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_count 0
 
-# leaf nets of a tree, the nets whose loads include a register
-proc leaf_nets {net} {
-  set leaves {}
-  set feeds_registers 0
+# nets of a tree below a root, through its buffers but not through clock gates
+proc tree_nets {net} {
+  set nets [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[leaf_nets [$output getNet]]
+          lappend nets {*}[tree_nets [$output getNet]]
         }
       }
-    } elseif {![string match ICG* $master]} {
-      set feeds_registers 1
     }
   }
-  if {$feeds_registers} {
-    lappend leaves $net
-  }
-  return $leaves
+  return $nets
 }
 
-# SRAM clock pins on a buffer of their own, fed from the nearest net one level above the leaves
+# late arrival at SS of a net's driver output, from the clock of the mode that the tree is built in
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "INF" || $arrival eq "-INF" || $arrival eq ""} {
+    return ""
+  }
+  return $arrival
+}
+
+# port budgets follow the tree, so the constraints are read again once it exists. The tree is timed
+# with placement parasitics before the SRAM pins are hung on it.
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "INF" && $arrival ne "-INF" && $arrival ne ""} {
+    lappend register_arrivals $arrival
+  }
+}
+if {![llength $register_arrivals]} {
+  error "cts_post: no register clock pin has an arrival"
+}
+set register_arrivals [lsort -real $register_arrivals]
+set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+puts [format "cts: register clock arrivals %.1f to %.1f ps, median %.1f ps" \
+  [lindex $register_arrivals 0] [lindex $register_arrivals end] $target]
+
+# SRAM clock pins on a buffer of their own, fed from the net of their tree whose arrival suits
 # The macro clock pins load 25 fF each and lie up to 40 um from the leaf buffers, so on a shared
-# leaf they came 40 to 60 ps after the registers. A strong buffer beside the pins takes that load
-# in place of the leaf stage.
+# leaf they came 40 to 60 ps after the registers. A strong buffer beside the pins takes that load.
+# Fed from the nearest net one level above the leaves, the buffer stage (about 50 ps, its input wire
+# included) still made the SRAM pins the latest sinks, and fed two levels above, the earliest, since
+# the leaves of the tree stand at different depths. The buffer is therefore fed from the net of the
+# SRAM's own tree whose driver arrives nearest to the registers' median less that stage, the
+# nearer net where two are equally good.
+set sram_stage 50.0
 set srams {}
 foreach {iterm root} $::sram_clock_pins {
   dict lappend srams [$iterm getInst] $iterm $root
@@ -39,27 +74,25 @@ foreach {iterm root} $::sram_clock_pins {
 dict for {sram pins} $srams {
   lassign [$sram getLocation] x y
   set root [lindex $pins 1]
-  set parent $root
-  set best_distance -1
-  foreach leaf [leaf_nets $root] {
-    set leaf_driver [$leaf getFirstOutput]
-    if {$leaf_driver eq "NULL"} {
+  set parent ""
+  set best_cost -1
+  foreach candidate [tree_nets $root] {
+    set arrival [driver_arrival $candidate]
+    if {$arrival eq ""} {
       continue
     }
-    set candidate [[[$leaf_driver getInst] findITerm A] getNet]
-    if {$candidate eq "NULL"} {
-      continue
-    }
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
+    lassign [[[$candidate getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    # one picosecond of mismatch weighs as much as 10 um of wire
+    set cost [expr {abs($arrival + $sram_stage - $target) + $distance / 10.0}]
+    if {$best_cost < 0 || $cost < $best_cost} {
       set parent $candidate
-      set best_distance $distance
+      set best_cost $cost
+      set parent_arrival $arrival
     }
+  }
+  if {$parent eq ""} {
+    error "cts_post: no timed net in the tree of [$sram getName]"
   }
   # built in odb, since insert_buffer stops on the parasitics that the tree step left (EST-0104)
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] sram_clkbuf_[incr sram_count]]
@@ -73,13 +106,12 @@ dict for {sram pins} $srams {
   set pin_box [[lindex $pins 0] getBBox]
   $buffer setLocation [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  puts "cts: [$sram getName] clock pins on [$buffer getName], fed from [$parent getName]"
+  puts [format "cts: %s clock pins on %s, fed from %s (driver at %.1f ps)" \
+    [$sram getName] [$buffer getName] [$parent getName] $parent_arrival]
 }
 global_connect
 
-# port budgets follow the tree, so the constraints are read again once it exists
-set ::clock_tree_built 1
-read_sdc $::env(CTS_SDC_FILE)
+# timing repair with the SRAM pins on the tree
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

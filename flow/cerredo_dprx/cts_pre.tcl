@@ -3,6 +3,48 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
+# map gate, one copy for each row of map macros
+# One gate clocks all eight map engines and their SRAMs, spread over the 135 um of the map columns.
+# Its branch then came out two levels deeper than the rest of the tree: the map engines' registers
+# arrived at 327 to 356 ps at SS, against 280 to 326 ps for every other register. Each row of two
+# map engines (one lane) gets a copy of the gate with the same clock, enable and test enable, so that
+# each branch is a quarter of the size. The copies are named so that the constraints' gate pattern
+# (*u_map_gate?u_cell) finds them.
+set map_gate [$block findInst u_map_gate.u_cell]
+if {$map_gate eq "NULL"} {
+  error "cts_pre: no map gate u_map_gate.u_cell"
+}
+set map_clock [[$map_gate findITerm GCLK] getNet]
+set row_loads {}
+foreach iterm [$map_clock getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {![regexp {^gen_map\\?\[(\d+)\\?\]} [[$iterm getInst] getName] -> index]} {
+    error "cts_pre: map gate load [[$iterm getInst] getName] is outside the map engines"
+  }
+  dict lappend row_loads [expr {$index / 2}] $iterm
+}
+if {[lsort [dict keys $row_loads]] ne {0 1 2 3}} {
+  error "cts_pre: map gate loads fall in rows [lsort [dict keys $row_loads]], not 0 to 3"
+}
+foreach row {1 2 3} {
+  set copy [odb::dbInst_create $block [$map_gate getMaster] lane${row}_u_map_gate.u_cell]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$map_gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block lane${row}_map_clk]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach iterm [dict get $row_loads $row] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [$map_gate getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+}
+
 # the tree builder puts SRAM clock pins on a macro tree of their own, clocked well before the
 # registers. Take them off before the tree and hang them on the register tree after it.
 set ::sram_clock_pins {}

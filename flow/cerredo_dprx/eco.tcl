@@ -28,14 +28,32 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-# repair with every unchanged cell held, so that only new and resized cells move
+# repair with every unchanged cell held, so that only new and resized cells move. The fillers go
+# first, since the snapshot below must name only cells that outlive the repair.
+remove_fillers
+set block [ord::get_db_block]
 set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
+set before {}
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed $inst [[$inst getMaster] getName]
+    dict set placed [$inst getName] [[$inst getMaster] getName]
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+# the pins of each signal net, to find the nets whose pins the repair changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getId]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set net_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_before [$net getName] [net_pins $net]
   }
 }
-remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 if {$repair eq "hold"} {
@@ -43,17 +61,49 @@ if {$repair eq "hold"} {
 } else {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
-dict for {inst master} $placed {
-  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+# a cell that the repair removed is looked up by name and skipped
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
-dict for {inst master} $placed {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
+# The wires of every net whose pins were added, removed, resized or moved are taken off, so
+# that detailed routing routes them again from their new guides rather than around old wires.
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $net_before [$net getName]] || [dict get $net_before [$net getName]] ne [net_pins $net])} {
+    dict set touched $net 1
+  }
+}
+set destroyed 0
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched by the repair, wires of $destroyed taken off"
 global_route -end_incremental
 
 # routing

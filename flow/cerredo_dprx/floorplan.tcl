@@ -124,11 +124,42 @@ if {$maps != 8} {
 
 # pin channel of the inner column
 # The inner column's pins face the map engines across a 2 um halo only, and detailed routing found
-# no path to some of them (DRT-0255) wherever the column stood. Cells are kept out of a further
-# 4 um strip, so that its pins get a channel as the outer column's do.
+# no path to some of them (DRT-0255) wherever the column stood. The rows beside the column are cut
+# a further 4 um short, so that its pins get a channel as the outer column's do. The rows are cut
+# rather than covered by a placement blockage, since the tap step puts its end caps at each row's
+# end, and a blockage over them fails the placement check (DPL-0033).
 set pin_channel 4.0
-odb::dbBlockage_create $block [expr {round(($inner_x - 2.0 - $pin_channel) * $dbu)}] [expr {round($core_y * $dbu)}] \
-  [expr {round(($inner_x - 2.0) * $dbu)}] [expr {round(($core_y + 4 * $map_pitch) * $dbu)}]
+set strip_left [expr {round(($inner_x - 2.0 - $pin_channel) * $dbu)}]
+set strip_top [expr {round(($core_y + 4 * $map_pitch) * $dbu)}]
+set inner_left [expr {round($inner_x * $dbu)}]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $strip_top || [$box xMax] <= $strip_left || [$box xMin] >= $inner_left} {
+    continue
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_site [$row getSite]
+  set step [$row_site getWidth]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($strip_left - $x0) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $x0 $y $orient HORIZONTAL $west_sites $step
+  }
+  set east_x [expr {$x0 + (($inner_left - $x0 + $step - 1) / $step) * $step}]
+  set east_sites [expr {($x1 - $east_x) / $step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient HORIZONTAL $east_sites $step
+  }
+  incr cut_rows
+}
+if {$cut_rows == 0} {
+  error "no row was cut for the inner column's pin channel"
+}
 
 # pattern table
 # the table sits at the north edge with its pin edge on the core's centre line, so the pins face
