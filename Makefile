@@ -37,13 +37,14 @@ early:
 clean:
 	rm -rf build/*
 
-# every result from a clean checkout: layout, hand-off views, the sign-off run and the project's own checks.
-# Each step runs even when an earlier one fails, and the target fails if any did.
-signoff: layout views
+# every result from a clean checkout: layout and its ECO rounds, hand-off views, the sign-off run on
+# the ECO database and the project's own checks. Each step runs even when an earlier one fails, and
+# the target fails if any did.
+signoff: eco views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D run=$(ECO_RUN) || status=1; \
 	$(MAKE) --no-print-directory check-reset NETLIST=$(VIEWS_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-rate-switch NETLIST=$(VIEWS_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory -k timing-checks SPEF=$(VIEWS_DIR)/cerredo_dprx_ss.spef || status=1; \
 	exit $$status

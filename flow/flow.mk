@@ -134,7 +134,10 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_RUN) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(strip $(FLOW_DONT_USE))'
 
-eco:
+# the database that is signed off and handed over: the layout after its ECO rounds
+FINAL_RESULTS = $(ECO_RESULTS)
+
+eco: layout
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_0.odb

@@ -1,6 +1,6 @@
 # hand-off views
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_VARS ?= $(FLOW_OBJECTS)/vars.tcl
 VIEWS_DIR ?= build/views
 # placement writes estimated SPEF instead, for a trial on a database that is not routed yet

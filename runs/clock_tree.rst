@@ -89,6 +89,21 @@ instead gave 498 ps, and a BUFx12 from the level above gave 365 ps.
      - 11.5
      - 4,256
 
+   * - the same on run 7's placement (4 um pin channel)
+     - 342.7 / 345.5
+     - 265.0
+     - 90.6
+     - 265.0 to 336.7
+     - 14.6
+     - not repaired
+   * - map gate per row, SRAM feed by arrival (runs 8 on)
+     - 322.7 / 325.5
+     - see below
+     - 38.1
+     - see below
+     - 16.2
+     - 4,035
+
 The later floorplans widen the channel between the map columns
 (:doc:`routing`), and each new placement moved the tree by a few picoseconds.
 On the run 5 database the registers arrive at 291.4 to 326.8 ps and the SRAM
@@ -101,12 +116,34 @@ own: at SS the PHY input registers arrive at 303.1 to 315.4 ps and the trigger
 and status registers at 298.0 to 317.9 ps, a window of 11.5 ps about their
 mean (12.3 ps at FF).
 
-What was not done
------------------
+Map gate per row
+----------------
 
-The SRAM buffers could be fed a level higher, or placed nearer the level that
-feeds them, to bring the SRAM pins back to the registers' range. The trunk is
-routed with the other clock nets on M4 to M7. Holding it to M6 and M7 was not
-tried. The gates keep the root buffer that the tree builder
-puts behind each of them, since it builds a tree on every gate output, so the
-gated branches carry one stage more than the plan's budget assumed.
+Run 7's placement, with the inner column's pin channel, moved the map engines,
+and the same tree gave 90.6 ps of skew. Grouped by branch, the registers of
+the eight map engines arrived at 326.7 to 355.6 ps at SS in uhbr and every
+other register at 280.2 to 325.5 ps: the one map gate's branch, spread over
+the 135 um of the map columns, was two levels deeper than the rest. The SRAM
+buffers, fed two levels above the leaves in that trial, came at 265.0 to
+336.7 ps, so they set the early end.
+
+The clock step now copies the map gate once for each row of map macros, with
+the same clock, enable and test enable, so that each gate clocks the two map
+engines and two SRAMs of one lane. Each SRAM buffer is then fed from the net
+of its own tree whose driver arrives nearest to the registers' median less
+50 ps (the buffer stage measured before), with 1 ps of mismatch weighed as
+10 um of wire. On run 7's placement this gave 322.7 ps (uhbr) and 325.5 ps
+(hbr) of insertion at SS, 228.4 and 229.5 ps at FF, 38.1 ps of skew at SS
+(40.8 ps at FF) and a port window of 16.2 ps (19.3 ps at FF), all with
+placement parasitics and the clock wires on M5 (``make clock-report`` on the
+trial database). The tree and its repair added 4,035 hold buffers.
+
+What was not done
+------------------
+
+From run 8 on, every clock net that drives no register (the trunk and the
+branches) is routed on M6 and M7, and the leaf nets on the signal layers. The
+gates keep the root buffer that the tree builder puts behind each of them,
+since it builds a tree on every gate output, so the gated branches carry one
+stage more than the plan's budget assumed. The SRAM buffer stage is taken as
+50 ps for every SRAM, not timed for each one.

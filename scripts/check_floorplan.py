@@ -287,6 +287,29 @@ def pin_edge(inst):
     return "west" if west else "east"
 
 
+def pins_off_m4_tracks(block, inst):
+    """Count the instance's M4 pin shapes whose centre lies between two M4 tracks."""
+    layer = block.getDataBase().getTech().findLayer("M4")
+    grid = block.findTrackGrid(layer)
+    if grid is None or grid.getNumGridPatternsY() == 0:
+        raise SystemExit("check_floorplan: no M4 track grid")
+    origin, _count, step = grid.getGridPatternY(0)
+    # R0 and MY, the only orientations allowed, keep a shape's y, so its height is the macro's plus its own
+    base = inst.getBBox().yMin()
+    off = 0
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in iterm.getMTerm().getMPins():
+            for geometry in mpin.getGeometry():
+                if geometry.getTechLayer() is None or geometry.getTechLayer().getName() != "M4":
+                    continue
+                low, high = base + geometry.yMin(), base + geometry.yMax()
+                if (low + high) % 2 or ((low + high) // 2 - origin) % step:
+                    off += 1
+    return off
+
+
 def check_macros(report, block, site_width, row_height, dbu):
     core = block.getCoreArea()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -297,14 +320,17 @@ def check_macros(report, block, site_width, row_height, dbu):
             faults.append(f"{inst.getName()} is {inst.getOrient()}")
         if not inst.isFixed():
             faults.append(f"{inst.getName()} is not fixed")
-        if (box[0] - core.xMin()) % site_width or (box[1] - core.yMin()) % row_height:
-            faults.append(f"{inst.getName()} is off the placement grid")
+        if (box[0] - core.xMin()) % site_width:
+            faults.append(f"{inst.getName()} is off the site grid")
+        off_track = pins_off_m4_tracks(block, inst)
+        if off_track:
+            faults.append(f"{inst.getName()} has {off_track} M4 pins off the M4 tracks")
         if box[0] < core.xMin() or box[1] < core.yMin() or box[2] > core.xMax() or box[3] > core.yMax():
             faults.append(f"{inst.getName()} is outside the core")
         for other in macros:
             if other.getName() < inst.getName() and overlaps(box, box_of(other.getBBox())):
                 faults.append(f"{inst.getName()} overlaps {other.getName()}")
-    report.check("macros legal", not faults, f"{len(macros)} macros, R0 or MY, fixed, on the grid, apart" if not faults else "; ".join(faults[:4]))
+    report.check("macros legal", not faults, f"{len(macros)} macros, R0 or MY, fixed, on the site grid, M4 pins on the tracks, apart" if not faults else "; ".join(faults[:4]))
 
     maps = [inst for inst in macros if inst.getMaster().getName() == "fakeregfile_128x64"]
     columns = {}
@@ -318,7 +344,7 @@ def check_macros(report, block, site_width, row_height, dbu):
         if core.xMax() - outer[0].getBBox().xMax() >= site_width:
             layout.append("outer column not flush with the east core edge")
         for column in (inner, outer):
-            if column[0].getBBox().yMin() != core.yMin():
+            if column[0].getBBox().yMin() - core.yMin() >= row_height:
                 layout.append("column not set against the south edge")
             for lower, upper in zip(column, column[1:]):
                 if upper.getBBox().yMin() - lower.getBBox().yMax() >= row_height:

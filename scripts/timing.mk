@@ -1,7 +1,7 @@
 PYTHON ?= python3
 
 # database with a built clock tree, and its extracted parasitics where there are any
-TIMING_ODB ?= $(FLOW_RESULTS)/6_final.odb
+TIMING_ODB ?= $(FINAL_RESULTS)/6_final.odb
 SPEF ?=
 TIMING_DIR = build/timing/$(basename $(notdir $(TIMING_ODB)))
 TIMING_OPENROAD = openroad -no_init -no_splash -threads 1 -exit

@@ -3,9 +3,10 @@ design = "design.json"
 # a flat 51,000-cell block with nine SRAMs takes several times the stock time-outs
 patience = 3
 
-# the flow run whose layout is judged, as make's FLOW_RUN
+# the flow run whose layout is judged: make's FLOW_RUN after its ECO rounds (make eco), which
+# copies the synthesized netlist beside the final database
 [vars]
-run = "base"
+run = "base_eco"
 
 [files]
 synth = "build/flow/results/asap7/cerredo_dprx/$run/1_2_yosys.v"

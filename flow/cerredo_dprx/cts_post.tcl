@@ -103,8 +103,29 @@ dict for {sram pins} $srams {
   foreach {iterm root} $pins {
     $iterm connect $net
   }
+  # 2 um west of the pins, or at the end of the nearest row west of them where no row reaches there,
+  # as beside the map columns, which have no rows
   set pin_box [[lindex $pins 0] getBBox]
-  $buffer setLocation [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]
+  set buffer_x [expr {[$pin_box xMin] - 2 * $dbu}]
+  set buffer_y [$pin_box yMin]
+  set buffer_width [[$buffer getMaster] getWidth]
+  set row_end -1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$buffer_y < [$row_box yMin] || $buffer_y >= [$row_box yMax] || [$row_box xMin] > $buffer_x} {
+      continue
+    }
+    if {[$row_box xMax] > $row_end} {
+      set row_end [$row_box xMax]
+    }
+  }
+  if {$row_end < 0} {
+    error "cts_post: no row west of [$sram getName]'s clock pins"
+  }
+  if {$buffer_x + $buffer_width > $row_end} {
+    set buffer_x [expr {$row_end - $buffer_width}]
+  }
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clock pins on %s, fed from %s (driver at %.1f ps)" \
     [$sram getName] [$buffer getName] [$parent getName] $parent_arrival]

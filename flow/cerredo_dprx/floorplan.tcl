@@ -92,14 +92,54 @@ foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5} {
 # lane n's two maps share the nth row of both columns, interleave 0 in the inner column, which
 # follows the lane order of the phy pins on the west edge. Pins face west into the channel,
 # the outer column is flush with the east core edge, and both columns start at the south edge.
-# a macro is 124.4 rows tall and 154.8 sites wide, so each is stacked at a whole number of rows, and
-# the outer column stands 44 nm short of the core edge, to keep every macro on the placement grid.
+# The macros' pins are 24 nm squares on M4 at a pitch of three M4 tracks, so each macro stands where
+# its pins lie on the M4 tracks, and the columns are stacked at a whole number of M4 pitches. A map
+# macro is exactly 700 M4 pitches tall, so the columns abut with no gap. The earlier pitch of a whole
+# number of rows (33.75 um, 703.125 M4 pitches) put the pins of maps 2 to 7 6, 12 and 18 nm off the
+# tracks, and detailed routing found no path to pins of the inner column's off-track maps 2, 4 and 6
+# in four runs (DRT-0255), however much room their edge had. Each macro is 154.8 sites wide, so the
+# outer column stands 44 nm short of the core edge, to keep its x on the site grid.
 # The channel is 11.232 um, not 10.8. At 10.8 um the access points of the inner column's pins fell
 # on a gcell edge, where detailed routing found no path to them (DRT-0255). The extra 432 nm is a
 # whole number of sites and of M3 and M5 pitches, since a shift of 270 nm put the pins off the M3
 # tracks and left 47 of their nets open (DRT-0206).
 set channel 11.232
-set map_pitch [snap_up $map_height $row_height]
+# M4 tracks, and the offset of the macros' first M4 pin centre from their origin
+set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+set m4_origin [expr {$m4_origin / double($dbu)}]
+set m4_pitch [expr {$m4_step / double($dbu)}]
+proc first_pin_offset {master layer_name dbu} {
+  set offset ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne "NULL" && [[$geometry getTechLayer] getName] eq $layer_name} {
+          set centre [expr {([$geometry yMin] + [$geometry yMax]) / 2.0 / $dbu}]
+          if {$offset eq "" || $centre < $offset} {
+            set offset $centre
+          }
+        }
+      }
+    }
+  }
+  if {$offset eq ""} {
+    error "[$master getName] has no signal pin on $layer_name"
+  }
+  return $offset
+}
+# the lowest y at or above y0 where the master's M4 pins lie on the tracks. The values come as
+# arguments, since ORFS sources this script inside a procedure.
+proc on_m4_tracks {y0 master m4_origin m4_pitch dbu} {
+  set offset [first_pin_offset $master M4 $dbu]
+  set steps [expr {ceil(($y0 + $offset - $m4_origin) / $m4_pitch - 1e-9)}]
+  return [expr {$m4_origin + $steps * $m4_pitch - $offset}]
+}
+set map_pitch [snap_up $map_height $m4_pitch]
+set map_base [on_m4_tracks $core_y $map_master $m4_origin $m4_pitch $dbu]
 set outer_x [expr {$core_x + [snap_down [expr {$core_width - $map_width}] $site_width]}]
 set inner_x [expr {$core_x + [snap_down [expr {$outer_x - $core_x - $channel - $map_width}] $site_width]}]
 set maps 0
@@ -112,7 +152,7 @@ foreach inst [$block getInsts] {
   }
   set lane [expr {$index / 2}]
   set x [expr {$index % 2 ? $outer_x : $inner_x}]
-  set y [expr {$core_y + $lane * $map_pitch}]
+  set y [expr {$map_base + $lane * $map_pitch}]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -122,20 +162,25 @@ if {$maps != 8} {
   error "expected 8 map macros, found $maps"
 }
 
-# pin channel of the inner column
+# map columns free of cells
 # The inner column's pins face the map engines across a 2 um halo only, and detailed routing found
-# no path to some of them (DRT-0255) wherever the column stood. The rows beside the column are cut
-# a further 4 um short, so that its pins get a channel as the outer column's do. The rows are cut
-# rather than covered by a placement blockage, since the tap step puts its end caps at each row's
-# end, and a blockage over them fails the placement check (DPL-0033).
+# no path to some of them (DRT-0255) wherever the column stood, even with 4 um more kept free of
+# cells west of it (run 8). The global routes of the failing nets came from cells that the placer had
+# put in the channel between the columns, east of the inner column: they ran over the macro on M6
+# and had to drop to the M4 pin within the one gcell at the macro's west edge. The rows beside and
+# between the columns are therefore cut where the columns stand, 4 um short of the inner column's
+# halo, so that every map engine cell lies west of both columns, the inner column's pins face a free
+# strip, and the channel carries only the outer column's wires. The rows are cut rather than only
+# covered by a placement blockage, since the tap step puts its end caps at each row's end, and a
+# blockage over them fails the placement check (DPL-0033). The blockage over the cut area then
+# keeps global placement out of it, as over the keep-out.
 set pin_channel 4.0
 set strip_left [expr {round(($inner_x - 2.0 - $pin_channel) * $dbu)}]
-set strip_top [expr {round(($core_y + 4 * $map_pitch) * $dbu)}]
-set inner_left [expr {round($inner_x * $dbu)}]
+set strip_top [expr {round(($map_base + 4 * $map_pitch + 2.0) * $dbu)}]
 set cut_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $strip_top || [$box xMax] <= $strip_left || [$box xMin] >= $inner_left} {
+  if {[$box yMin] >= $strip_top || [$box xMax] <= $strip_left} {
     continue
   }
   set name [$row getName]
@@ -143,34 +188,33 @@ foreach row [$block getRows] {
   set row_site [$row getSite]
   set step [$row_site getWidth]
   set x0 [$box xMin]
-  set x1 [$box xMax]
   set y [$box yMin]
   odb::dbRow_destroy $row
   set west_sites [expr {($strip_left - $x0) / $step}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $row_site $x0 $y $orient HORIZONTAL $west_sites $step
   }
-  set east_x [expr {$x0 + (($inner_left - $x0 + $step - 1) / $step) * $step}]
-  set east_sites [expr {($x1 - $east_x) / $step}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient HORIZONTAL $east_sites $step
-  }
   incr cut_rows
 }
 if {$cut_rows == 0} {
-  error "no row was cut for the inner column's pin channel"
+  error "no row was cut beside the map columns"
 }
+odb::dbBlockage_create $block $strip_left [expr {round($core_y * $dbu)}] \
+  [expr {round($core_right * $dbu)}] $strip_top
 
 # pattern table
-# the table sits at the north edge with its pin edge on the core's centre line, so the pins face
-# the regenerator at the centre.
+# the table sits at the north edge, its pins on the M4 tracks, with its pin edge on the core's centre
+# line, so the pins face the regenerator at the centre.
 set tables 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $table_master} {
     continue
   }
   set x [expr {$core_x + [snap_down [expr {$core_width / 2}] $site_width]}]
-  set y [expr {$core_y + [snap_down [expr {$core_height - $table_height}] $row_height]}]
+  set y [on_m4_tracks [expr {$core_top - $table_height - $m4_pitch + 1e-6}] $table_master $m4_origin $m4_pitch $dbu]
+  if {$y + $table_height > $core_top + 1e-6} {
+    error "pattern table does not fit under the north core edge"
+  }
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -222,7 +266,7 @@ place_side $north M5 north $core_x $core_right $die_width $die_height
 
 # east edge, above the map columns
 set east [concat err_trigger status_lock [bus status_aligned 0 3] status_uhbr]
-place_side $east M4 east [expr {$core_y + 4 * $map_pitch}] $core_top $die_width $die_height
+place_side $east M4 east [expr {$map_base + 4 * $map_pitch}] $core_top $die_width $die_height
 
 # record of the derivation, for the floorplan check
 set record [open $::env(REPORTS_DIR)/floorplan.json w]
