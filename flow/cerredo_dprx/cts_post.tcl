@@ -61,20 +61,16 @@ puts [format "cts: register clock arrivals %.1f to %.1f ps, median %.1f ps" \
 # SRAM clock pins on a buffer of their own, fed from the net of their tree whose arrival suits
 # The macro clock pins load 25 fF each and lie up to 40 um from the leaf buffers, so on a shared
 # leaf they came 40 to 60 ps after the registers. A strong buffer beside the pins takes that load.
-# Fed from the nearest net one level above the leaves, the buffer stage (about 50 ps, its input wire
-# included) still made the SRAM pins the latest sinks, and fed two levels above, the earliest, since
-# the leaves of the tree stand at different depths. The buffer is therefore fed from the net of the
-# SRAM's own tree whose driver arrives nearest to the registers' median less that stage, the
-# nearer net where two are equally good.
-set sram_stage 50.0
-set srams {}
-foreach {iterm root} $::sram_clock_pins {
-  dict lappend srams [$iterm getInst] $iterm $root
-}
-dict for {sram pins} $srams {
-  lassign [$sram getLocation] x y
-  set root [lindex $pins 1]
+# Fed from the nearest net one level above the leaves, the buffer stage still made the SRAM pins the
+# latest sinks, and fed two levels above, the earliest, since the leaves of the tree stand at
+# different depths. The buffer is therefore fed from the net of the SRAM's own tree whose driver
+# arrives nearest to the registers' median less the buffer stage, the nearer net where two are
+# equally good. The stage is first taken as 50 ps, then measured for each SRAM once its buffer
+# stands, and the choice is made again with the measured stage: the outer column's buffers stand
+# west of the inner column, 25 um from their pins, and their stage came to about 80 ps.
+proc pick_parent {root x y stage target dbu} {
   set parent ""
+  set parent_arrival ""
   set best_cost -1
   foreach candidate [tree_nets $root] {
     set arrival [driver_arrival $candidate]
@@ -84,16 +80,28 @@ dict for {sram pins} $srams {
     lassign [[[$candidate getFirstOutput] getInst] getLocation] driver_x driver_y
     set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
     # one picosecond of mismatch weighs as much as 10 um of wire
-    set cost [expr {abs($arrival + $sram_stage - $target) + $distance / 10.0}]
+    set cost [expr {abs($arrival + $stage - $target) + $distance / 10.0}]
     if {$best_cost < 0 || $cost < $best_cost} {
       set parent $candidate
-      set best_cost $cost
       set parent_arrival $arrival
+      set best_cost $cost
     }
   }
   if {$parent eq ""} {
-    error "cts_post: no timed net in the tree of [$sram getName]"
+    error "cts_post: no timed net in a tree of SRAM clock pins"
   }
+  return [list $parent $parent_arrival]
+}
+
+set srams {}
+foreach {iterm root} $::sram_clock_pins {
+  dict lappend srams [$iterm getInst] $iterm $root
+}
+set sram_buffers {}
+dict for {sram pins} $srams {
+  lassign [$sram getLocation] x y
+  set root [lindex $pins 1]
+  lassign [pick_parent $root $x $y 50.0 $target $dbu] parent parent_arrival
   # built in odb, since insert_buffer stops on the parasitics that the tree step left (EST-0104)
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] sram_clkbuf_[incr sram_count]]
   set net [odb::dbNet_create $block sram_clknet_$sram_count]
@@ -127,8 +135,23 @@ dict for {sram pins} $srams {
   }
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clock pins on %s, fed from %s (driver at %.1f ps)" \
-    [$sram getName] [$buffer getName] [$parent getName] $parent_arrival]
+  dict set sram_buffers $sram [list $buffer [lindex $pins 0] $root $parent $parent_arrival]
+}
+
+# the stage of each buffer as built, and the choice made again with it
+estimate_parasitics -placement
+dict for {sram record} $sram_buffers {
+  lassign $record buffer pin_iterm root parent parent_arrival
+  lassign [$sram getLocation] x y
+  set pin [get_pins [$sram getName]/[[$pin_iterm getMTerm] getName]]
+  set stage [expr {[get_property $pin arrival_max_rise] - $parent_arrival}]
+  lassign [pick_parent $root $x $y $stage $target $dbu] new_parent new_arrival
+  if {$new_parent ne $parent} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $new_parent
+  }
+  puts [format "cts: %s clock pins on %s, stage %.1f ps, fed from %s (driver at %.1f ps, %.1f ps expected at the pins)" \
+    [$sram getName] [$buffer getName] $stage [$new_parent getName] $new_arrival [expr {$new_arrival + $stage}]]
 }
 global_connect
 
