@@ -36,7 +36,7 @@ FLOW_STAMP = $(PYTHON) scripts/flow_stamp.py $(FLOW_RESULTS) \
   --stage route 5_ $(addprefix $(FLOW_BLOCK)/,route.mk grt_pre.tcl) \
   --stage final 6_ $(FLOW_BLOCK)/final_pre.tcl
 
-.PHONY: flow-stamp flow-adopt synth floorplan place ci-place check-floorplan cts clock-report stage-timing route final gds layout eco picture flow-clean
+.PHONY: flow-stamp flow-adopt synth floorplan place ci-place check-floorplan cts clock-report stage-timing route final gds layout eco eco-rounds picture flow-clean
 
 # ORFS copies the SDC only when it runs Yosys, so a changed SDC replaces that copy here, which
 # makes ORFS read it again from the synthesized netlist on.
@@ -129,7 +129,7 @@ picture:
 # incrementally. The result is judged as a run of its own, which gets the final report and GDS.
 ECO_RUN = $(FLOW_RUN)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cerredo_dprx/$(ECO_RUN)
-ECO_ROUNDS = hbr:setup shift:hold
+ECO_ROUNDS = uhbr:ports hbr:setup shift:hold
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_RUN) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(strip $(FLOW_DONT_USE))'
@@ -137,7 +137,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
 # the database that is signed off and handed over: the layout after its ECO rounds
 FINAL_RESULTS = $(ECO_RESULTS)
 
+# eco builds the layout first; eco-rounds runs the rounds on the routed database as it stands
 eco: layout
+	$(MAKE) --no-print-directory eco-rounds
+
+eco-rounds:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_0.odb

@@ -40,6 +40,17 @@ stage = "layout"
 reason = "the flow swaps registers for scan flops after the floorplan and stitches eight chains after global placement"
 
 [[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words on word addresses, so the two low address bits are not decoded (register map in the interface document)"
+
+# synthesis re-encodes these enumerated state registers (Yosys fsm) and folds the registered 8b/10b
+# table lookup into registers ahead of the table, so they have no partner of the same name
+[[retimed]]
+registers = ["gen_decode*.u_rs_decoder.u_solver.target_q*", "gen_map*.u_map_engine.operation*", "u_comparator.active*", "u_link_regs.state*", "gen_decode*.u_symbol_decode.value*"]
+reason = "state machines re-encoded and a registered table lookup moved by synthesis"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
@@ -69,6 +80,12 @@ from = ["u_apb.select_uhbr*"]
 reason = "rate select into each leg's own word clock"
 
 [[crossing]]
+scheme = "other"
+from = ["u_clocks.u_rate_mux.uhbr_on*", "u_clocks.u_rate_mux.hbr_on*"]
+modes = ["shift"]
+reason = "in shift the test muxes clock the leg enables from scan_clk, while each leg's gate stays on its word clock, and the link test mux passes scan_clk, not the legs"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_clocks.u_rate_mux.uhbr_on*", "u_clocks.u_rate_mux.hbr_on*"]
 reason = "each leg enable into the other leg and into the apb domain"
@@ -83,7 +100,7 @@ reason = "in hbr the uhbr leg is closed and its enable stays low while clk_link 
 # apb and link handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req*", "u_apb.hold_request*"]
+from = ["u_apb.req", "u_apb.hold_request*"]
 reason = "request and hold into the link domain"
 
 [[crossing]]
@@ -93,7 +110,7 @@ reason = "held stable from before req rises until ack is seen"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_regs.ack*", "u_link_reset.u_hold_sync.q*"]
+from = ["u_link_regs.ack", "u_link_reset.u_hold_sync.q*"]
 reason = "acknowledge and hold acknowledge into the apb domain"
 
 [[crossing]]
@@ -103,7 +120,7 @@ reason = "held stable from before ack rises until req falls"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_comparator.locked*", "u_comparator.in_sync*", "u_deskew.deskewed*", "gen_lane*u_frontend.aligned*", "u_link_reset.datapath_rst*"]
+from = ["u_comparator.locked*", "u_comparator.checked_word*", "u_deskew.deskewed*", "gen_lane*u_frontend.aligned*", "u_link_reset.datapath_rst*"]
 reason = "link status bits, each read alone in the apb domain"
 
 [power]

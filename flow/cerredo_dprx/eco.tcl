@@ -10,6 +10,9 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(FLOW_ECO_IN)
+# a net named as an instance (each scan lockup latch's output) is renamed in the database, since the
+# netlist that sign-off writes from it must be legal Verilog
+source [file join [file dirname [info script]] views_names.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # One mode a session. A later read_sdc would keep the exceptions of the one before, and the
@@ -32,6 +35,7 @@ report_worst_slack -min
 # first, since the snapshot below must name only cells that outlive the repair.
 remove_fillers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set placed {}
 set before {}
 foreach inst [$block getInsts] {
@@ -58,8 +62,46 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 if {$repair eq "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-} else {
+} elseif {$repair eq "setup"} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+} elseif {$repair eq "ports"} {
+  # A buffer between every port and the logic it meets. The flow's port buffering ran before scan
+  # stitching, when the scan inputs had no load, and it leaves out the clock inputs, so these met
+  # their logic directly. Each buffer stands beside its port.
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+      set master [[[lindex $loads 0] getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        continue
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
+    set cell BUFx4_ASAP7_75t_SL
+    if {[$net getSigType] ne "CLOCK"} {
+      set cell BUFx2_ASAP7_75t_L
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    incr buffered
+  }
+  puts "eco: $buffered input ports buffered"
+} else {
+  error "eco: unknown repair $repair"
 }
 # a cell that the repair removed is looked up by name and skipped
 dict for {name master} $placed {
