@@ -117,7 +117,7 @@ layout: gds
 
 # layout picture for the run records, drawn by KLayout's own Python from the final DEF
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-PICTURE_DEF = $(FLOW_RESULTS)/6_final.def
+PICTURE_DEF = $(FINAL_RESULTS)/6_final.def
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
 
@@ -125,11 +125,12 @@ picture:
 	$(KLAYOUT_PYTHON) flow/cerredo_dprx/layout_picture.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) \
 	  --out runs/layout.png
 
-# ECO rounds on the finished layout, one mode and one kind of repair a session, each routed
-# incrementally. The result is judged as a run of its own, which gets the final report and GDS.
+# ECO rounds on the finished layout, one mode and one kind of repair a session, each placing its
+# changes only. The database after the last round is routed again by the flow's own route steps,
+# and gets the final report and GDS as a run of its own.
 ECO_RUN = $(FLOW_RUN)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cerredo_dprx/$(ECO_RUN)
-ECO_ROUNDS = uhbr:ports hbr:setup shift:hold
+ECO_ROUNDS = uhbr:ports hbr:setup uhbr:hold hbr:hold shift:hold
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_RUN) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(strip $(FLOW_DONT_USE))'
@@ -142,8 +143,9 @@ eco: layout
 	$(MAKE) --no-print-directory eco-rounds
 
 eco-rounds:
+	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/4_cts.sdc $(ECO_RESULTS)/
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_0.odb
 	round=0; \
 	for step in $(ECO_ROUNDS); do \
@@ -153,9 +155,10 @@ eco-rounds:
 	  [ -f $(ECO_RESULTS)/eco_$$((round + 1)).odb ] || exit 1; \
 	  round=$$((round + 1)); \
 	done; \
-	cp $(ECO_RESULTS)/eco_$$round.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS_ECO) do-6_report do-6_final.sdc do-gds
+	FLOW_ECO_IN=$(ECO_RESULTS)/eco_$$round.odb FLOW_ECO_OUT=$(ECO_RESULTS)/4_cts.odb \
+	  $(FLOW_OPENROAD) flow/cerredo_dprx/eco_unroute.tcl
+	$(ORFS_ECO) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

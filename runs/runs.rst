@@ -67,7 +67,7 @@ included.
      - not measured
      - :doc:`clock_tree`, :doc:`routing`
    * - 6
-     - running when written
+     - floorplan, stopped at the end of a session
      -
      -
      -
@@ -75,6 +75,42 @@ included.
      -
      -
      - :doc:`routing`
+   * - 7
+     - placement (after DPL-0033 with a blockage)
+     - +123.7 (hbr +136.5) at placement
+     - 0
+     - +14.5 at placement
+     - not run
+     - not run
+     - not measured
+     - :doc:`routing`
+   * - 8
+     - detailed route, stopped (DRT-0255)
+     - +41.1 (hbr -34.4)
+     - 0 (hbr -1,742.5)
+     - +14.1 (shift -128.7)
+     - 0
+     - not run
+     - not measured
+     - :doc:`clock_tree`, :doc:`routing`
+   * - 9
+     - detailed route, stopped (DRT-0255)
+     - +92.8 (hbr +196.2) at placement
+     - 0
+     - +5.9 at placement
+     - 0
+     - not run
+     - not measured
+     - :doc:`clock_tree`, :doc:`routing`
+   * - 10
+     - GDS
+     - hbr -26.8 (95 endpoints)
+     - hbr -1,286
+     - shift -118.9 (removal shift -14.2)
+     - 0
+     - 0 in detailed routing; deck not run (GDS removed)
+     - not recorded
+     - :doc:`routing`, :doc:`signoff`
 
 Runs 3 and 4 share their floorplan, placement and clock tree, so their clock
 tree figures are equal. Run 1 wrote to the same folder as a CI test of another

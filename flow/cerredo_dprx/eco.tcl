@@ -58,7 +58,6 @@ foreach net [$block getNets] {
     dict set net_before [$net getName] [net_pins $net]
   }
 }
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 if {$repair eq "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -117,8 +116,11 @@ dict for {name master} $placed {
     $inst setPlacementStatus PLACED
   }
 }
-# The wires of every net whose pins were added, removed, resized or moved are taken off, so
-# that detailed routing routes them again from their new guides rather than around old wires.
+# The wires of every net whose pins were added, removed, resized or moved are taken off, so that
+# the next round's extraction does not read wires that no longer fit. The rounds place only: the
+# layout is routed again once after the last round (flow/flow.mk, eco-rounds), since detailed
+# routing of a routed database after the first round went from hundreds of thousands to over a
+# million violations within one pass and was stopped.
 set touched {}
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -146,12 +148,6 @@ foreach net [dict keys $touched] {
   }
 }
 puts "eco: [dict size $touched] nets touched by the repair, wires of $destroyed taken off"
-global_route -end_incremental
-
-# routing
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc [file rootname $::env(FLOW_ECO_OUT)].drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(FLOW_ECO_OUT)

@@ -1,4 +1,5 @@
 import argparse
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -31,8 +32,19 @@ def main():
         view.set_layer_properties(layer, properties)
         layer.next()
 
-    view.zoom_fit()
-    box = view.box()
+    # the view is the die area that the DEF states, so that labels and pins outside it do not widen it
+    with open(args.def_file) as handle:
+        text = handle.read(200000)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise SystemExit("layout_picture: no UNITS or DIEAREA in the DEF")
+    scale = int(units.group(1))
+    x0, y0, x1, y1 = (int(value) / scale for value in die.groups())
+    margin = 0.02 * (x1 - x0)
+    box = db.DBox(x0 - margin, y0 - margin, x1 + margin, y1 + margin)
+    view.set_config("text-visible", "false")
+    view.zoom_box(box)
     height = round(args.width * box.height() / box.width())
     view.save_image(args.out, args.width, height)
 
