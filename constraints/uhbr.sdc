@@ -69,11 +69,22 @@ set_load 10 [all_outputs]
 
 # phy data, at the pin
 # The PHY launches the data on the word-clock edge as it reaches the clock pin, after the clock's
-# own driver, so the delays count from the clock's arrival at that pin (reference pin), not from its
-# ideal source: against the source they were the driver's delay (67 ps at SS) too small.
+# own driver, so once the tree is built the delays count from the clock's arrival at the first pin
+# behind that port (reference pin), not from its ideal source: against the source they were the
+# driver's delay (67 ps at SS) too small. A port itself as the reference left the inputs untimed.
+proc at_clock_pin {port} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $port]
+  }
+  set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+  if {![llength $loads]} {
+    error "at_clock_pin: $port drives no pin"
+  }
+  return [list -clock $port -reference_pin [lindex $loads 0]]
+}
 set phy_data [get_ports phy_rx_data*]
-set_input_delay -clock clk_uhbr -reference_pin [get_ports clk_uhbr] -max 400 $phy_data
-set_input_delay -clock clk_uhbr -reference_pin [get_ports clk_uhbr] -min 60 $phy_data
+set_input_delay {*}[at_clock_pin clk_uhbr] -max 400 $phy_data
+set_input_delay {*}[at_clock_pin clk_uhbr] -min 60 $phy_data
 
 # link_rst_n asserts without a clock and reaches only reset synchronizers, so it is bounded instead of budgeted
 set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n]
