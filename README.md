@@ -59,14 +59,23 @@ OpenROAD and Python 3. The test command is `make ci`.
 | Command | What it does |
 |---|---|
 | `make ci` | elaboration, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make signoff` | the whole layout from a clean checkout, the hand-off views, the whole sign-off run and the project's own checks |
-| `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS |
-| `make views` | GDS, LEF abstract, netlists, SPEF per corner, SDC per mode and a Liberty model per mode and corner in `build/views/` |
+| `make signoff` | the whole layout and its ECO rounds from a clean checkout, the hand-off views, the whole sign-off run on the ECO database and the project's own checks |
+| `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS (run `base`, or `FLOW_RUN=name`) |
+| `make eco` | `make layout`, then the ECO rounds (port buffers, hbr setup, hold in each mode), each placing its changes, and one more pass of the route, final and GDS steps; the result, run `base_eco`, is what is signed off and handed over |
+| `make eco-rounds` | the ECO rounds alone, on the routed database as it stands |
+| `make views` | GDS, LEF abstract, netlists, SPEF per corner, SDC per mode and a Liberty model per mode and corner in `build/views/`, from the ECO database |
+| `make picture` | `runs/layout.png` from the ECO database's DEF |
+| `make flow-adopt` | stamps the present stage results as made from the present inputs, for results made before the stamps existed |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make check-reset`, `check-scan`, `check-rate-switch` | the four-state reset simulation, the scan shift simulation and the rate-switch netlist simulation |
 | `make timing-checks` | clock insertion, skew and port-register window to every flop and SRAM pin, SLVT share and the clock-gating table |
 
 There is one level, so flat timing across a hierarchy does not apply.
+
+Each flow stage has a content stamp over its inputs (`scripts/flow_stamp.py`):
+a stage whose inputs are unchanged keeps its results whatever the files'
+dates, and a changed input removes that stage's results and those of every
+later stage, so that ORFS runs them again.
 
 ## Contents
 
