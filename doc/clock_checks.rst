@@ -141,29 +141,38 @@ may be left untimed, since its output is blocked by the test mux.
 
 .. gating table begins
 
-This table was written by ``scripts/gating_table.py`` from the timing of ``build/timing/trial/4_1_cts.odb`` with estimated parasitics.
+This table was written by ``scripts/gating_table.py`` from the timing of ``/work/main/build/flow/results/asap7/cerredo_dprx/base_eco/6_final.odb`` with parasitics from ``build/views/cerredo_dprx_ss.spef``.
 
 ==========================================  ============  =====  =============  ============  =============  ============
 Gate                                        Kind          Mode   Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 ==========================================  ============  =====  =============  ============  =============  ============
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg  uhbr   992.4          147.9         1086.5         78.6
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg  hbr    985.4          147.9         1079.5         78.6
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg  shift  873.7          not timed     934.2          not timed
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg  uhbr   501.7          318.8         725.1          176.9
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg  hbr    494.7          318.8         718.1          176.9
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg  shift  617.3          not timed     807.2          not timed
-``gen_gate[1].u_lane_gate.u_cell``          lane gate     uhbr   595.7          271.9         748.3          155.4
-``gen_gate[1].u_lane_gate.u_cell``          lane gate     hbr    823.2          271.9         975.8          155.4
-``gen_gate[1].u_lane_gate.u_cell``          lane gate     shift  9325.7         271.9         9478.3         155.4
-``gen_gate[2].u_lane_gate.u_cell``          lane gate     uhbr   600.5          267.2         751.7          151.9
-``gen_gate[2].u_lane_gate.u_cell``          lane gate     hbr    828.0          267.2         979.2          151.9
-``gen_gate[2].u_lane_gate.u_cell``          lane gate     shift  9330.5         267.2         9481.7         151.9
-``gen_gate[3].u_lane_gate.u_cell``          lane gate     uhbr   603.6          264.3         755.6          149.3
-``gen_gate[3].u_lane_gate.u_cell``          lane gate     hbr    831.1          264.3         983.1          149.3
-``gen_gate[3].u_lane_gate.u_cell``          lane gate     shift  9333.6         264.3         9485.6         149.3
-``u_map_gate.u_cell``                       map gate      uhbr   541.9          317.6         702.3          187.3
-``u_map_gate.u_cell``                       map gate      hbr    769.4          317.6         929.8          187.3
-``u_map_gate.u_cell``                       map gate      shift  9271.9         317.6         9432.3         187.3
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg  uhbr   850.0          275.9         1008.5         150.2
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg  hbr    843.0          275.9         1001.5         150.2
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg  shift  731.1          not timed     858.4          not timed
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg  uhbr   418.5          439.5         677.5          236.7
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg  hbr    411.5          439.5         670.5          236.7
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg  shift  530.7          not timed     759.8          not timed
+``gen_gate[1].u_lane_gate.u_cell``          lane gate     uhbr   639.1          239.2         767.1          139.2
+``gen_gate[1].u_lane_gate.u_cell``          lane gate     hbr    866.6          239.2         994.6          139.2
+``gen_gate[1].u_lane_gate.u_cell``          lane gate     shift  9369.1         239.2         9497.1         139.2
+``gen_gate[2].u_lane_gate.u_cell``          lane gate     uhbr   632.3          245.7         764.5          139.4
+``gen_gate[2].u_lane_gate.u_cell``          lane gate     hbr    859.8          245.7         992.0          139.4
+``gen_gate[2].u_lane_gate.u_cell``          lane gate     shift  9362.3         245.7         9494.5         139.4
+``gen_gate[3].u_lane_gate.u_cell``          lane gate     uhbr   643.2          236.0         777.0          131.0
+``gen_gate[3].u_lane_gate.u_cell``          lane gate     hbr    870.7          236.0         1004.5         131.0
+``gen_gate[3].u_lane_gate.u_cell``          lane gate     shift  9373.2         236.0         9507.0         131.0
+``lane1_u_map_gate.u_cell``                 map gate      uhbr   594.1          269.8         732.8          153.0
+``lane1_u_map_gate.u_cell``                 map gate      hbr    821.6          269.8         960.3          153.0
+``lane1_u_map_gate.u_cell``                 map gate      shift  9324.1         269.8         9462.8         153.0
+``lane2_u_map_gate.u_cell``                 map gate      uhbr   617.9          243.3         751.9          131.8
+``lane2_u_map_gate.u_cell``                 map gate      hbr    845.4          243.3         979.4          131.8
+``lane2_u_map_gate.u_cell``                 map gate      shift  9347.9         243.3         9481.9         131.8
+``lane3_u_map_gate.u_cell``                 map gate      uhbr   610.1          255.5         751.5          140.2
+``lane3_u_map_gate.u_cell``                 map gate      hbr    837.6          255.5         979.0          140.2
+``lane3_u_map_gate.u_cell``                 map gate      shift  9340.1         255.5         9481.5         140.2
+``u_map_gate.u_cell``                       map gate      uhbr   609.5          251.1         742.6          139.3
+``u_map_gate.u_cell``                       map gate      hbr    837.0          251.1         970.1          139.3
+``u_map_gate.u_cell``                       map gate      shift  9339.5         251.1         9472.6         139.3
 ==========================================  ============  =====  =============  ============  =============  ============
 
 A gate marked not timed has a clock that does not reach clk_link in that mode.

@@ -138,6 +138,17 @@ of its own tree whose driver arrives nearest to the registers' median less
 placement parasitics and the clock wires on M5 (``make clock-report`` on the
 trial database). The tree and its repair added 4,035 hold buffers.
 
+Routed trees
+------------
+
+With the parasitics extracted after routing (``make check-clock-tree`` with
+the flow's SPEF), run 11 had 300.6 ps (uhbr) and 302.6 ps (hbr) of insertion
+at SS, 58.6 ps of skew and an 18.4 ps port window. The ECO rounds then put a
+buffer behind each word-clock port, and ``base_eco`` has 325.1 and 327.6 ps at
+SS (215.5 and 216.5 ps at FF), 58.5 ps of skew at SS (41.0 ps at FF) and a
+port window of 15.1 ps (12.4 ps at FF), all within the budget
+(``make timing-checks`` with the hand-off SPEF gave the same figures).
+
 What was not done
 ------------------
 

@@ -111,14 +111,55 @@ included.
      - 0 in detailed routing; deck not run (GDS removed)
      - not recorded
      - :doc:`routing`, :doc:`signoff`
+   * - 11
+     - GDS
+     - not judged by sign-off
+     - not judged
+     - not judged
+     - 0
+     - 0 in detailed routing
+     - 11,665 (55% of the core)
+     - :doc:`clock_tree`, this page
+   * - ``base_eco``
+     - GDS after ECO rounds and a second route
+     - +17.0 (hbr -18.0, 76 endpoints)
+     - hbr -711.6
+     - +11.2 (FF), every mode
+     - 0
+     - 612 M8.S.1 and 39 V6.S.1-2-3 (deck); 0 in detailed routing
+     - cell area 7,994.7 (sign-off)
+     - :doc:`signoff`
+
+Run 10 was the first to route clean: with every SRAM pin on an M4 track,
+detailed routing ended with no violation after five passes (8,109, 803, 345,
+10 and 0) in 39 minutes, and the final report, fill and GDS followed. The
+project's clock step was then changed (each SRAM buffer fed again with its
+measured stage), and the content stamps removed run 10's clock tree and
+routing, as they should when a stage's script changes. Sign-off had copied its
+final database before that and judged it without the GDS, so DRC and LVS did
+not run; :doc:`signoff` lists what it found. Run 11 took run 10's floorplan
+and placement with the changed clock step, and routed clean in seven passes
+(8,070, 743, 410, 15, 1, 1 and 0) in 38 minutes, with no overflow at global
+route (M2 33.2%, M3 35.3%, M4 to M7 under 12%). With extracted parasitics its
+clock tree had 300.6 ps (uhbr) and 302.6 ps (hbr) of insertion at SS, 203.2
+and 204.0 ps at FF, 58.6 ps of skew at SS (44.5 ps at FF) and a port window of
+18.4 ps (``make check-clock-tree`` on the final database with the flow's SPEF).
+
+The ECO rounds (``make eco-rounds``) ran on run 11's routed database, each in a
+session of its own with parasitics extracted from the routed wires: a buffer
+at 143 input ports, hbr setup (29 cells resized), uhbr hold (188 buffers), hbr
+hold (1 buffer) and shift hold. The port round took only BUF cells for port
+buffers, so ports whose only load was a hold-repair delay cell got one too;
+sign-off had found 9 ports without a buffer. Detailed routing of the routed
+database after the first round was stopped: within one pass it had gone from
+583,448 to 1,283,832 violations. The rounds therefore place only, and the
+database after the last one runs through the flow's global route, detailed
+route, fill, final report and GDS steps again, as run ``base_eco``.
 
 Runs 3 and 4 share their floorplan, placement and clock tree, so their clock
 tree figures are equal. Run 1 wrote to the same folder as a CI test of another
-checkout, which shares the build link, and every later run uses
-``FLOW_RUN=layout`` for that reason. The hbr setup misses are the scan_en paths
-into the apb registers, which fall under the link-to-apb crossing bound, and
-the shift hold misses are apb-to-link capture paths. Both are left to the ECO
-rounds (``make eco``), which have not run on a routed database. A trial of the
-hbr round's repair on run 4's globally routed database, with placement
-parasitics in place of extracted ones, resized 22 cells on the scan_en tree
-and took hbr setup from -52.9 ps to +10.2 ps. Its routing half was not tried.
+checkout, which shares the build link, and runs 2 to 10 use
+``FLOW_RUN=layout`` for that reason; run 11 uses the default ``base``. In
+runs 2 to 10 the hbr setup misses are the scan_en paths into the apb
+registers, which fall under the link-to-apb crossing bound, and the shift hold
+misses are apb-to-link capture paths; the ECO rounds above are their repair.

@@ -1,0 +1,105 @@
+Sign-off runs
+=============
+
+Each excerpt below is copied from the output of ``signoff run
+signoff/cerredo_dprx.toml`` on the database named. The whole reports stay in
+the build folder and are not committed.
+
+Run 10, final database without GDS
+----------------------------------
+
+``signoff run signoff/cerredo_dprx.toml -D run=layout``. The flow had removed
+run 10's GDS before sign-off reached it (see :doc:`runs`), so DRC and LVS did
+not run. The final netlist that sign-off wrote from the database named each
+scan lockup latch and the net on its output alike, so every check that reads
+that netlist stopped::
+
+   ERROR rtl   ... ERROR: Cannot add cell `\scan_lockup_0_0' because a signal
+               with the same name was already created
+
+The ECO rounds now rename such nets in the database. The checks that ran
+found::
+
+   FAIL  electrical   fail port_buffers: 9 ports meet logic with no buffer or pad
+                      between: clk_hbr, clk_uhbr, scan_in[0], scan_in[5], scan_in[7] and 4 more
+   FAIL  slack        fail removal/shift/SS: -0.014232 ns, link_rst_n to
+                      u_clocks.u_link_reset_sync.first_stage$_DFF_PN0_/RESETN
+                      fail setup/hbr/SS: -0.026844 ns, scan_en to u_apb.req_wdata[7]$_DFFE_PP_/SE;
+                      95 of 27720 endpoints miss
+                      fail hold/shift/SS: -0.11891 ns, u_apb.hold_request$_SDFF_PN1_/QN to
+                      u_link_reset.u_hold_sync.first_stage$_DFF_PN0_/D; 25 of 27716 endpoints miss
+                      fail hold/shift/FF: -0.097934 ns, u_apb.req$_SDFFE_PN0P_/QN to
+                      u_link_regs.u_req_sync.first_stage$_DFF_P_/D; 170 of 27716 endpoints miss
+   FAIL  sdc          fail input_delay/uhbr: phy_rx_data[0] ... and 77 more: [-0.007253, 0.3327] ns
+                      against the pin edge at SS (min at most 0.06, max at least 0.4)
+   PASS  placement, size, grid, design, macros, routing, bench, corners, mutants,
+         constrained, clocks, exceptions, goals
+
+A copy of the same database with the lockup nets renamed (``-D run=run10fix``,
+``--only size,equiv,rtl,structure,crossings,gatesim``) then gave::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  rtl          fail registers: 1135 of 9163 registers' next states differ from the RTL
+   FAIL  structure    fail unread_input: apb_paddr[0], apb_paddr[1]
+   FAIL  crossings    9 of 17 items passed
+
+The rtl misses came from state registers that synthesis re-encodes
+(``target_q``, ``operation``, ``active``, ``state``) and from the registered
+8b/10b lookup that it moves ahead of the table, which had no partner of the
+same name; the crossing misses from patterns that gave the handshake data to
+the synchronizer entries, a status bit without an entry and the leg enables in
+shift. With those listed in the configuration, the same copy gave::
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    18 of 18 items passed
+   PASS  rtl          7 of 7 items passed
+         note: not a full proof: 5 of 28452 compare points rest on 20000 random cycles
+
+The PHY data delays were changed after the sdc finding (see the constraints'
+comments).
+
+First full pass, run ``base_eco``
+---------------------------------
+
+``signoff run signoff/cerredo_dprx.toml -j 8 --record`` on run 11 after its
+ECO rounds and second route. It wrote ``runs/signoff.csv``::
+
+   PASS  lock, placement, size, grid, structure, design, lvs, parasitics,
+         corners, macros, equiv, routing, power, crossings, constrained,
+         clocks, exceptions, bench, ir, coverage, gatesim, rtl, mutants, goals
+   N/A   frozen, rebuilt, antenna (the kit has no antenna rules), levels,
+         faults, record (15 figures written, not compared)
+   FAIL  electrical   fail port_buffers: 4 ports meet logic with no buffer or pad
+                      between: scan_out[0], scan_out[1], scan_out[2], scan_out[4]
+   FAIL  slack        fail setup/hbr/SS: -0.018048 ns (at least 0), scan_en to
+                      u_apb.prdata[18]$_SDFFE_PN0P_/SE; 76 of 27720 endpoints miss,
+                      by 0.7116 ns in all
+                      fail pending/hold/shift/*: nothing fails under the pending
+                      row cerredo_dprx:slack:hold/shift/*: remove the row
+   FAIL  sdc          fail input_delay/uhbr: phy_rx_data[0] ... and 77 more:
+                      [-0.02066, 0.3193] ns against the pin edge at SS
+                      fail input_delay/hbr: [-0.02277, 0.4112] ns against the pin edge at SS
+   FAIL  drc          fail rule/M8.S.1: 612 of 'Min. spacing between two M8' edges,
+                      when both edges are >= 80 nm : 40nm' at (92.61, 69.88) ...
+                      fail rule/V6.S.1-2-3: 39 of 'Min. spacing between V6 : 45nm'
+                      at (84.51, 100.56) ...
+   figures: synth_cells=50898 die_area_um2=22642 core_area_um2=21355
+            cell_area_um2=7994.7 wire_length_um=2.8747e+05 power_mw=93.694
+            setup_slack_ns=-0.018048 hold_slack_ns=0.011212
+   SIGNOFF FAIL cerredo_dprx (not signed off): 24 passed; failed: drc, slack,
+   electrical, sdc
+
+Worst slack by mode at SS: setup +17.0 ps (uhbr), -18.0 ps (hbr), +530.7 ps
+(shift); hold +35.9 ps at SS and +11.2 ps at FF in every mode. Static drop:
+VDD 1.90% (13.3 mV), VSS 1.47% (10.3 mV). The shift hold misses of every
+earlier run (down to -162.8 ps before the shift round) are gone, and so are
+the removal miss of run 10 and the 9 unbuffered inputs.
+
+The sdc finding is the PHY data delays. Without a reference pin sign-off read
+them 67 ps (run 10) short of the pin edge, and with the first pin behind the
+clock port as reference (the constraints of this run) 81 ps short. The
+constraints now name the clock port itself as reference once the tree is
+built, which passed the sdc check on run 10's database. OpenSTA takes the
+clock's arrival at that port as the ideal source, so the timing is the same as
+without a reference; what sign-off measures as the pin edge was not worked out.

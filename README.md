@@ -12,14 +12,23 @@ is hardened flat on ASAP7 as `cerredo_dprx`, with three modes on one layout
 
 ![block layout](runs/layout.png)
 
-**Status: not signed off.** The RTL, the testbench, coverage and mutants pass,
-and the flow reaches detailed routing. Two routing runs stopped on pin access
-at the inner map column, and the run with the widened channel that follows
-them had not finished when this README was written. The hand-off views and the
-whole sign-off run are not done yet. Open items stand in
-[signoff/pending](signoff/pending) and the runs in [runs/](runs/runs.rst).
-The picture shows the block at global placement (cells blue, SLVT cells
-orange, SRAMs green, the PLL keep-out red), drawn by `make placement-picture`.
+**Status: not signed off.** The RTL, the testbench, coverage and mutants pass.
+The first full pass reached GDS: flow run 11 routed clean, went through ECO
+rounds and a second route as run `base_eco`, and the whole sign-off run on
+that database ended SIGNOFF FAIL with 24 checks passed and four failed: DRC
+(612 M8 and 39 V6 spacing errors in the power grid's via arrays), slack
+(-18.0 ps setup at SS in hbr, scan_en into the apb registers), electrical
+(four scan outputs without an output buffer) and sdc (the PHY data delays
+against the pin edge; the constraints were changed after that run, and the
+result of checking them again is in runs/signoff.rst). Every open item stands
+in [signoff/pending](signoff/pending), the runs in [runs/](runs/runs.rst) and
+the sign-off excerpts in [runs/signoff.rst](runs/signoff.rst). The picture
+shows the routed block of `base_eco` without its supply straps and rails,
+drawn by `make picture`.
+
+**RTL freeze.** The RTL is frozen at commit 85dfbf8, where it last changed. The
+first full pass called for no RTL change; from here on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -30,24 +39,29 @@ orange, SRAMs green, the PLL keep-out red), drawn by `make placement-picture`.
 | Bench runs on the RTL | all pass | 12 of 12 | `make bench` |
 | Line and branch coverage | 90% | 99.36% lines, 99.01% branches | `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | `make bench` |
-| Cells | about 50,000 | 51,006 at synthesis | runs/trial_synthesis.rst |
+| Cells | about 50,000 | 50,898 at synthesis | sign-off, `base_eco` |
 | Trigger latency | 8 link cycles | 5 (bench assertion at the largest skew) | bench run `skew` |
-| Setup slack at SS, uhbr / hbr / shift | 0 ps | +94 / +166 / +873 ps at placement | `make place` |
-| Setup and hold after the tree | 0 ps | uhbr +19.8 / +7.0 ps; hbr setup -55.7 ps; shift hold -138.3 ps | run 4, runs/runs.rst |
-| Clock insertion at SS, uhbr / hbr | 350 ps | 350.6 / 355.7 ps (344.5 / 349.5 in run 2) | run 4, runs/clock_tree.rst |
-| Clock skew at SS | 80 ps | 57.6 ps | run 4, runs/clock_tree.rst |
-| Port-register window | 25 ps | 11.8 ps | run 4, runs/clock_tree.rst |
-| SLVT share of cells | 35% | 7.0% after global route (11.3% at synthesis) | run 4 |
-| Utilization outside the keep-out | 54% | 53.8% at placement | `make check-floorplan` |
-| Static IR drop per rail | 3% | not measured yet | |
-| Global route overflow | 0 | 0 | runs 2 to 4, runs/routing.rst |
-| DRC, LVS, antennas | clean | not run yet | |
+| Setup slack at SS, uhbr / hbr / shift | 0 ps | +17.0 / -18.0 / +530.7 ps | sign-off, `base_eco` |
+| Hold slack, worst of SS, TT and FF, every mode | 0 ps | +11.2 ps (FF) | sign-off, `base_eco` |
+| Clock insertion at SS, uhbr / hbr | 350 ps | 325.1 / 327.6 ps | `make timing-checks`, `base_eco` |
+| Clock skew at SS / FF | 80 ps | 58.5 / 41.0 ps | `make timing-checks`, `base_eco` |
+| Port-register window at SS / FF | 25 ps | 15.1 / 12.4 ps | `make timing-checks`, `base_eco` |
+| SLVT share of cells | 35% | 6.97% | `make timing-checks`, `base_eco` |
+| Utilization outside the keep-out | 54% | 53.8% at placement | `make check-floorplan`, run 11 |
+| Die | from 54% utilization, 1.2 times as tall as wide | 137.70 x 164.43 um, 22,642 um2 | sign-off, specification |
+| Static IR drop, VDD / VSS | 3% | 1.90% / 1.47% | sign-off, `base_eco` |
+| Power at 1.0 GHz, workload | none set | 93.7 mW | sign-off, `base_eco` |
+| Global route overflow | 0 | 0 | run 11 and `base_eco`, runs/routing.rst |
+| DRC | clean | 612 M8.S.1 and 39 V6.S.1-2-3 errors | sign-off, `base_eco` |
+| LVS | clean | clean | sign-off, `base_eco` |
+| Antennas | clean | no rules in the kit (not applicable) | sign-off |
+| Scan shift, 8 chains on the final database | exact | 8,971 flops and 3 lockup latches shift exactly | `make check-scan`, `base_eco` |
+| Four-state reset simulation of the final netlist | no unknown output | 12 runs, none unknown | `make check-reset`, `base_eco` views |
+| Rate switch on the final netlist | passes | passes from zeros, ones and random | `make check-rate-switch`, `base_eco` views |
 
 The throughput, coverage and mutant figures are from the commit that carries
-this README. The placement slacks come from the flow run just before the last
-RTL change (a clear on the hold acknowledge synchronizer), and the other
-layout figures from the runs named, on the RTL of this commit, with placement
-or global-route parasitics.
+this README; the layout figures come from the runs named, on the RTL of this
+commit, with extracted parasitics.
 
 ## Using it
 
