@@ -103,3 +103,15 @@ constraints now name the clock port itself as reference once the tree is
 built, which passed the sdc check on run 10's database. OpenSTA takes the
 clock's arrival at that port as the ideal source, so the timing is the same as
 without a reference; what sign-off measures as the pin edge was not worked out.
+
+The timing group was then run again on the same database with the constraints
+of this commit (``--only sdc,slack,constrained,exceptions,clocks,electrical``)::
+
+   PASS  sdc          32 of 32 items passed
+   PASS  clocks, constrained, exceptions
+   FAIL  electrical   fail port_buffers: scan_out[0], scan_out[1], scan_out[2], scan_out[4]
+   FAIL  slack        fail setup/hbr/SS: -0.018048 ns ... 76 of 27720 endpoints miss
+   figures: setup_slack_ns=-0.018048 hold_slack_ns=0.011212
+
+The slack figures are those of the whole run, as expected for an unchanged
+timing.

@@ -19,8 +19,9 @@ that database ended SIGNOFF FAIL with 24 checks passed and four failed: DRC
 (612 M8 and 39 V6 spacing errors in the power grid's via arrays), slack
 (-18.0 ps setup at SS in hbr, scan_en into the apb registers), electrical
 (four scan outputs without an output buffer) and sdc (the PHY data delays
-against the pin edge; the constraints were changed after that run, and the
-result of checking them again is in runs/signoff.rst). Every open item stands
+against the pin edge). The PHY data constraints were changed after that run,
+and the timing group run again on the same database passed sdc with the same
+slack, so three checks stay open. Every open item stands
 in [signoff/pending](signoff/pending), the runs in [runs/](runs/runs.rst) and
 the sign-off excerpts in [runs/signoff.rst](runs/signoff.rst). The picture
 shows the routed block of `base_eco` without its supply straps and rails,
