@@ -39,13 +39,26 @@ clean:
 	rm -rf build/*
 
 # every result from a clean checkout: layout and its ECO rounds, hand-off views, the sign-off run on
-# the ECO database and the project's own checks. Each step runs even when an earlier one fails, and
-# the target fails if any did.
+# the ECO database and the project's own checks. The sign-off run and the own checks run side by
+# side, each with its log in build/signoff-steps; each runs even when another fails, and the target
+# fails if any did. The gating table goes to a copy of its document under build/, so that the
+# checkout stays as committed while sign-off reads it.
+SIGNOFF_STEPS = build/signoff-steps
+SIGNOFF_JOBS = 8
+
 signoff: eco views
+	rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
+	cp doc/clock_checks.rst $(SIGNOFF_STEPS)/clock_checks.rst
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D run=$(ECO_RUN) --record || status=1; \
-	$(MAKE) --no-print-directory check-reset NETLIST=$(VIEWS_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-rate-switch NETLIST=$(VIEWS_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory -k timing-checks SPEF=$(VIEWS_DIR)/cerredo_dprx_ss.spef || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D run=$(ECO_RUN) --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_STEPS)/signoff.log 2>&1 & sign=$$!; \
+	$(MAKE) --no-print-directory check-reset NETLIST=$(VIEWS_NETLIST) > $(SIGNOFF_STEPS)/reset.log 2>&1 & reset=$$!; \
+	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL_RESULTS)/6_final.odb > $(SIGNOFF_STEPS)/scan.log 2>&1 & scan=$$!; \
+	$(MAKE) --no-print-directory check-rate-switch NETLIST=$(VIEWS_NETLIST) > $(SIGNOFF_STEPS)/rate_switch.log 2>&1 & rate=$$!; \
+	$(MAKE) --no-print-directory -k -j3 timing-checks SPEF=$(VIEWS_DIR)/cerredo_dprx_ss.spef \
+	  GATING_DOC=$(SIGNOFF_STEPS)/clock_checks.rst > $(SIGNOFF_STEPS)/timing.log 2>&1 & timing=$$!; \
+	for step in sign:signoff reset:reset scan:scan rate:rate_switch timing:timing; do \
+	  name=$${step%%:*}; log=$(SIGNOFF_STEPS)/$${step##*:}.log; \
+	  if wait $${!name}; then echo "== $$log: passed"; else echo "== $$log: FAILED"; status=1; fi; \
+	  tail -n 25 $$log; \
+	done; \
 	exit $$status

@@ -44,9 +44,13 @@ report_worst_slack -min
 # A closing round on the routed database repairs only a miss, up to the flow's margin, and routes
 # what it changed itself. Each repair costs a detailed route of the whole block.
 set worst [sta::time_sta_ui [sta::worst_slack_cmd [expr {$repair eq "hold" ? "min" : "max"}]]]
+# A pin over its slew or capacitance limit is a miss as well, since the route of the block after the
+# last repair moves slews (run 12: one pin 8 ps over the SS slew limit that no round had seen).
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical pins over their slew or capacitance limit in $mode"
 # The database is copied rather than written, since extraction drops the router's patches from the
 # wires (14,293 M2 min-area markers and 10 wires missing from the GDS when it was written).
-if {$routed && $repair ne "ports" && $worst >= 0} {
+if {$routed && $repair ne "ports" && $worst >= 0 && $electrical == 0} {
   puts "eco: worst $repair slack [format %.2f $worst] ps in $mode, nothing to repair"
   file copy -force $::env(FLOW_ECO_IN) $::env(FLOW_ECO_OUT)
   exit
@@ -82,8 +86,13 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE_CELLS)
 eco_routing_layers
 global_route -start_incremental
+# with a margin in a closing round, since its route moves the slews again
 if {$repair in {hold setup}} {
-  repair_design
+  if {$routed} {
+    repair_design -slew_margin 10 -cap_margin 10
+  } else {
+    repair_design
+  }
 }
 if {$repair eq "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
