@@ -485,6 +485,166 @@ In uhbr the rate mux control registers of the HBR leg stay on clk_hbr, and in
 hbr those of the UHBR leg stay on clk_uhbr, so each functional model also has
 a few arcs to the other word clock.
 
+Each model is also timed against the database that it was written from, in
+one OpenSTA session for each mode and corner. A small top holds one instance
+of the model, with the clocks and output loads of the mode's constraints on
+its ports. The netlist is timed with the corner's SPEF and the constraints
+without set_driving_cell, and its test mux clocks are replaced by port clocks
+as for the model. Both are timed as write_timing_model times the block, so
+port delays, derates and clock uncertainty are left out, while the output load
+of the constraints stays on every output. The clock-to-output figure is the
+latest arrival at the output after the clock edge at its port, and the setup
+and hold figures are the constraints at the input against the rising edge of
+its clock. The difference is the model's figure less the database's. The
+check fails when a path is missing in either view, or when a difference
+exceeds 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port figure in ps (``base_eco3``)
+     - SS database
+     - SS model
+     - SS difference
+     - FF database
+     - FF model
+     - FF difference
+   * - uhbr, err_trigger from clk_uhbr
+     - 492.0
+     - 488.1
+     - -3.9
+     - 297.3
+     - 294.2
+     - -3.2
+   * - uhbr, status_lock from clk_uhbr
+     - 505.4
+     - 504.3
+     - -1.1
+     - 310.3
+     - 309.3
+     - -1.0
+   * - uhbr, apb_psel setup at pclk
+     - 286.9
+     - 286.9
+     - 0.0
+     - 116.9
+     - 116.9
+     - 0.0
+   * - uhbr, apb_psel hold at pclk
+     - 100.9
+     - 100.9
+     - 0.0
+     - 95.0
+     - 95.0
+     - 0.0
+   * - uhbr, phy_rx_data[0] setup at clk_uhbr
+     - 279.6
+     - 279.6
+     - 0.0
+     - 91.7
+     - 91.7
+     - 0.0
+   * - uhbr, phy_rx_data[0] hold at clk_uhbr
+     - -113.4
+     - -113.4
+     - 0.0
+     - -28.5
+     - -28.5
+     - 0.0
+   * - hbr, err_trigger from clk_hbr
+     - 495.7
+     - 491.8
+     - -3.9
+     - 299.1
+     - 295.9
+     - -3.2
+   * - hbr, status_lock from clk_hbr
+     - 509.1
+     - 508.0
+     - -1.1
+     - 312.1
+     - 311.1
+     - -1.0
+   * - hbr, apb_psel setup at pclk
+     - 286.9
+     - 286.9
+     - 0.0
+     - 116.9
+     - 116.9
+     - 0.0
+   * - hbr, apb_psel hold at pclk
+     - 100.9
+     - 100.9
+     - 0.0
+     - 95.0
+     - 95.0
+     - 0.0
+   * - hbr, phy_rx_data[0] setup at clk_hbr
+     - 276.4
+     - 276.4
+     - 0.0
+     - 90.3
+     - 90.3
+     - 0.0
+   * - hbr, phy_rx_data[0] hold at clk_hbr
+     - -109.7
+     - -109.7
+     - 0.0
+     - -26.7
+     - -26.7
+     - 0.0
+   * - shift, err_trigger from scan_clk
+     - 481.6
+     - 477.7
+     - -3.9
+     - 296.0
+     - 292.8
+     - -3.2
+   * - shift, status_lock from scan_clk
+     - 495.0
+     - 493.9
+     - -1.1
+     - 308.9
+     - 307.9
+     - -1.0
+   * - shift, apb_psel setup at scan_clk
+     - 270.5
+     - 270.5
+     - 0.0
+     - 102.3
+     - 102.3
+     - 0.0
+   * - shift, apb_psel hold at scan_clk
+     - 118.1
+     - 118.1
+     - 0.0
+     - 110.1
+     - 110.1
+     - 0.0
+   * - shift, phy_rx_data[0] setup at scan_clk
+     - 289.1
+     - 289.1
+     - 0.0
+     - 92.7
+     - 92.7
+     - 0.0
+   * - shift, phy_rx_data[0] hold at scan_clk
+     - -123.8
+     - -123.8
+     - 0.0
+     - -29.8
+     - -29.8
+     - 0.0
+
+Setup and hold agree to 0.1 ps. The model gives clock-to-output up to 3.9 ps
+early, because it puts the external load on its output driver and leaves out
+the wire between that driver and the pin. With no external load, the two
+agree to 0.1 ps at uhbr and SS.
+
+The top must time the model with propagated clocks. With ideal clocks OpenSTA
+adds the model's clock tree path arcs to each setup and hold check, whose
+value already contains the insertion delay.
+
 The netlists leave out fill, tap and decap cells. Where the database gives a net
 the name of an instance, as the scan stitch does for the output of each
 lockup latch, Verilog does not allow it. Such a net is written with the

@@ -75,6 +75,7 @@ $(VIEWS_LIBERTY): $(VIEWS_DIR)/cerredo_dprx_%.lib: $(VIEWS_MODEL_SDC) $(VIEWS_SP
 
 # Each view must exist and read back: the abstract against the netlist with supplies in OpenROAD,
 # the netlist in Yosys, and each model in OpenSTA, whose clock-to-trigger arc must be faster at FF.
+# Each model must also time a few port paths as the netlist and SPEF do.
 define VIEWS_CHECK
 @for view in $(VIEWS_FILES); do \
   [ -s $$view ] || { echo "views: $$view is missing or empty"; exit 1; }; \
@@ -103,4 +104,18 @@ done
   END { for (key in rise) { split(key, part, SUBSEP); \
     if (part[2] == "ff" && !(rise[key] < rise[part[1], "ss"])) { print "views: " part[1] " ff arc is not faster than ss"; failed = 1 } } \
     exit failed }' $(VIEWS_CHECK_DIR)/arcs.tsv
+@failed=0; \
+for liberty in $(VIEWS_LIBERTY); do \
+  name=$$(basename $$liberty .lib); \
+  mode=$$(echo $$name | cut -d_ -f3); \
+  corner=$$(echo $$name | cut -d_ -f4); \
+  VIEWS_VARS=$(VIEWS_VARS) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_LIBERTY=$$liberty \
+    VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_DIR)/cerredo_dprx_$$corner.spef \
+    VIEWS_SDC=$(VIEWS_DIR)/cerredo_dprx_$${mode}_no_driving_cell.sdc VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+    sta -no_init -no_splash -exit flow/cerredo_dprx/views_compare.tcl > $(VIEWS_CHECK_DIR)/compare_$$name.log 2>&1 || \
+    { grep "^views:" $(VIEWS_CHECK_DIR)/compare_$$name.log || tail -5 $(VIEWS_CHECK_DIR)/compare_$$name.log; failed=1; }; \
+done; \
+echo "views: database against model, figures and difference in ps"; \
+column -t $(VIEWS_CHECK_DIR)/compare.tsv; \
+exit $$failed
 endef
