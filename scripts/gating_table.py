@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import pathlib
 import sys
 
@@ -21,6 +22,12 @@ GATES = {
     "gen_gate[3].u_lane_gate.u_cell": "lane gate",
     "u_map_gate.u_cell": "map gate",
 }
+
+
+# a path inside the working folder is shown from there
+def shown(path):
+    relative = os.path.relpath(path)
+    return path if relative.startswith("..") else relative
 
 
 def read_session(path):
@@ -105,7 +112,7 @@ def main():
         raise SystemExit(f"gating_table: no timing for {', '.join(missing)}")
     if len(sources) != 1:
         raise SystemExit(f"gating_table: the sessions read different databases or parasitics: {sorted(sources)}")
-    database, parasitics = sources.pop()
+    database, parasitics = (shown(path) for path in sources.pop())
 
     kinds = classify(timing)
     order = {kind: index for index, kind in enumerate(KINDS)}
