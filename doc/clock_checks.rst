@@ -207,39 +207,39 @@ without rewriting this one.
 
 .. gating table begins
 
-This table was written by ``scripts/gating_table.py`` from the timing of ``build/flow/results/asap7/cerredo_dprx/base_eco2/6_final.odb`` with parasitics from ``build/flow/results/asap7/cerredo_dprx/base_eco2/6_final.spef``.
+This table was written by ``scripts/gating_table.py`` from the timing of ``build/flow/results/asap7/cerredo_dprx/base_eco/6_final.odb`` with parasitics from ``build/views/cerredo_dprx_ss.spef``.
 The check passes on this database.
 
 ==========================================  =============  =====  =============  ============  =============  ============
 Gate                                        Kind           Mode   Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 ==========================================  =============  =====  =============  ============  =============  ============
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   550.2          517.5         860.7          276.8
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    543.2          517.5         853.7          276.8
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   545.1          522.7         858.3          280.3
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    538.1          522.7         851.3          280.3
 ``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   shift  no register    no register   no register    no register
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   225.5          582.8         581.2          314.7
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    218.5          582.8         574.2          314.7
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   222.8          585.9         580.0          315.1
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    215.8          585.9         573.0          315.1
 ``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   shift  no register    no register   no register    no register
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   649.5          231.9         775.2          135.1
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    877.0          231.9         1002.7         135.1
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9379.5         231.9         9505.2         135.1
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   669.1          216.1         790.2          125.3
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    896.6          216.1         1017.7         125.3
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9399.1         216.1         9520.2         125.3
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   671.9          213.5         793.5          123.0
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    899.4          213.5         1021.0         123.0
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9401.9         213.5         9523.5         123.0
-``u_map_gate.u_cell``                       map gate       uhbr   631.0          235.1         760.9          130.8
-``u_map_gate.u_cell``                       map gate       hbr    858.5          235.1         988.4          130.8
-``u_map_gate.u_cell``                       map gate       shift  9361.0         235.1         9490.9         130.8
-``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   614.0          254.9         749.6          144.1
-``lane1_u_map_gate.u_cell``                 map gate copy  hbr    841.5          254.9         977.1          144.1
-``lane1_u_map_gate.u_cell``                 map gate copy  shift  9344.0         254.9         9479.6         144.1
-``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   621.4          248.3         757.6          138.6
-``lane2_u_map_gate.u_cell``                 map gate copy  hbr    848.9          248.3         985.1          138.6
-``lane2_u_map_gate.u_cell``                 map gate copy  shift  9351.4         248.3         9487.6         138.6
-``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   629.5          241.2         766.8          132.1
-``lane3_u_map_gate.u_cell``                 map gate copy  hbr    857.0          241.2         994.3          132.1
-``lane3_u_map_gate.u_cell``                 map gate copy  shift  9359.5         241.2         9496.8         132.1
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   654.1          227.4         777.7          133.5
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    881.6          227.4         1005.2         133.5
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9384.1         227.4         9507.7         133.5
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   666.7          218.1         788.7          126.3
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    894.2          218.1         1016.2         126.3
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9396.7         218.1         9518.7         126.3
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   670.0          215.0         792.4          123.6
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    897.5          215.0         1019.9         123.6
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9400.0         215.0         9522.4         123.6
+``u_map_gate.u_cell``                       map gate       uhbr   633.7          232.4         761.8          130.2
+``u_map_gate.u_cell``                       map gate       hbr    861.2          232.4         989.3          130.2
+``u_map_gate.u_cell``                       map gate       shift  9363.7         232.4         9491.8         130.2
+``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   616.7          252.2         750.6          143.5
+``lane1_u_map_gate.u_cell``                 map gate copy  hbr    844.2          252.2         978.1          143.5
+``lane1_u_map_gate.u_cell``                 map gate copy  shift  9346.7         252.2         9480.6         143.5
+``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   625.8          244.3         759.5          137.3
+``lane2_u_map_gate.u_cell``                 map gate copy  hbr    853.3          244.3         987.0          137.3
+``lane2_u_map_gate.u_cell``                 map gate copy  shift  9355.8         244.3         9489.5         137.3
+``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   633.6          237.3         768.4          131.1
+``lane3_u_map_gate.u_cell``                 map gate copy  hbr    861.1          237.3         995.9          131.1
+``lane3_u_map_gate.u_cell``                 map gate copy  shift  9363.6         237.3         9498.4         131.1
 ==========================================  =============  =====  =============  ============  =============  ============
 
 A cell marked no register belongs to a gate whose output reaches no clocked pin in that mode, because the case analysis stops it at ``u_clocks.u_link_mux.u_cell/A1``.
