@@ -9,9 +9,9 @@ pins are on the west, north and east edges, and the supplies are straps on M8
 and M9. Every view is written from one database, so the abstract, the
 netlists, the parasitics and the timing models describe the same layout.
 
-A figure marked ``base_eco`` was measured on the database of the first full
-pass (run ``base_eco``, die 164.43 um tall, M8 straps 0.16 um wide) and stands
-until the signed-off database gives its own.
+Figures come from run 13 unless another database is named. Run 13 is the
+database ``base_eco`` built from a clean checkout of commit 2575e23, and it was
+signed off by the whole sign-off run.
 
 Placement
 ---------
@@ -63,7 +63,7 @@ corner, kept for the PHY's LC-PLL. It has no rows, no cells and no M1 to M5
 metal, and its M1 to M5 obstruction reaches out to the die corner, 35.64 um on
 each side. The block's own metal inside it is on M6 to M9 only. Its signals
 may cross on M6 and M7, and its supply straps cross on M8 and M9 with the V8
-cuts where they meet. On ``base_eco`` the keep-out holds no signal wire, six
+cuts where they meet. On run 13 the keep-out holds no signal wire, six
 M8 straps and thirteen M9 straps, the easternmost of which lies only partly
 inside.
 
@@ -93,11 +93,11 @@ obstructions:
        own out.
    * - M8
      - every M8 pad of the supply via stacks, each about 0.19 x 0.04 um
-       (10,998 rectangles on ``base_eco``)
+       (11,230 rectangles on run 13)
      - These are the block's only M8 shapes outside the straps. The top may
        route M8 between them.
    * - M9
-     - none on ``base_eco``
+     - none on run 13
      - Every M9 shape of the block lies within a strap.
 
 The VDD and VSS pins are the M8 and M9 straps themselves, and no obstruction
@@ -151,14 +151,14 @@ The top must hold its own drop, up to those straps, to the remainder.
    :header-rows: 1
 
    * - Rail
-     - Block (``base_eco``)
+     - Block (run 13)
      - Left to the top
    * - VDD
-     - 1.90% (13.3 mV)
-     - 1.10%
+     - 2.04% (14.2 mV)
+     - 0.96%
    * - VSS
-     - 1.47% (10.3 mV)
-     - 1.53%
+     - 1.80% (12.6 mV)
+     - 1.20%
 
 Clocks and resets
 -----------------
@@ -314,7 +314,7 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
    :header-rows: 1
 
    * - Chain
-     - Flops (``base_eco``)
+     - Flops (run 13)
      - Clock trees, in shift order (flops)
      - Lockup latches
      - scan_out
@@ -360,7 +360,7 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
      - 0
      - as entered
 
-The chains hold 8,971 flops in all (``base_eco``). Twelve registers stay off
+The chains hold 8,971 flops in all (run 13). Twelve registers stay off
 them, because they have an asynchronous reset and ASAP7 has no scan flop with
 one: both stages of the APB, link and leg reset synchronizers, the two leg
 enable flops of the rate mux, and both stages of the hold acknowledge
@@ -433,18 +433,18 @@ where its clock-to-trigger arc must be faster at FF than at SS.
 .. list-table::
    :header-rows: 1
 
-   * - Clock to err_trigger, rising (``base_eco``)
+   * - Clock to err_trigger, rising (run 13)
      - SS
      - FF
    * - uhbr, from clk_uhbr
-     - 446.2 ps
-     - 276.1 ps
+     - 463.5 ps
+     - 283.2 ps
    * - hbr, from clk_hbr
-     - 448.5 ps
-     - 277.1 ps
+     - 467.6 ps
+     - 285.1 ps
    * - shift, from scan_clk
-     - 435.2 ps
-     - 274.3 ps
+     - 452.8 ps
+     - 281.6 ps
 
 Each model is written in an OpenROAD session of its own, with only its
 corner's libraries loaded, from its mode's constraints without
@@ -502,7 +502,7 @@ exceeds 5 ps.
 .. list-table::
    :header-rows: 1
 
-   * - Port figure in ps (``base_eco3``)
+   * - Port figure in ps (run 13)
      - SS database
      - SS model
      - SS difference
@@ -510,130 +510,130 @@ exceeds 5 ps.
      - FF model
      - FF difference
    * - uhbr, err_trigger from clk_uhbr
-     - 492.0
-     - 488.1
+     - 493.0
+     - 489.1
      - -3.9
-     - 297.3
-     - 294.2
-     - -3.2
+     - 298.0
+     - 294.9
+     - -3.1
    * - uhbr, status_lock from clk_uhbr
-     - 505.4
-     - 504.3
+     - 508.0
+     - 506.9
      - -1.1
-     - 310.3
-     - 309.3
+     - 312.9
+     - 311.9
      - -1.0
    * - uhbr, apb_psel setup at pclk
-     - 286.9
-     - 286.9
+     - 287.9
+     - 287.9
      - 0.0
-     - 116.9
-     - 116.9
+     - 115.2
+     - 115.2
      - 0.0
    * - uhbr, apb_psel hold at pclk
-     - 100.9
-     - 100.9
+     - 105.1
+     - 105.1
      - 0.0
-     - 95.0
-     - 95.0
+     - 97.6
+     - 97.6
      - 0.0
    * - uhbr, phy_rx_data[0] setup at clk_uhbr
-     - 279.6
-     - 279.6
+     - 282.2
+     - 282.2
      - 0.0
-     - 91.7
-     - 91.7
+     - 93.1
+     - 93.1
      - 0.0
    * - uhbr, phy_rx_data[0] hold at clk_uhbr
-     - -113.4
-     - -113.4
+     - -116.6
+     - -116.6
      - 0.0
-     - -28.5
-     - -28.5
+     - -30.0
+     - -30.0
      - 0.0
    * - hbr, err_trigger from clk_hbr
-     - 495.7
-     - 491.8
+     - 497.1
+     - 493.2
      - -3.9
-     - 299.1
-     - 295.9
-     - -3.2
+     - 299.9
+     - 296.8
+     - -3.1
    * - hbr, status_lock from clk_hbr
-     - 509.1
-     - 508.0
+     - 512.1
+     - 511.0
      - -1.1
-     - 312.1
-     - 311.1
+     - 314.9
+     - 313.9
      - -1.0
    * - hbr, apb_psel setup at pclk
-     - 286.9
-     - 286.9
+     - 287.9
+     - 287.9
      - 0.0
-     - 116.9
-     - 116.9
+     - 115.2
+     - 115.2
      - 0.0
    * - hbr, apb_psel hold at pclk
-     - 100.9
-     - 100.9
+     - 105.1
+     - 105.1
      - 0.0
-     - 95.0
-     - 95.0
+     - 97.6
+     - 97.6
      - 0.0
    * - hbr, phy_rx_data[0] setup at clk_hbr
-     - 276.4
-     - 276.4
+     - 278.6
+     - 278.6
      - 0.0
-     - 90.3
-     - 90.3
+     - 91.5
+     - 91.5
      - 0.0
    * - hbr, phy_rx_data[0] hold at clk_hbr
-     - -109.7
-     - -109.7
+     - -112.4
+     - -112.4
      - 0.0
-     - -26.7
-     - -26.7
+     - -28.1
+     - -28.1
      - 0.0
    * - shift, err_trigger from scan_clk
-     - 481.6
-     - 477.7
+     - 482.3
+     - 478.4
      - -3.9
-     - 296.0
-     - 292.8
-     - -3.2
+     - 296.4
+     - 293.2
+     - -3.1
    * - shift, status_lock from scan_clk
-     - 495.0
-     - 493.9
+     - 497.3
+     - 496.2
      - -1.1
-     - 308.9
-     - 307.9
+     - 311.3
+     - 310.3
      - -1.0
    * - shift, apb_psel setup at scan_clk
-     - 270.5
-     - 270.5
+     - 274.2
+     - 274.2
      - 0.0
-     - 102.3
-     - 102.3
+     - 102.6
+     - 102.6
      - 0.0
    * - shift, apb_psel hold at scan_clk
-     - 118.1
-     - 118.1
+     - 119.5
+     - 119.5
      - 0.0
-     - 110.1
-     - 110.1
+     - 110.7
+     - 110.7
      - 0.0
    * - shift, phy_rx_data[0] setup at scan_clk
-     - 289.1
-     - 289.1
+     - 292.0
+     - 292.0
      - 0.0
-     - 92.7
-     - 92.7
+     - 94.4
+     - 94.4
      - 0.0
    * - shift, phy_rx_data[0] hold at scan_clk
-     - -123.8
-     - -123.8
+     - -127.2
+     - -127.2
      - 0.0
-     - -29.8
-     - -29.8
+     - -31.7
+     - -31.7
      - 0.0
 
 Setup and hold agree to 0.1 ps. The model gives clock-to-output up to 3.9 ps
