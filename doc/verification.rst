@@ -537,8 +537,11 @@ ORed while HBR is expected. This run must fail.
 Runs
 ~~~~
 
-The runs below were made on ``base_eco`` (6_final.odb and 6_final.spef),
-each with one core, three or four at a time on one machine. Writing the SDF
+The first two runs below were made on the first full pass's ``base_eco``
+(6_final.odb and 6_final.spef), and the last two on run 13's database, the
+check itself inside that run's ``make signoff`` and the fault run beside it,
+both against the views netlist. Each runs with one core, three or four at a
+time on one machine. Writing the SDF
 and netlist takes 30 to 35 s per corner and compiling 10 to 13 s. Loading the
 annotation takes about 20 minutes of each run, and the 26.3 us of the case
 about 30 minutes more.
@@ -560,6 +563,14 @@ about 30 minutes more.
        (script line 12, 8,006 ns), the HBR lock never came while both legs
        drove clk_link
      - 33 min
+   * - ``make check-rate-switch``, run 13
+     - CHECK PASS: BENCH PASS at SS and FF (rate mux delay 55.0 ps at SS,
+       32.0 ps at FF), locks at 1,070, 6,136 and 13,288 ns
+     - 57 min
+   * - ``make check-rate-switch RATE_SWITCH_FAULT=5000``, run 13
+     - CHECK FAIL: ``BENCH FAIL status_lock=0, not 1, after 3557 words``
+       (script line 12, 8,006 ns)
+     - 37 min
 
 Two earlier attempts failed and led to the present check. In the first, every
 run stopped at 20 ns with ``apb_pready=x while presetn is asserted``. Icarus

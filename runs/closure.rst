@@ -13,8 +13,10 @@ after its fourth round, and sign-off, the views and the own checks were run
 one at a time on the result. Sign-off of that database (``base_eco``) failed
 on PHY hold, slew, routing, DRC and LVS (see the sections below), so one more
 round repaired uhbr hold on it and the flow's own route steps routed the
-result again from a fresh global route, as run ``base_eco2``. No single
-``make signoff`` from a clean checkout has produced the signed-off database.
+result again from a fresh global route, as run ``base_eco2``. Run 13 then
+ran ``make signoff`` once, as one command, on a clean checkout of commit
+2575e23 with an empty build folder, and gave SIGNOFF PASS with every own check
+passing (see the last section).
 
 DRC in the power grid
 ---------------------
@@ -333,3 +335,109 @@ SPEF) has 319.1 ps (uhbr) and 323.1 ps (hbr) of insertion at SS, 219.6 and
 221.5 ps at FF, 37.2 ps of skew at SS (35.0 ps at FF) and a port window of
 22.9 ps, all within the specification, so the trial row has left the open
 items. SLVT cells are 6.92% of the standard cells.
+
+Run 13, one make signoff
+------------------------
+
+Run 13 is ``make signoff`` on a clean checkout of commit 2575e23, with the
+build folder empty, at 12 flow threads. It started at 09:43 and wrote the
+layout's GDS (flow run ``base``) at 10:33, the ECO rounds ended at 10:46, the
+route on their guides at 11:10, the closing rounds at 11:45, the final GDS of
+``base_eco`` at 11:47 and the views at 11:58. The sign-off run and the own
+checks then ran side by side.
+
+Its ECO followed the committed scripts. The clock tree step had already
+repaired the PHY inputs' hold, so the uhbr hold round needed 185 buffers
+(run 12: 202, and 447 more in the hand round on ``base_eco``). The route on
+the guides went from 14,646 violations after the first pass to 0 after the
+sixth. The first closing round found no timing miss, but 14 pins on two nets
+over the 320 ps slew limit at SS (326.3 ps worst), the same kind of miss that
+no round had seen on run 12::
+
+   eco: 14 pins over their slew or capacitance limit in uhbr
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+   eco: 5 nets touched by the repair, wires of 2 taken off
+
+It repaired them with a 10% slew margin and routed the block again on its
+guides (0 violations after the fifth pass). The four rounds after it found no
+miss and copied their database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12 (``base_eco3``, finished by hand)
+     - Run 13 (``base_eco``, one command)
+   * - Sign-off verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - Setup at SS, uhbr / hbr / shift
+     - +105.5 / +195.6 / +337.9 ps
+     - +109.2 / +176.8 / +336.6 ps
+   * - Hold, worst corner
+     - +13.2 ps (FF)
+     - +12.3 ps (FF)
+   * - Static IR drop, VDD / VSS
+     - 2.04% / 1.80%
+     - 2.04% / 1.80%
+   * - Electrical
+     - 19 of 19, after an SLVT swap by hand
+     - 19 of 19
+   * - DRC (deck, 48 of 238 windows) and LVS
+     - clean
+     - clean
+   * - Cell area, power
+     - 7,972.8 um2, 93.65 mW
+     - 7,966.5 um2, 93.65 mW
+   * - Clock insertion at SS, uhbr / hbr
+     - 319.1 / 323.1 ps
+     - 321.9 / 326.3 ps
+   * - Skew SS / FF, port window SS / FF
+     - 37.2 / 35.0 ps, 22.9 / 21.3 ps
+     - 39.3 / 37.7 ps, 24.6 / 23.3 ps
+   * - SLVT share
+     - 6.92%
+     - 6.93%
+
+The own checks of run 13 (``build/signoff-steps`` of that checkout) all
+passed: four-state reset (12 runs), scan shift (8 chains of 1,121 or 1,122
+flops, 8,971 in all, 3 lockup latches), rate switch with SDF at SS and FF,
+insertion, skew and port window, SLVT share and the gating table. The port
+window at SS, 24.6 ps against 25, has the least margin of the clock figures.
+
+Findings of the review of the first full pass
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - State
+     - Where
+   * - F1, the functional modes time scan_en
+     - fixed, scan_en is held at 0 in uhbr and hbr
+     - Setup in hbr (scan_en)
+   * - F2, the outline
+     - fixed, the die is 137.70 x 165.24 um and check-floorplan fails an
+       outline off 1.2
+     - Outline
+   * - F3, the ECO does not end on the database it timed
+     - fixed, closing rounds time the routed database and route their own
+       repair; the divergence came from the old wires left in
+     - ECO on the routed database, run 13
+   * - F4, the PHY data launch edge
+     - wrong as a fault of the constraint, since the capture clock counts the
+       port driver (2.1 ps at SS), not 67 ps; a separate fault (inputs with a
+       reference pin left untimed with both corners loaded) was found and fixed
+     - PHY data launch edge
+   * - F5, stale statement in the clock checks
+     - fixed, the clock checks now follow the specification's clock tree
+       budget on the SLVT cap and the gating rule
+     - the clock checks
+   * - F6, a plan figure among the open items
+     - fixed, the row is gone and the routed tree is within 350 ps
+     - Clock tree
+   * - F7, the layout picture
+     - fixed, the band was an artefact of the drawing
+     - the layout picture in the README

@@ -147,6 +147,15 @@ included.
      - 0 in detailed routing; deck clean
      - cell area 7,972.8 (sign-off)
      - :doc:`closure`, :doc:`signoff`
+   * - 13 (``base_eco``)
+     - GDS after the ECO rounds, one ``make signoff`` on a clean checkout
+     - +109.2 (hbr +176.8, shift +336.6)
+     - 0
+     - +12.3 (FF), every mode
+     - 0
+     - 0 in detailed routing; deck clean
+     - cell area 7,966.5 (sign-off)
+     - :doc:`closure`, :doc:`signoff`
 
 Run 10 was the first to route clean: with every SRAM pin on an M4 track,
 detailed routing ended with no violation after five passes (8,109, 803, 345,
@@ -181,3 +190,14 @@ checkout, which shares the build link, and runs 2 to 10 use
 runs 2 to 10 the hbr setup misses are the scan_en paths into the apb
 registers, which fall under the link-to-apb crossing bound, and the shift hold
 misses are apb-to-link capture paths; the ECO rounds above are their repair.
+
+Run 13 is ``make signoff`` as one command on a clean checkout of commit
+2575e23 with an empty build folder, at 12 flow threads, and took 186 minutes.
+The layout to its GDS took 50 minutes (detailed routing 26 minutes, passes at
+14,613, 1,369, 630, 3 and 0 violations, no overflow at global route), the ECO
+rounds 13 minutes, the route on their guides 24 minutes and the closing rounds
+35 minutes, one of which repaired slew and routed the block again. The final
+report and GDS took 2 minutes and the views 11. The sign-off run (18 minutes
+at -j 8) and the own checks then ran side by side, and the rate-switch check
+with SDF, the longest of them, took 57 minutes. :doc:`closure` has the figures
+and :doc:`signoff` the excerpts.

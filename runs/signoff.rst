@@ -168,3 +168,31 @@ report and GDS. ``signoff run signoff/cerredo_dprx.toml -D run=base_eco3
    figures: ... die_area_um2=22754 cell_area_um2=7972.8 power_mw=93.648
             setup_slack_ns=0.10546 hold_slack_ns=0.013204
    SIGNOFF PASS cerredo_dprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 13, ``make signoff`` on a clean checkout
+--------------------------------------------
+
+``make signoff`` on a clean checkout of commit 2575e23 ran ``signoff run
+signoff/cerredo_dprx.toml -D run=base_eco --record -j 8`` on the database of
+its own ECO stage::
+
+   PASS  lvs          7 of 7 items passed, 145 s
+   PASS  electrical   19 of 19 items passed, 330 s
+   PASS  slack        72 of 72 items passed, 331 s
+   PASS  ir           2 of 2 items passed, 749 s
+   PASS  drc          3 of 3 items passed, 979 s
+   PASS  mutants      2 of 2 items passed, 1078 s
+   figures: bench_checked_mbps=80000 bench_checked_mbps_hbr=32401 synth_cells=50898 die_area_um2=22754
+            core_area_um2=21464 cell_area_um2=7966.5 wire_length_um=2.8729e+05 power_mw=93.652 period_ns=1
+            setup_slack_ns=0.10918 hold_slack_ns=0.012292 timed_endpoints=65385 exceptions=27
+            excepted_endpoints=1140 max_delays_ns=1
+   SIGNOFF PASS cerredo_dprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst paths of the slack group::
+
+   pass setup/uhbr/SS : 0.10918 ns (at least 0), u_counters.count[160]$_SDFF_PP0_/QN to u_counters.count[167]$_SDFF_PP0_/D
+   pass setup/hbr/SS : 0.17683 ns (at least 0), u_apb.req_addr[1]$_DFFE_PP_/QN to u_link_regs.table_addr[7]$_SDFFE_PN0P_/D
+   pass setup/shift/SS : 0.33656 ns (at least 0), u_clocks.u_rate_mux.uhbr_on$_DFFE_PN0P_/QN to u_clocks.u_rate_mux.u_uhbr_gate.u_cell/ENA
+   pass hold/uhbr/FF : 0.012292 ns (at least 0), u_deskew.gen_lane[0].delay_line[115]$_DFF_P_/QN to u_deskew.gen_lane[0].delay_line[21]$_DFF_P_/SI
+   pass drop/VDD : 2.0353 % (at most 3), 14.2 mV at gen_map[5].u_map_engine.u_ram.u_macro (131.35, 86.304)
+   pass drop/VSS : 1.7979 % (at most 3), 12.6 mV at gen_map[4].u_map_engine.u_ram.u_macro (111.748, 85.92)

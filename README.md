@@ -12,24 +12,7 @@ is hardened flat on ASAP7 as `cerredo_dprx`, with three modes on one layout
 
 ![block layout](runs/layout.png)
 
-**Status: SIGNOFF PASS on database `base_eco3`, but not from one `make signoff` run.** Run 12 took the block through the closure work: a
-power grid that keeps the deck's M8 and V6 spacing, scan_en held low in the
-functional modes, an output buffer on every scan output, the die fixed at
-137.70 x 165.24 um, the apb tree balanced to the link tree in test mode, and
-an ECO stage that ends on a routed database. It did not get there as one
-command. `make signoff` on a clean checkout of 891b27e routed the layout and
-stopped in the ECO's first closing round; the ECO was run again from that
-checkout's fourth round with the scripts of 0f704c1 (`make eco-rounds
-ECO_FROM=4`), one more uhbr hold round and the flow's own route steps followed
-by hand (database `base_eco2`), and one SLVT swap of a driver 8 ps over the
-slew limit (`flow/cerredo_dprx/eco_vt.tcl`, database `base_eco3`). The
-sign-off run and the own checks were then run one at a time.
-`signoff run signoff/cerredo_dprx.toml -D run=base_eco3 --record -j 14` gave SIGNOFF PASS (28 checks passed, 6 not applicable), and the own checks passed on `base_eco2`, which differs from `base_eco3` in one cell's threshold voltage. The committed flow has not yet run end to end; its ECO stage now differs from the hand steps above (see the closure record), so a clean `make signoff` remains to be done. Every open item stands in [signoff/pending](signoff/pending), the
-closure record in [runs/closure.rst](runs/closure.rst), the runs in
-[runs/](runs/runs.rst) and the sign-off excerpts in
-[runs/signoff.rst](runs/signoff.rst). The picture shows the routed block of
-`base_eco2` (the same placement and wires as `base_eco3`), drawn by
-`make picture`.
+**Status: SIGNOFF PASS from one `make signoff` on a clean checkout (run 13, commit 2575e23).** The run built the layout from an empty build folder, ran the ECO rounds, the route on their guides and the closing rounds, wrote the views, and ended with `signoff run signoff/cerredo_dprx.toml -D run=base_eco --record` at SIGNOFF PASS (28 checks passed, 6 not applicable) and every own check passing. The closure work of each class is recorded in [runs/closure.rst](runs/closure.rst), the runs in [runs/](runs/runs.rst) and the sign-off excerpts in [runs/signoff.rst](runs/signoff.rst). [signoff/pending](signoff/pending) holds no open item. The picture shows the routed block of run 13, drawn by `make picture`.
 
 **RTL freeze.** The RTL is frozen at commit 85dfbf8, where it last changed. The
 first full pass called for no RTL change; from here on an RTL change needs a
@@ -39,34 +22,37 @@ reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Checked throughput, UHBR workload | 80,000 bits/us | 80,000 | bench run `workload` |
-| Checked throughput, HBR workload | 32,400 bits/us | 32,401 | bench run `workload_hbr` |
-| Bench runs on the RTL | all pass | 12 of 12 | `make bench` |
-| Line and branch coverage | 90% | 99.36% lines, 99.01% branches | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | `make bench` |
-| Cells | about 50,000 | 50,898 at synthesis | sign-off, run 12 `base_eco3` |
+| Checked throughput, UHBR workload | 80,000 bits/us | 80,000 | sign-off bench, run 13 |
+| Checked throughput, HBR workload | 32,400 bits/us | 32,401 | sign-off bench, run 13 |
+| Bench runs on the RTL | all pass | 12 of 12 | sign-off bench, run 13 |
+| Line and branch coverage | 90% | 99.36% lines, 99.01% branches | sign-off, run 13 |
+| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 16 of 20 (80%) | sign-off, run 13 |
+| Cells | about 50,000 | 50,898 at synthesis | sign-off, run 13 |
 | Trigger latency | 8 link cycles | 5 (bench assertion at the largest skew) | bench run `skew` |
-| Setup slack at SS, uhbr / hbr / shift | 0 ps | +105.5 / +195.6 / +337.9 ps | sign-off, run 12 `base_eco3` |
-| Hold slack, worst of SS, TT and FF, every mode | 0 ps | +13.2 ps (FF) | sign-off, run 12 `base_eco3` |
-| Clock insertion at SS, uhbr / hbr | 350 ps | 319.1 / 323.1 ps | `make timing-checks`, run 12 `base_eco2` |
-| Clock skew at SS / FF | 80 ps | 37.2 / 35.0 ps | `make timing-checks`, run 12 `base_eco2` |
-| Port-register window at SS / FF | 25 ps | 22.9 / 21.3 ps | `make timing-checks`, run 12 `base_eco2` |
-| SLVT share of cells | 35% | 6.92% | `make timing-checks`, run 12 `base_eco2` |
-| Utilization outside the keep-out | 54% | 53.7% of the fixed outline; 53.5% at placement | `make check-floorplan`, run 12 |
-| Die | 1.2 times as tall as wide, at most 22,760 um2 | 137.70 x 165.24 um, 22,753.5 um2 | `make check-floorplan`, sign-off |
-| Static IR drop, VDD / VSS | 3% | 2.04% / 1.80% | sign-off, run 12 `base_eco3` |
-| Power at 1.0 GHz, workload | none set | 93.65 mW | sign-off, run 12 `base_eco3` |
-| Global route overflow | 0 | 0 | run 12 (`base` and `base_eco2`) |
-| DRC | clean | clean (the deck ran on 48 of the die's 238 windows) | sign-off, run 12 `base_eco3` |
-| LVS | clean | clean | sign-off, run 12 `base_eco3` |
+| Setup slack at SS, uhbr / hbr / shift | 0 ps | +109.2 / +176.8 / +336.6 ps | sign-off, run 13 |
+| Hold slack, worst of SS, TT and FF, every mode | 0 ps | +12.3 ps (FF) | sign-off, run 13 |
+| Clock insertion at SS, uhbr / hbr | 350 ps | 321.9 / 326.3 ps | `make timing-checks`, run 13 |
+| Clock skew at SS / FF | 80 ps | 39.3 / 37.7 ps | `make timing-checks`, run 13 |
+| Port-register window at SS / FF | 25 ps | 24.6 / 23.3 ps | `make timing-checks`, run 13 |
+| SLVT share of cells | 35% | 6.93% | `make timing-checks`, run 13 |
+| Utilization outside the keep-out | 54% | 53.7% of the fixed outline; 53.5% at placement | `make check-floorplan`, run 12 (same floorplan and netlist as run 13) |
+| Die | 1.2 times as tall as wide, at most 22,760 um2 | 137.70 x 165.24 um, 22,753.5 um2 | sign-off goals, run 13 |
+| Static IR drop, VDD / VSS | 3% | 2.04% / 1.80% | sign-off, run 13 |
+| Power at 1.0 GHz, workload | none set | 93.65 mW | sign-off, run 13 |
+| Global route overflow | 0 | 0 | run 13 (`base`) |
+| DRC | clean | clean (the deck ran on 48 of the die's 238 windows) | sign-off, run 13 |
+| LVS | clean | clean | sign-off, run 13 |
 | Antennas | clean | no rules in the kit (not applicable) | sign-off |
-| Scan shift, 8 chains on the final database | exact | 8,971 flops and 3 lockup latches shift exactly | `make check-scan`, run 12 `base_eco2` |
-| Four-state reset simulation of the final netlist | no unknown output | 12 runs, none unknown | `make check-reset` on run 12 `base_eco2`'s netlist |
-| Rate switch on the final netlist | passes | passes with SDF at SS and FF, and fails with a rate-mux leg held open, on `base_eco`; not run on run 12 | `make check-rate-switch` |
+| Scan shift, 8 chains on the final database | exact | 8,971 flops and 3 lockup latches shift exactly | `make check-scan`, run 13 |
+| Four-state reset simulation of the final netlist | no unknown output | 12 runs, none unknown | `make check-reset`, run 13 |
+| Rate switch on the final netlist | passes | passes with SDF at SS and FF; fails with the UHBR leg held open for 5,000 ns (fault run beside run 13) | `make check-rate-switch`, run 13 |
+| Liberty models against the database | within 5 ps | setup and hold 0.0 ps, clock-to-output at most 3.9 ps early | `make views-check` on run 13's views |
 
-The throughput, coverage and mutant figures are from the commit that carries
-this README; the layout figures come from the runs named, on the RTL of this
-commit, with extracted parasitics.
+All figures come from run 13, `make signoff` on a clean checkout of commit
+2575e23 (flow runs `base` and `base_eco` of that checkout), with extracted
+parasitics where the layout is timed, unless another source is named. The
+model comparison was added to the views read-back after run 13 and ran on that
+run's views.
 
 ## Using it
 
@@ -78,12 +64,12 @@ OpenROAD and Python 3. The test command is `make ci`.
 | Command | What it does |
 |---|---|
 | `make ci` | elaboration, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make signoff` | the whole layout and its ECO rounds from a clean checkout, the hand-off views, the whole sign-off run on the ECO database and the project's own checks |
+| `make signoff` | the whole layout and its ECO rounds from a clean checkout, the hand-off views, then the whole sign-off run on the ECO database beside the project's own checks, each with its log in `build/signoff-steps/` (186 minutes at 12 flow threads in run 13) |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS (run `base`, or `FLOW_RUN=name`) |
 | `make eco` | `make layout`, then the ECO rounds on the routed database: port buffers, hbr setup and hold in each mode, each placing its changes with incremental global routes; a detailed route of the block on those guides; closing rounds that time the routed database in each mode and repair and route only a real miss; then the final report and GDS. The result, run `base_eco`, is what is signed off and handed over |
 | `make eco-rounds` | the ECO rounds alone, on the routed database as it stands |
 | `make phy-launch` | one phy_rx_data path per functional mode at SS and FF, both clocks expanded from the port |
-| `make views` | GDS, LEF abstract, netlists, SPEF per corner, SDC per mode and a Liberty model per mode and corner in `build/views/`, from the ECO database |
+| `make views` | GDS, LEF abstract, netlists, SPEF per corner, SDC per mode and a Liberty model per mode and corner in `build/views/`, from the ECO database, each read back, and each model timed against the database on a few port paths |
 | `make picture` | `runs/layout.png` from the ECO database's DEF |
 | `make flow-adopt` | stamps the present stage results as made from the present inputs, for results made before the stamps existed |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
