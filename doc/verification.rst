@@ -613,6 +613,36 @@ clock edge and APB writes reach the link domain through synchronizers. A
 datapath reset one or two edges shorter still lasts two edges or more, and it
 only moves the start of the alignment search by those edges.
 
+Six mutants of the sign-off's mutant run survive the benches (run 13: 28 of
+30 caught in all, 16 of 20 in control). No test that catches them has been
+written yet, and only the first is explained by the paragraph above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+   * - 24 (all)
+     - ``rtl/dprx_link_reset.sv`` line 32
+     - bit 1 of ``release_count - 2'd1`` inverted
+   * - 25 (all)
+     - ``rtl/dprx_sync_clear.sv`` line 10
+     - ``u_link_reset.u_hold_sync.q`` never reset
+   * - 92 (control)
+     - ``rtl/dprx_rs_chien.sv`` line 152
+     - ``publish`` inverted in the Chien search of decoder 1
+   * - 94 (control)
+     - ``rtl/dprx_rs_decoder.sv`` line 96
+     - the Chien search reset of decoder 0 stuck at 0, in the logic of
+       ``evaluate``
+   * - 98 (control)
+     - ``rtl/dprx_map_engine.sv`` line 166
+     - the same reset stuck at 0, in the logic of map 4's ``address``
+   * - 108 (control)
+     - ``rtl/dprx_regenerator.sv`` line 165
+     - ``run && frame_valid`` stuck at 1, in the logic of ``tracking``
+
 Case files
 ----------
 

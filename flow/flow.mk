@@ -128,8 +128,9 @@ picture:
 # ECO rounds on the routed layout, one mode and one kind of repair a session. The first rounds
 # place their changes and give the touched nets new global routes, and their nets are routed in
 # detail once after the last of them. Each closing round then times the routed database, repairs
-# only where a slack is under the flow's margin, and routes what it changed in the same session, so
-# the database that it timed is the one that the final report, the GDS and sign-off read.
+# only on a negative slack or a pin over its slew or capacitance limit, up to the flow's margins,
+# and routes what it changed in the same session, so the database that it timed is the one that the
+# final report, the GDS and sign-off read.
 ECO_RUN = $(FLOW_RUN)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cerredo_dprx/$(ECO_RUN)
 ECO_ROUNDS = uhbr:ports hbr:setup uhbr:hold hbr:hold shift:balance shift:hold

@@ -196,3 +196,8 @@ The worst paths of the slack group::
    pass hold/uhbr/FF : 0.012292 ns (at least 0), u_deskew.gen_lane[0].delay_line[115]$_DFF_P_/QN to u_deskew.gen_lane[0].delay_line[21]$_DFF_P_/SI
    pass drop/VDD : 2.0353 % (at most 3), 14.2 mV at gen_map[5].u_map_engine.u_ram.u_macro (131.35, 86.304)
    pass drop/VSS : 1.7979 % (at most 3), 12.6 mV at gen_map[4].u_map_engine.u_ram.u_macro (111.748, 85.92)
+
+The deck samples 48 of the die's 238 windows in a run. Four more draws on the
+same database, ``signoff run signoff/cerredo_dprx.toml -D run=base_eco --only
+drc --seed N -j 4`` for N = 11 to 14, each passed (3 of 3 items). How many
+distinct windows the five draws cover together was not worked out.

@@ -40,7 +40,7 @@ reason from a report, a review or a failing test.
 | Static IR drop, VDD / VSS | 3% | 2.04% / 1.80% | sign-off, run 13 |
 | Power at 1.0 GHz, workload | none set | 93.65 mW | sign-off, run 13 |
 | Global route overflow | 0 | 0 | run 13 (`base`) |
-| DRC | clean | clean (the deck ran on 48 of the die's 238 windows) | sign-off, run 13 |
+| DRC | clean | clean (the deck ran on 48 of the die's 238 windows; four more draws with `--seed` passed too) | sign-off, run 13 |
 | LVS | clean | clean | sign-off, run 13 |
 | Antennas | clean | no rules in the kit (not applicable) | sign-off |
 | Scan shift, 8 chains on the final database | exact | 8,971 flops and 3 lockup latches shift exactly | `make check-scan`, run 13 |
@@ -54,6 +54,38 @@ parasitics where the layout is timed, unless another source is named. The
 model comparison was added to the views read-back after run 13 and ran on that
 run's views.
 
+## Release 1.0
+
+Release 1.0 is the block as run 13 built it: `make signoff` on a clean
+checkout of commit 2575e23, which ended at SIGNOFF PASS with every own check
+passing, and `signoff run signoff/cerredo_dprx.toml -D run=base_eco --release`
+on the same database at commit e99c1ff, which applied the release bars and
+compared the figures with `runs/signoff.csv` (SIGNOFF PASS, 29 checks passed,
+the record's 17 items among them). Every figure in the targets table comes
+from run 13. The commits after 2575e23 add the run records and documents, the
+timing of each Liberty model against its database in the views read-back
+(run by `make views` on run 13's database), a relative path in the gating
+table, and one comment in the flow. None of them changes the RTL, the
+constraints, the flow's stages or the ECO.
+
+Nothing is open in `signoff/pending`. These limits of the evidence stand:
+
+- The deck checks 48 of the die's 238 windows in a run. Four more draws passed,
+  and the windows that no draw reached are unchecked.
+- ASAP7 has no LVS deck, so LVS traces the metal and vias to the cells' pins
+  and extracts no device. The SRAMs are black boxes taken as their LEF pins.
+- The SRAMs have typical views only, so every figure that runs through them,
+  the power and the IR drop included, is an estimate.
+- The rate-switch simulation leaves conditional arcs, wires under 5 ps, wires
+  into output and SRAM pins, and every timing check unannotated (see the
+  verification plan).
+- Six mutants survive the sign-off's mutant run (link reset release count,
+  hold acknowledge synchronizer reset, Chien search publish and reset, map
+  address, regenerator tracking). Both mutant bars are met, the survivors are
+  listed in the verification plan, and no test that catches them has been
+  written yet.
+- The port-register window at SS is 24.6 ps against its 25 ps limit.
+
 ## Using it
 
 The project needs the machine's `signoff` command (the project's sign-off;
@@ -66,7 +98,7 @@ OpenROAD and Python 3. The test command is `make ci`.
 | `make ci` | elaboration, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make signoff` | the whole layout and its ECO rounds from a clean checkout, the hand-off views, then the whole sign-off run on the ECO database beside the project's own checks, each with its log in `build/signoff-steps/` (186 minutes at 12 flow threads in run 13) |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS (run `base`, or `FLOW_RUN=name`) |
-| `make eco` | `make layout`, then the ECO rounds on the routed database: port buffers, hbr setup and hold in each mode, each placing its changes with incremental global routes; a detailed route of the block on those guides; closing rounds that time the routed database in each mode and repair and route only a real miss; then the final report and GDS. The result, run `base_eco`, is what is signed off and handed over |
+| `make eco` | `make layout`, then the ECO rounds on the routed database: port buffers, hbr setup and hold in each mode, each placing its changes with incremental global routes; a detailed route of the block on those guides; closing rounds that time the routed database in each mode and repair and route only a real miss (a negative slack, or a pin over its slew or capacitance limit); then the final report and GDS. The result, run `base_eco`, is what is signed off and handed over |
 | `make eco-rounds` | the ECO rounds alone, on the routed database as it stands |
 | `make phy-launch` | one phy_rx_data path per functional mode at SS and FF, both clocks expanded from the port |
 | `make views` | GDS, LEF abstract, netlists, SPEF per corner, SDC per mode and a Liberty model per mode and corner in `build/views/`, from the ECO database, each read back, and each model timed against the database on a few port paths |
