@@ -885,6 +885,18 @@ def case_link_reset(run, depth):
     run.wait_until_compared(12)
     run.write_control(run=False)
     run.check_counters()
+
+    # An apb reset returns the select to the stopped clk_uhbr, so the hold stays on, and a link
+    # reset then clears its acknowledge. The switch to hbr that follows must wait out its 16 pclk
+    # cycles, because no clk_link edge can acknowledge the hold.
+    run.apb_reset()
+    run.rate = UHBR
+    run.link_reset()
+    run.switch_rate(HBR)
+    run.op(WAIT_PCLK, 4)
+    run.read(RATE, 0x100, 0x701, link=False)
+    run.op(WAIT_PCLK, 40)
+    run.read(RATE, 0x400, 0x701, link=False)
     run.op(CLOCK_START, 1)
     run.end()
 
