@@ -169,6 +169,7 @@ class Run:
         self.untracked_from = None
         self.partial = False
         self.snapshots = []
+        self.unlocked_frames = set()
 
     def pick(self, kind, low, high):
         return low if self.modes[kind] == "low" else high
@@ -370,6 +371,10 @@ class Run:
         for frame, lane, _, _ in stream.transmitter.errors:
             in_lock = self.lock_word < (frame + 4) * frame_words and frame * frame_words < end
             if lane < self.control["lanes"] and in_lock and not self.partial:
+                if frame in self.unlocked_frames:
+                    assert (frame + 1) * frame_words <= self.lock_word, \
+                        "%s: frame %d may be compared" % (self.name, frame)
+                    continue
                 assert self.first_error <= frame and (frame + 4) * frame_words <= first, \
                     "%s: error in frame %d is not certainly compared with its verdict" % (self.name, frame)
         result = self.block.receive(self.config(), stream.lines, self.lock_word, end,
@@ -1079,6 +1084,11 @@ def case_link_down(run, depth):
     # idle lines take the link down for six frames, then errors after the relock
     stream.transmitter.idle(24 * 198, 30 * 198)
     sparse_errors(stream, range(39, 41), rng)
+
+    # the lanes align again in frame 31, so frame 32 is the first deskewed frame and is never compared
+    for lane in range(4):
+        stream.codeword(32, lane, lane % 2, [(40 + 7 * lane, 0x011 << lane)])
+    run.unlocked_frames = {32}
     run.add_stream(stream)
     config = dict(run=True, pattern="prbs31", scramble=True, trigger_mask=3)
 
@@ -1099,7 +1109,7 @@ def case_link_down(run, depth):
     run.read(LINK_STATUS, 0x0, 0x1, link=False)
     run.end_untracked()
     run.elapsed = (24 * 198.0, 30 * 198.0)
-    run.wait_lock(39, earliest=32)
+    run.wait_lock(39, earliest=33)
     run.timed_clear_counters()
     run.wait_until_compared(44)
     run.write_control(run=False)
