@@ -666,6 +666,13 @@ def case_codewords(run, depth):
         stream.flip(16, lane, 4, 0x3FF)
         stream.flip(17, lane, 5, 0x3FF)
 
+    # one error at the last position of the other codeword of frames 16 and 17, whose root is
+    # found in the search step just ahead of the verdict
+    last = model.RATES[UHBR].codeword - 1
+    for lane in range(4):
+        stream.codeword(16, lane, 1, [(last, 0x021 << lane)])
+        stream.codeword(17, lane, 0, [(last, 0x104 >> lane)])
+
     # two corrected errors a codeword at w and w + 128 of every map, until both counts of both halves pass 128
     for frame in long_frames:
         for lane in range(4):
