@@ -60,7 +60,8 @@ The generator refuses to write a case unless these checks pass:
 * the model finds exactly the injected symbols in every compared word;
 * the alignment pattern appears in each active lane only at frame starts;
 * every error-carrying frame is certainly compared and is followed by four
-  clean compared frames;
+  clean compared frames, unless the case marks it as a frame that ends before
+  the earliest lock that the specification allows;
 * the script and every expected value, apart from checked words, come out the
   same at four timing corners (early and late lock, early and late end of lock
   and of a timed request).
@@ -150,8 +151,10 @@ that each run shows.
        counters, snapshots, MAP_SELECT and MAP_DATA cleared by a reset that
        finds the gates of lanes 1 to 3 and of the maps closed, release in
        each rate, release with clk_uhbr stopped, a stopped clk_hbr freed by
-       a link reset and a switch to UHBR, and a stopped clk_uhbr freed by a
-       link reset and a switch to HBR
+       a link reset and a switch to UHBR, a stopped clk_uhbr freed by a
+       link reset and a switch to HBR, and a switch to HBR after an APB reset
+       and a link reset with clk_uhbr stopped, which still shows SWITCHING
+       and neither leg on 4 pclk cycles after the write
      - R1, S4
    * - apb_reset
      - UHBR, HBR
@@ -172,8 +175,9 @@ that each run shows.
        pattern, four errors, errors in alignment, frame control, header,
        stuffing and parity symbols, errors at w and w + 128, one frame
        control copy of every lane turned into the stuffing code in two frames
-       without stuffing (a tie, so no stuffing), and two corrected errors at
-       w and w + 128 in each of frames 18 to 147
+       without stuffing (a tie, so no stuffing), one error at the last
+       position (N-1) of every lane and interleave, and two corrected errors
+       at w and w + 128 in each of frames 18 to 147
      - verdict counts, every map word in use with both counts of both halves
        past 128, TRIGGERS with mask bit 1 alone
      - R5, R8 at zero skew
@@ -225,9 +229,10 @@ that each run shows.
      - PRBS31, scrambled
      - sixteen bad words on three lanes in each of four frames, with one
        error in each codeword of the fourth lane, two runs of fifteen, then
-       six frames of idle lines
+       six frames of idle lines, and one error on every lane in frame 32, the
+       first deskewed frame after the relock
      - out-of-sync words, verdicts and map corrections withheld, loss and
-       return of lock, CLEAR_COUNTERS
+       return of lock, frame 32 not compared, CLEAR_COUNTERS
      - lock and sync rules
    * - lane_gating
      - UHBR
@@ -302,10 +307,10 @@ miscorrected and uncorrectable codewords.
      - 49
    * - codewords
      - 30,096 UHBR
-     - 7,059
+     - 7,074
      - 0
      - 6,825
-     - 1,080, 12, 20
+     - 1,088, 12, 20
      - 0
      - 22
    * - codewords_hbr
@@ -613,9 +618,9 @@ clock edge and APB writes reach the link domain through synchronizers. A
 datapath reset one or two edges shorter still lasts two edges or more, and it
 only moves the start of the alignment search by those edges.
 
-Six mutants of the sign-off's mutant run survive the benches (run 13: 28 of
-30 caught in all, 16 of 20 in control). No test that catches them has been
-written yet, and only the first is explained by the paragraph above.
+Three mutants of the sign-off's mutant run survive the benches (29 of 30
+caught in all, 18 of 20 in control). Mutants 94 and 98 change no port, and
+mutant 24 changes only what the paragraph above leaves unchecked.
 
 .. list-table::
    :header-rows: 1
@@ -623,25 +628,51 @@ written yet, and only the first is explained by the paragraph above.
    * - Mutant
      - Place
      - Change
+     - Why no run fails
    * - 24 (all)
      - ``rtl/dprx_link_reset.sv`` line 32
      - bit 1 of ``release_count - 2'd1`` inverted
-   * - 25 (all)
-     - ``rtl/dprx_sync_clear.sv`` line 10
-     - ``u_link_reset.u_hold_sync.q`` never reset
-   * - 92 (control)
-     - ``rtl/dprx_rs_chien.sv`` line 152
-     - ``publish`` inverted in the Chien search of decoder 1
+     - The datapath hold lasts two edges instead of four, which the
+       paragraph above leaves unchecked.
    * - 94 (control)
      - ``rtl/dprx_rs_decoder.sv`` line 96
-     - the Chien search reset of decoder 0 stuck at 0, in the logic of
+     - the datapath reset stuck at 0 in the logic of decoder 0's
        ``evaluate``
+     - ``evaluate`` only steps the search registers, and the load at word
+       N-4 of every frame sets them again. A verdict needs two loads after
+       the reset, so nothing stepped during the reset reaches one.
    * - 98 (control)
      - ``rtl/dprx_map_engine.sv`` line 166
-     - the same reset stuck at 0, in the logic of map 4's ``address``
+     - the same reset stuck at 0 in the logic of map 4's ``address``
+     - A command during the reset loads ``address`` but leaves the engine
+       idle, and every later read loads ``address`` again before it uses it.
+
+Three survivors of run 13 are caught by the runs that were extended for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Run
+     - Failure
+   * - 25 (all)
+     - ``u_link_reset.u_hold_sync.q`` never reset
+     - link_reset
+     - the switch after the APB and link resets takes the stale acknowledge
+       and opens the HBR leg at once (``READ 0x0004 returned 0x00000400,
+       expected 0x00000100``)
+   * - 92 (control)
+     - ``publish`` inverted in the Chien search of decoder 1, interleave 0
+     - codewords
+     - the error at position N-1 is published with the value of the step
+       before, which is zero, so one corrected codeword is missing
+       (``READ 0x0140 returned 0x0000043f, expected 0x00000440``)
    * - 108 (control)
-     - ``rtl/dprx_regenerator.sv`` line 165
-     - ``run && frame_valid`` stuck at 1, in the logic of ``tracking``
+     - ``run && frame_valid`` stuck at 1 in the logic of ``tracking``
+     - link_down
+     - the regenerator keeps tracking through the lost deskew and locks in
+       frame 32 (``READ 0x0100 returned 0x00000007, expected 0x00000005``)
 
 Case files
 ----------

@@ -79,11 +79,11 @@ Nothing is open in `signoff/pending`. These limits of the evidence stand:
 - The rate-switch simulation leaves conditional arcs, wires under 5 ps, wires
   into output and SRAM pins, and every timing check unannotated (see the
   verification plan).
-- Six mutants survive the sign-off's mutant run (link reset release count,
-  hold acknowledge synchronizer reset, Chien search publish and reset, map
-  address, regenerator tracking). Both mutant bars are met, the survivors are
-  listed in the verification plan, and no test that catches them has been
-  written yet.
+- Three mutants survive the sign-off's mutant run after the runs were
+  extended (29 of 30 and 18 of 20 caught, against 28 and 16 in run 13): the
+  link reset release count, and the reset of the decoder's search step and of
+  a map address, which change no port. The verification plan gives the reason
+  for each.
 - The port-register window at SS is 24.6 ps against its 25 ps limit.
 
 ## Using it
