@@ -201,3 +201,19 @@ The deck samples 48 of the die's 238 windows in a run. Four more draws on the
 same database, ``signoff run signoff/cerredo_dprx.toml -D run=base_eco --only
 drc --seed N -j 4`` for N = 11 to 14, each passed (3 of 3 items). How many
 distinct windows the five draws cover together was not worked out.
+
+Release run
+-----------
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --release -j 11`` on
+run 13's database at commit c39a707, after three bench runs were extended::
+
+   PASS  bench        18 of 18 items passed, 619 s
+   PASS  mutants      2 of 2 items passed, 773 s
+         pass all : 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+         pass control : 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cerredo_dprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+An earlier release run at commit e99c1ff, before the bench change, also gave
+SIGNOFF PASS with 29 checks passed.

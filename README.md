@@ -26,7 +26,7 @@ reason from a report, a review or a failing test.
 | Checked throughput, HBR workload | 32,400 bits/us | 32,401 | sign-off bench, run 13 |
 | Bench runs on the RTL | all pass | 12 of 12 | sign-off bench, run 13 |
 | Line and branch coverage | 90% | 99.36% lines, 99.01% branches | sign-off, run 13 |
-| Mutants caught | 85% of all, 70% of control | 28 of 30 (93.3%), 16 of 20 (80%) | sign-off, run 13 |
+| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%); 28 and 16 in run 13, before three runs were extended | sign-off `--release`, commit c39a707 |
 | Cells | about 50,000 | 50,898 at synthesis | sign-off, run 13 |
 | Trigger latency | 8 link cycles | 5 (bench assertion at the largest skew) | bench run `skew` |
 | Setup slack at SS, uhbr / hbr / shift | 0 ps | +109.2 / +176.8 / +336.6 ps | sign-off, run 13 |
@@ -59,14 +59,16 @@ run's views.
 Release 1.0 is the block as run 13 built it: `make signoff` on a clean
 checkout of commit 2575e23, which ended at SIGNOFF PASS with every own check
 passing, and `signoff run signoff/cerredo_dprx.toml -D run=base_eco --release`
-on the same database at commit e99c1ff, which applied the release bars and
+on the same database at commit c39a707, which applied the release bars and
 compared the figures with `runs/signoff.csv` (SIGNOFF PASS, 29 checks passed,
-the record's 17 items among them). Every figure in the targets table comes
-from run 13. The commits after 2575e23 add the run records and documents, the
-timing of each Liberty model against its database in the views read-back
-(run by `make views` on run 13's database), a relative path in the gating
-table, and one comment in the flow. None of them changes the RTL, the
-constraints, the flow's stages or the ECO.
+the record's 17 items among them). The figures in the targets table come from
+run 13, except the mutant figures, which come from the release run. The
+commits after 2575e23 add the run records and documents, the timing of each
+Liberty model against its database in the views read-back (run by `make
+views` on run 13's database), cases in three bench runs that catch three more
+mutants, a relative path in the gating table, and one comment in the flow.
+None of them changes the RTL, the constraints, the flow's stages or the ECO,
+and a whole `make signoff` of the release commit itself was not run.
 
 Nothing is open in `signoff/pending`. These limits of the evidence stand:
 
