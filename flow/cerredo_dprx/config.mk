@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# floorplan.tcl replaces this first outline with one derived from the synthesized area
+# the flow's first outline only; floorplan.tcl sets the die fixed at RTL freeze
 export CORE_UTILIZATION = 50
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/scan_swap.tcl
