@@ -200,7 +200,7 @@ keeps it has no effect.
      - 0x0000_0014
      - bit 0 RUN; bits 2:1 LANES (0 one lane, 1 two, 2 or 3 four); bits 4:3
        PATTERN (0 table, 1 PRBS7, 2 or 3 PRBS31); bit 5 SCRAMBLE; bit 6
-       MAP_EN; bits 9:8 TRIGGER_MASK
+       MAP_EN; bits 10:8 TRIGGER_MASK
    * - 0x014
      - TABLE_LENGTH
      - RW
@@ -299,7 +299,29 @@ keeps it has no effect.
 
 A write of CONTROL that changes LANES, PATTERN or SCRAMBLE, or clears RUN,
 ends the lock, and the datapath searches again as after a rate switch. The
-counters keep their values.
+counters keep their values. LANES values 2 and 3 both select four lanes, but a
+write from one to the other is still a change.
+
+TRIGGER_MASK enables the err_trigger sources of the specification: bit 0 for
+wrong bits, bit 1 for a codeword that reaches three actual errors and bit 2
+for a miscorrected verdict. A write that changes only TRIGGER_MASK does not end
+the lock.
+
+.. list-table:: Release 1.1 against 1.0
+   :header-rows: 1
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - CONTROL bit 10
+     - reserved, reads 0
+     - TRIGGER_MASK bit 2, reset 0, read back
+   * - CONTROL reset value
+     - 0x0000_0014
+     - 0x0000_0014
+   * - err_trigger sources
+     - mask bits 0 and 1
+     - mask bits 0 to 2
 
 Where requests meet
 -------------------
@@ -311,6 +333,22 @@ Counters and snapshots
    CLEAR_COUNTERS sets every counter to zero in one cycle, and an increment
    in that cycle is lost. With both bits set, the snapshot takes the values
    before the clear.
+
+Trigger sources in one word
+   Where two or three enabled sources fire in the same compared word,
+   err_trigger is high for that one cycle and TRIGGERS counts one.
+
+Miscorrected verdict and the counters
+   MISCORRECTED takes a verdict at the clk_link edge at which err_trigger
+   rises for it, one edge before TRIGGERS counts that trigger. A
+   CLEAR_COUNTERS that acts at that edge loses the MISCORRECTED increment,
+   while err_trigger still rises and TRIGGERS counts it. One that acts an
+   edge later loses both. A SNAPSHOT at that edge holds the count without
+   the trigger. A saturated MISCORRECTED stays at its largest
+   value and err_trigger still rises. Where the verdict is counted but its
+   word is not compared (a datapath hold just after the verdict, or RUN
+   cleared with word 0), err_trigger stays low (specification, verdicts at
+   the end of a lock).
 
 Pattern table
    A write of TABLE_DATA3 while RUN is set completes with apb_pslverr and

@@ -401,10 +401,63 @@ err_trigger is asserted for one cycle for each compared word in which an
 enabled source fires:
 
 * mask bit 0: any wrong bit in any active lane;
-* mask bit 1: a codeword whose actual symbol errors reach three in this word.
+* mask bit 1: a codeword whose actual symbol errors reach three in this word;
+* mask bit 2: a miscorrected verdict on an active lane, taken with this word.
 
+Verdicts are taken with word 0 of frame c+3, so mask bit 2 fires only in that
+word. Sources that fire together in one word give one cycle of err_trigger.
 err_trigger is registered and rises after the fifth clk_link edge counted from
-the edge that captures the last-arriving lane's word in its input register.
+the edge that captures the last-arriving lane's word in its input register,
+for every source.
+
+Release 1.1 adds mask bit 2 (CONTROL bit 10). Release 1.0 has only bits 0 and
+1, and bit 10 reads as zero there.
+
+Verdicts at the end of a lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder result is taken in the cycle in which word 0 of frame c+3 leaves
+the deskew stage, while the block is locked. The verdict count is registered
+beside that word at the compare stage, and the counters and err_trigger take
+it at the same edge. MISCORRECTED therefore needs only the lock as word 0
+leaves deskew, while mask bit 2 also needs word 0 to be compared. The source
+follows the verdict, not the count, and the two differ where a lock ends
+within two words of word 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of the lock
+     - First word not compared
+     - MISCORRECTED
+     - err_trigger
+   * - datapath hold with RUN set (a RATE write, a CONTROL write that
+       changes LANES, PATTERN or SCRAMBLE, or an APB reset), asserted in the
+       cycle in which word 0 leaves deskew or in one of the two cycles after
+     - word 0 or one of the two words before it
+     - counts
+     - no
+   * - the same hold asserted one cycle earlier or before
+     - third word before word 0, or earlier
+     - no
+     - no
+   * - CONTROL write that clears RUN
+     - word 0
+     - counts
+     - no
+   * - CONTROL write that clears RUN, one word earlier
+     - word before word 0, or earlier
+     - no, the count register is cleared with RUN
+     - no
+   * - lock lost through the deskew (a lane that loses its alignment)
+     - word 0, or earlier
+     - no, word 0 carries no frame start
+     - no
+
+A lock that ends after word 0 has compared it, so count and trigger agree
+there. A link reset clears the counts in any case. CLEAR_COUNTERS and a
+saturated count move MISCORRECTED but not err_trigger (see the interface
+document).
 
 Pipeline
 --------
