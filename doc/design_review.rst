@@ -174,3 +174,40 @@ test or run that covers each fix. Runs are those of the top-level testbench
      - Every gate is held open while its branch is in reset, and the datapath
        reset lasts at least four clk_link edges.
      - lane_gating run
+
+Release 1.1 trigger source
+--------------------------
+
+Release 1.1 adds mask bit 2, a trigger on a miscorrected verdict, which
+changes the trigger path of R6. The change request and the RTL change were
+reviewed the same way. Cases were worked through the comparator cycle by
+cycle: the verdict taken as word 0 of frame c+3 leaves deskew, the verdict
+count at the compare stage beside that word, and err_trigger one edge later,
+against holds, RUN clears and lost locks landing on each cycle around word 0.
+The new term uses the same compare qualifier and output register as bits 0
+and 1, so its edge is unchanged, and the bench measured it at the largest
+skew. One fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The request names a lock lost in word 0 of frame c+3 as a case where
+       MISCORRECTED counts and no trigger fires. With the pattern of lane 3
+       broken in frames 36 to 39 of the skew stream, the lane and the lock
+       are lost with word 0 of frame 39, and the miscorrected verdict of frame
+       36 is not counted (``READ 0x0144 returned 0x00000015, expected
+       0x00000016``, the expectation following the request). A lost deskew
+       removes the frame start of that word, so no verdict is taken.
+     - low
+     - The specification states that a lock lost through the deskew with
+       word 0 or earlier takes no verdict, so count and trigger agree. The
+       count without a trigger is left to a datapath hold and to a RUN clear.
+       The RTL is unchanged.
+     - skew run, sixth play (lock lost with word 0 of frame 39)
