@@ -9,6 +9,13 @@ from the same streams. The transmitter, the model and the testbench are
 written from the CERREDO-DPRX specification and the CERREDO-DPRX interface
 document, not from the RTL.
 
+Release 1.1 keeps the released model, generator, cases and testbench and
+carries its own as a patch on a copy under ``build/eco/trigger``, whose
+testbench reads its cases from ``build/eco/trigger/tests/cases``. The runs
+and figures below are those of 1.1. The changes are the trigger source of
+mask bit 2, a trigger list per play, and new cases in the skew, link_down,
+rate_switch, link_reset and apb_reset runs.
+
 Reference model
 ---------------
 
@@ -61,7 +68,12 @@ The generator refuses to write a case unless these checks pass:
 * the alignment pattern appears in each active lane only at frame starts;
 * every error-carrying frame is certainly compared and is followed by four
   clean compared frames, unless the case marks it as a frame that ends before
-  the earliest lock that the specification allows;
+  the earliest lock that the specification allows, or as a frame whose
+  verdict is certainly lost (compared whole, with the end of lock more than
+  two words before word 0 of frame c+3, or certainly cut short), or the lock
+  ends at a word that the case gives exactly;
+* an error in a word that is compared in some corners and not in others
+  fails the case;
 * the script and every expected value, apart from checked words, come out the
   same at four timing corners (early and late lock, early and late end of lock
   and of a timed request).
@@ -90,6 +102,19 @@ and the end of lock in the maps run) times its single APB write from the
 STREAM op with WAIT_WORDS alone. The result is the same for any arrival
 between 5 and 80 ns after the wait ends and any map update 4 to 14 cycles
 after the word's last line.
+
+The hold cases of the skew run need the end of lock to the word. They use a
+CONTROL write that changes only the LANES code (2 to 3, both four lanes), made
+after an exact wait, which keeps from the compare every word from 30 words
+after the word waited for. That figure holds for the bench's clock phases
+when the play starts right after an APB op. A play started 1, 9 or 8 words
+later moves the first word not compared by -1, +1 or +2, because the write
+still waits for the same pclk edge. The relock after such a hold, and after
+the idle lines of link_down, is fixed by the stream, because alignment needs
+two sightings a frame apart and the first deskewed frame is not compared.
+Wrong bits on lane 0 in every word around the verdict word, with mask bit 0
+set, list the last compared word in the trigger file, so a hold that lands one
+word away fails the run.
 
 Checked words depend on when the lock starts and ends, so they are checked
 against a range. The range assumes that a link-domain write takes effect 5 to
@@ -137,9 +162,11 @@ that each run shows.
      - 4
      - 1 word
      - PRBS31, scrambled
-     - errors in each rate, the UHBR stream played twice
-     - counts and maps summed over three locks, RATE fields, a RATE write
-       that keeps the select, a RATE write refused during a switch
+     - errors in each rate, the UHBR stream played twice, a miscorrected
+       codeword in the last frame compared before each switch
+     - counts and maps summed over three locks with mask bits 0 to 2, the
+       pending verdicts neither counted nor triggering, RATE fields, a RATE
+       write that keeps the select, a RATE write refused during a switch
      - R2
    * - link_reset
      - UHBR, HBR
@@ -154,7 +181,10 @@ that each run shows.
        a link reset and a switch to UHBR, a stopped clk_uhbr freed by a
        link reset and a switch to HBR, and a switch to HBR after an APB reset
        and a link reset with clk_uhbr stopped, which still shows SWITCHING
-       and neither leg on 4 pclk cycles after the write
+       and neither leg on 4 pclk cycles after the write, CONTROL bit 10 set
+       before each reset and read as 0 after it, an HBR link reset in
+       mid-traffic with a miscorrected verdict still pending, counts zero
+       after it
      - R1, S4
    * - apb_reset
      - UHBR, HBR
@@ -163,7 +193,8 @@ that each run shows.
      - PRBS31
      - errors before and after each reset
      - counts kept across the reset, RATE back to UHBR, first access after
-       release, unlisted address, write to ID
+       release with CONTROL bit 10 read back as 1, unlisted address, write
+       to ID
      - R1, R2
    * - codewords
      - UHBR
@@ -179,7 +210,8 @@ that each run shows.
        position (N-1) of every lane and interleave, and two corrected errors
        at w and w + 128 in each of frames 18 to 147
      - verdict counts, every map word in use with both counts of both halves
-       past 128, TRIGGERS with mask bit 1 alone
+       past 128, TRIGGERS with mask bit 1 alone, so mask bit 2 off while 12
+       codewords are miscorrected
      - R5, R8 at zero skew
    * - codewords_hbr
      - HBR
@@ -191,7 +223,8 @@ that each run shows.
        the other code in a frame with stuffing, the first copy of every lane
        turned into the stuffing code in a frame without (a tie), and a broken
        K28.5
-     - verdict counts, code and payload errors, every map word in use
+     - verdict counts, code and payload errors, every map word in use,
+       TRIGGERS with mask bits 0 and 1 and 12 miscorrections
      - R5
    * - skew
      - UHBR
@@ -199,9 +232,16 @@ that each run shows.
      - D words, offsets 0 to 11 bits
      - PRBS31
      - the same codewords on the earliest and the latest lane, errors on
-       every lane
-     - err_trigger against triggers.hex, counts, maps
-     - R6, R8 at the largest skew
+       every lane, miscorrections on the latest and the earliest lane
+       (verdicts alone in word 0 of frame 11 and beside a wrong bit in word
+       0 of frame 12), then five more plays of the stream: four with a
+       datapath hold one cycle before, in, and one and two cycles after the
+       verdict of frame 22, each followed by the relock at frame 29 and its
+       first verdict, and one whose lane 3 loses its alignment with word 0 of
+       frame 39, which would take a miscorrected verdict
+     - err_trigger of mask bits 0 and 2 against triggers.hex in all six
+       plays, counts after each, maps
+     - R6, R8 at the largest skew, T1
    * - lanes
      - HBR
      - 1, then 2
@@ -229,10 +269,12 @@ that each run shows.
      - PRBS31, scrambled
      - sixteen bad words on three lanes in each of four frames, with one
        error in each codeword of the fourth lane, two runs of fifteen, then
-       six frames of idle lines, and one error on every lane in frame 32, the
-       first deskewed frame after the relock
+       six frames of idle lines, one error on every lane in frame 32, the
+       first deskewed frame after the relock, and a miscorrected codeword in
+       frame 33, the first compared frame
      - out-of-sync words, verdicts and map corrections withheld, loss and
-       return of lock, frame 32 not compared, CLEAR_COUNTERS
+       return of lock, frame 32 not compared, CLEAR_COUNTERS, mask bit 2
+       alone after the relock (one trigger, from the first verdict)
      - lock and sync rules
    * - lane_gating
      - UHBR
@@ -283,20 +325,20 @@ miscorrected and uncorrectable codewords.
      - 15
    * - rate_switch
      - 2,970 UHBR, 6,096 HBR
-     - 114
+     - 164
      - 0
-     - 69
+     - 104
      - 32, 0, 0
      - 0
-     - 41
+     - 50
    * - link_reset
      - 2,772 UHBR, 6,096 HBR
-     - 12, 0, 36, 36, 36, 12, 36
+     - 12, 0, 52, 0, 52, 52, 12, 52
      - 0
-     - 11, 0, 8, 8, 8, 11, 8
-     - 8, 0, 0 each, none in the second
+     - 11, 0, 11, 0, 11, 11, 11, 11
+     - 8, 0, 0 each, none in the second and fourth
      - 0
-     - 8, 0, 8, 8, 8, 8, 8
+     - 8, 0, 11, 0, 11, 11, 8, 11
    * - apb_reset
      - 2,772 UHBR, 6,096 HBR
      - 120
@@ -322,13 +364,14 @@ miscorrected and uncorrectable codewords.
      - 0
      - 123
    * - skew
-     - 3,564 UHBR
-     - 168
+     - 9,108 UHBR
+     - 200, 434, 669, 905, 1,142, 1,402
      - 0
-     - 156
-     - 20, 0, 1
+     - 187, 406, 625, 844, 1,063, 1,292
+     - 21, 2, 1, then 42, 5, 2, then 63, 9, 3, then 84, 13, 4, then
+       105, 17, 5, then 127, 21, 7
      - 0
-     - 23
+     - 31, 72, 114, 157, 201, 257
    * - lanes
      - 7,620 HBR
      - 13, 43
@@ -347,12 +390,12 @@ miscorrected and uncorrectable codewords.
      - 0
    * - link_down
      - 8,712 UHBR
-     - 6,275, 17
+     - 6,275, 32
      - 0
-     - 6,115, 17
-     - 2, 0, 9 then 8, 0, 0
+     - 6,115, 32
+     - 2, 0, 9 then 8, 1, 0
      - 488, 0
-     - 107, 8
+     - 107, 1
    * - lane_gating
      - 2,772 UHBR
      - 8, 22, 56
@@ -362,7 +405,11 @@ miscorrected and uncorrectable codewords.
      - 0
      - 4, 10, 26
 
-The twelve runs play 106,626 words in all.
+The twelve runs play 112,170 words in all. Counts of the skew run add up over
+its plays. Across the four hold plays MISCORRECTED moves by 3, 4, 4 and 4 (the
+verdict of frame 22 is counted from the hold in the verdict's cycle on) and
+TRIGGERS by 41, 42, 43 and 44 (one more compared word of lane 0 each time,
+never the verdict word). The play that loses the lock adds 4 and 56.
 
 Points settled by the model
 ---------------------------
@@ -401,6 +448,13 @@ the cases depend on it.
    * - Largest skew
      - D words between the earliest and the latest arrival line of a deskewed
        word, with bit offsets on both lanes.
+   * - Trigger mask bit 2
+     - Fires in word 0 of frame c+3 when it is compared and at least one
+       verdict of frame c on an active lane is miscorrected.
+   * - Verdict at the end of a lock
+     - Counted when the first word not compared is word 0 or later, or up to
+       two words earlier for a datapath hold with RUN set. A lock lost
+       through the deskew counts it only when word 0 is compared.
    * - Trigger line
      - The stream line that holds the last bit of the last-arriving lane's
        word.
@@ -606,7 +660,12 @@ Not covered
 -----------
 
 Saturation of the 32-bit counters, of the 48-bit checked word and of the
-16-bit map counts is not reached by any run. No case loses sync in the last
+16-bit map counts is not reached by any run, so a saturated MISCORRECTED
+beside a trigger is not checked either. No case clears or snapshots the
+counters at the edge of a verdict, or clears RUN with word 0 of frame c+3, so
+those rows of the interface document and the specification rest on the RTL
+as read, not on a run. The verdicts pending at a link reset are shown only by
+zero counts after it, which the reset gives in any case. No case loses sync in the last
 word of a frame, carries a bad-word run across a frame boundary or changes the
 table length while RUN is set. Scan shift is checked by its own simulation.
 
@@ -619,7 +678,8 @@ datapath reset one or two edges shorter still lasts two edges or more, and it
 only moves the start of the alignment search by those edges.
 
 Three mutants of the sign-off's mutant run survive the benches (29 of 30
-caught in all, 18 of 20 in control). Mutants 94 and 98 change no port, and
+caught in all, 18 of 20 in control), on the released sources and on the 1.1
+copy alike. Mutants 94 and 98 change no port, and
 mutant 24 changes only what the paragraph above leaves unchecked.
 
 .. list-table::
@@ -674,6 +734,54 @@ Three survivors of run 13 are caught by the runs that were extended for them.
      - the regenerator keeps tracking through the lost deskew and locks in
        frame 32 (``READ 0x0100 returned 0x00000007, expected 0x00000005``)
 
+Hand-applied mutants of the trigger change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen failing on a mutant applied by hand to a scratch copy
+of the 1.1 RTL, all twelve runs played each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs that fail, first message
+   * - bit 2 term without the compare qualifier
+     - none (see below)
+   * - bit 2 term without the compare qualifier, and err_trigger not reset
+       by the datapath reset
+     - skew, the hold in the verdict's cycle (``err_trigger=1 where no
+       trigger is listed``)
+   * - ``trigger_mask[2]`` stuck at 1 in the term
+     - codewords and codewords_hbr (``READ 0x0158 returned 0x00000018,
+       expected 0x00000016``)
+   * - ``trigger_mask[0]`` in place of ``trigger_mask[2]`` in the term
+     - codewords_hbr, link_down (``READ 0x0158 returned 0x00000000, expected
+       0x00000001``)
+   * - CONTROL bit 10 not written
+     - apb_reset (``READ 0x0010 returned 0x00000115, expected 0x00000515``),
+       skew (``err_trigger missing for stream line 2187``), link_down
+   * - CONTROL bit 10 not read back
+     - apb_reset
+   * - TRIGGER_MASK reset to 4
+     - link_reset and lane_gating (``READ 0x0010 returned 0x00000414,
+       expected 0x00000014``)
+   * - bit 2 taken from the stage 3 verdicts, a cycle early
+     - skew, play 0 (``err_trigger=1 where no trigger is listed``)
+   * - verdict counts cleared by every datapath reset, not only with RUN
+       clear
+     - skew, hold plays (``READ 0x0144 returned 0x00000008, expected
+       0x00000009``)
+   * - verdicts taken after two whole frames instead of three
+     - link_down
+
+The compare qualifier of the bit 2 term is not seen by any run. A datapath
+hold resets err_trigger in the cycle where the qualifier would matter, and a
+lock lost through the deskew takes no verdict, so the qualifier only acts
+where the lock ends with a frame start still present at deskew, which no case
+produces. The clear of the comparator's whole-frame flags on a lost lock
+(``rst || !locked``, unchanged from 1.0) also survives as a hand-applied
+mutant, and no case was added for it.
+
 Case files
 ----------
 
@@ -694,8 +802,9 @@ line, and the first line of each is a comment naming the generator.
      - one 96-bit operation per line, ``{op[7:0], a[23:0], b[31:0],
        c[31:0]}``, run in order
    * - triggers.hex
-     - in the skew run only, one 32-bit stream line index per line, for the
-       words whose error must raise err_trigger
+     - in the skew run only, one 32-bit value per line, the play (STREAM ops
+       counted from 0) in bits 31:16 and the stream line in bits 15:0, for
+       the words whose error must raise err_trigger
 
 .. list-table:: Script operations
    :header-rows: 1
