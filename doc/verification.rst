@@ -109,12 +109,16 @@ after an exact wait, which keeps from the compare every word from 30 words
 after the word waited for. That figure holds for the bench's clock phases
 when the play starts right after an APB op. A play started 1, 9 or 8 words
 later moves the first word not compared by -1, +1 or +2, because the write
-still waits for the same pclk edge. The relock after such a hold, and after
-the idle lines of link_down, is fixed by the stream, because alignment needs
-two sightings a frame apart and the first deskewed frame is not compared.
-Wrong bits on lane 0 in every word around the verdict word, with mask bit 0
-set, list the last compared word in the trigger file, so a hold that lands one
-word away fails the run.
+still waits for the same pclk edge. A write that clears RUN ends the compare
+at the same word as a hold made at the same moment, because the lock falls at
+the edge at which the datapath reset rises, and the two RUN clears of the skew
+run use the same wait. The relock after such a hold, and after the idle lines
+of link_down, is fixed by the stream, because alignment needs two sightings a
+frame apart and the first deskewed frame is not compared. Wrong bits on lane 0
+in every word around the verdict word, with mask bit 0 set, list the last
+compared word in the trigger file, so a hold that lands one word away fails
+the run. A RUN clear one word late compares word 0 of frame 11 and fires mask
+bit 2, and one word early loses the verdict count.
 
 Checked words depend on when the lock starts and ends, so they are checked
 against a range. The range assumes that a link-domain write takes effect 5 to
@@ -234,12 +238,14 @@ that each run shows.
      - the same codewords on the earliest and the latest lane, errors on
        every lane, miscorrections on the latest and the earliest lane
        (verdicts alone in word 0 of frame 11 and beside a wrong bit in word
-       0 of frame 12), then five more plays of the stream: four with a
+       0 of frame 12), then seven more plays of the stream: four with a
        datapath hold one cycle before, in, and one and two cycles after the
        verdict of frame 22, each followed by the relock at frame 29 and its
-       first verdict, and one whose lane 3 loses its alignment with word 0 of
-       frame 39, which would take a miscorrected verdict
-     - err_trigger of mask bits 0 and 2 against triggers.hex in all six
+       first verdict, one whose lane 3 loses its alignment with word 0 of
+       frame 39, which would take a miscorrected verdict, and two ended by a
+       RUN clear whose first word not compared is word 0 of frame 11, which
+       takes the miscorrected verdict of frame 8, and then the word before it
+     - err_trigger of mask bits 0 and 2 against triggers.hex in all eight
        plays, counts after each, maps
      - R6, R8 at the largest skew, T1
    * - lanes
@@ -365,13 +371,13 @@ miscorrected and uncorrectable codewords.
      - 123
    * - skew
      - 9,108 UHBR
-     - 200, 434, 669, 905, 1,142, 1,402
+     - 200, 434, 669, 905, 1,142, 1,402, 1,536, 1,670
      - 0
-     - 187, 406, 625, 844, 1,063, 1,292
+     - 187, 406, 625, 844, 1,063, 1,292, 1,414, 1,536
      - 21, 2, 1, then 42, 5, 2, then 63, 9, 3, then 84, 13, 4, then
-       105, 17, 5, then 127, 21, 7
+       105, 17, 5, then 127, 21, 7, then 131, 22, 7 twice
      - 0
-     - 31, 72, 114, 157, 201, 257
+     - 31, 72, 114, 157, 201, 257, 278, 299
    * - lanes
      - 7,620 HBR
      - 13, 43
@@ -409,7 +415,10 @@ The twelve runs play 112,170 words in all. Counts of the skew run add up over
 its plays. Across the four hold plays MISCORRECTED moves by 3, 4, 4 and 4 (the
 verdict of frame 22 is counted from the hold in the verdict's cycle on) and
 TRIGGERS by 41, 42, 43 and 44 (one more compared word of lane 0 each time,
-never the verdict word). The play that loses the lock adds 4 and 56.
+never the verdict word). The play that loses the lock adds 4 and 56. The RUN
+clear with word 0 of frame 11 adds 1 and 21 (the verdict of frame 8 counts
+without its trigger), and the clear one word earlier adds 0 and 21 (the count
+register is cleared with RUN).
 
 Points settled by the model
 ---------------------------
@@ -662,12 +671,12 @@ Not covered
 Saturation of the 32-bit counters, of the 48-bit checked word and of the
 16-bit map counts is not reached by any run, so a saturated MISCORRECTED
 beside a trigger is not checked either. No case clears or snapshots the
-counters at the edge of a verdict, or clears RUN with word 0 of frame c+3, so
-those rows of the interface document and the specification rest on the RTL
-as read, not on a run. The verdicts pending at a link reset are shown only by
-zero counts after it, which the reset gives in any case. No case loses sync in the last
-word of a frame, carries a bad-word run across a frame boundary or changes the
-table length while RUN is set. Scan shift is checked by its own simulation.
+counters at the edge of a verdict, so those rows of the interface document
+rest on the RTL as read, not on a run. The verdicts pending at a link reset
+are shown only by zero counts after it, which the reset gives in any case. No
+case loses sync in the last word of a frame, carries a bad-word run across a
+frame boundary or changes the table length while RUN is set. Scan shift is
+checked by its own simulation.
 
 The release order of the link reset and the four-edge datapath hold are not
 checked to the edge. Both end a few clk_link edges after link_rst_n rises or
@@ -773,14 +782,32 @@ of the 1.1 RTL, all twelve runs played each time.
        0x00000009``)
    * - verdicts taken after two whole frames instead of three
      - link_down
+   * - verdict counts cleared whenever RUN is clear (``!run`` in place of
+       ``rst && !run``)
+     - skew, RUN clear with word 0 (``READ 0x0140 returned 0x0000007f,
+       expected 0x00000083``)
+   * - verdict counts never cleared with RUN
+     - skew, RUN clear one word earlier (``READ 0x0140 returned
+       0x00000087, expected 0x00000083``)
 
-The compare qualifier of the bit 2 term is not seen by any run. A datapath
-hold resets err_trigger in the cycle where the qualifier would matter, and a
-lock lost through the deskew takes no verdict, so the qualifier only acts
-where the lock ends with a frame start still present at deskew, which no case
-produces. The clear of the comparator's whole-frame flags on a lost lock
-(``rst || !locked``, unchanged from 1.0) also survives as a hand-applied
-mutant, and no case was added for it.
+The last two mutants pass every run of the cases without the two RUN clear
+plays.
+
+The compare qualifier of the bit 2 term is not seen by any run, and the RUN
+clear with word 0 does not change that. A CONTROL write that clears RUN sets
+``run`` low and ``config_restart`` high at the same clk_link edge, so the lock
+falls and the datapath reset reaches the comparator at the next edge together.
+In the cycle in which word 0 and its miscorrected count are at stage 4,
+err_trigger is therefore held in reset. A trace of a scratch copy with this
+mutant shows ``locked`` low, the datapath reset high and the count at 1 in
+that cycle of the skew run. A datapath hold acts in the same way, and a lock
+lost through the deskew takes no verdict. From the RTL, the qualifier would
+act only if the deskew were flushed and released again in consecutive cycles
+with a frame start, which the lane front ends do not produce, because the
+frame starts of each lane come from its own frame counter. The clear of the
+comparator's whole-frame flags on a lost lock (``rst || !locked``, unchanged
+from 1.0) also survives as a hand-applied mutant, and no case was added for
+it.
 
 Case files
 ----------
