@@ -8,8 +8,9 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include flow/views.mk
+include eco/trigger/eco.mk
 
-ci: lint bench ci-place early check-floorplan
+ci: lint bench trigger-bench ci-place early check-floorplan
 
 # elaboration of the whole block against the kit cells and macros it instantiates
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -38,27 +39,60 @@ early:
 clean:
 	rm -rf build/*
 
-# every result from a clean checkout: layout and its ECO rounds, hand-off views, the sign-off run on
-# the ECO database and the project's own checks. The sign-off run and the own checks run side by
-# side, each with its log in build/signoff-steps; each runs even when another fails, and the target
-# fails if any did. The gating table goes to a copy of its document under build/, so that the
-# checkout stays as committed while sign-off reads it.
-SIGNOFF_STEPS = build/signoff-steps
+# every result from a clean checkout: the 1.0 layout and its ECO rounds, its hand-off views, its
+# sign-off run and the project's own checks, and beside those the 1.1 ECO on the 1.0 database with
+# its views, sign-off run and own checks
 SIGNOFF_JOBS = 8
 
-signoff: eco views
-	rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
-	cp doc/clock_checks.rst $(SIGNOFF_STEPS)/clock_checks.rst
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D run=$(ECO_RUN) --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_STEPS)/signoff.log 2>&1 & sign=$$!; \
-	$(MAKE) --no-print-directory check-reset NETLIST=$(VIEWS_NETLIST) > $(SIGNOFF_STEPS)/reset.log 2>&1 & reset=$$!; \
-	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(FINAL_RESULTS)/6_final.odb > $(SIGNOFF_STEPS)/scan.log 2>&1 & scan=$$!; \
-	$(MAKE) --no-print-directory check-rate-switch NETLIST=$(VIEWS_NETLIST) > $(SIGNOFF_STEPS)/rate_switch.log 2>&1 & rate=$$!; \
-	$(MAKE) --no-print-directory -k -j3 timing-checks SPEF=$(VIEWS_DIR)/cerredo_dprx_ss.spef \
-	  GATING_DOC=$(SIGNOFF_STEPS)/clock_checks.rst > $(SIGNOFF_STEPS)/timing.log 2>&1 & timing=$$!; \
-	for step in sign:signoff reset:reset scan:scan rate:rate_switch timing:timing; do \
-	  name=$${step%%:*}; log=$(SIGNOFF_STEPS)/$${step##*:}.log; \
-	  if wait $${!name}; then echo "== $$log: passed"; else echo "== $$log: FAILED"; status=1; fi; \
-	  tail -n 25 $$log; \
-	done; \
-	exit $$status
+.PHONY: signoff-base signoff-trigger
+
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-trigger
+
+# The sign-off run and the own checks of one design run side by side, each with its log in its
+# steps folder. Each runs even when another fails, and the target fails if any did. The gating
+# table goes to a copy of its document in the steps folder, so that the checkout stays as committed
+# while sign-off reads it.
+define SIGNOFF_STEPS
+rm -rf $(STEPS) && mkdir -p $(STEPS)
+cp doc/clock_checks.rst $(STEPS)/clock_checks.rst
+status=0; \
+signoff run $(CONFIG) $(SIGNOFF_ARGS) --record -j $(SIGNOFF_JOBS) > $(STEPS)/signoff.log 2>&1 & sign=$$!; \
+$(MAKE) --no-print-directory check-reset NETLIST=$(CHECK_NETLIST) $(CHECK_VARS) > $(STEPS)/reset.log 2>&1 & reset=$$!; \
+$(MAKE) --no-print-directory check-scan SCAN_ODB=$(CHECK_ODB) SCAN_CHAINS=$(CHECK_CHAINS) $(CHECK_VARS) > $(STEPS)/scan.log 2>&1 & scan=$$!; \
+$(MAKE) --no-print-directory check-rate-switch NETLIST=$(CHECK_NETLIST) SDF_ODB=$(CHECK_ODB) \
+  SDF_SPEF=$(basename $(CHECK_ODB)).spef SDF_SDC=$(basename $(CHECK_ODB)).sdc $(CHECK_VARS) > $(STEPS)/rate_switch.log 2>&1 & rate=$$!; \
+$(MAKE) --no-print-directory -k -j3 timing-checks TIMING_ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) \
+  GATING_DOC=$(STEPS)/clock_checks.rst $(CHECK_VARS) > $(STEPS)/timing.log 2>&1 & timing=$$!; \
+for step in sign:signoff reset:reset scan:scan rate:rate_switch timing:timing; do \
+  name=$${step%%:*}; log=$(STEPS)/$${step##*:}.log; \
+  if wait $${!name}; then echo "== $$log: passed"; else echo "== $$log: FAILED"; status=1; fi; \
+  tail -n 25 $$log; \
+done; \
+exit $$status
+endef
+
+signoff-base: STEPS = build/signoff-steps
+signoff-base: CONFIG = $(SIGNOFF_CONFIG)
+signoff-base: SIGNOFF_ARGS = -D run=$(ECO_RUN)
+signoff-base: CHECK_NETLIST = $(VIEWS_NETLIST)
+signoff-base: CHECK_ODB = $(FINAL_RESULTS)/6_final.odb
+signoff-base: CHECK_CHAINS = $(FLOW_REPORTS)/scan_chains.tsv
+signoff-base: CHECK_SPEF = $(VIEWS_DIR)/cerredo_dprx_ss.spef
+signoff-base: CHECK_VARS =
+signoff-base: eco
+	$(MAKE) --no-print-directory views
+	$(SIGNOFF_STEPS)
+
+signoff-trigger: STEPS = $(TRIGGER_STEPS)
+signoff-trigger: CONFIG = $(TRIGGER_CONFIG)
+signoff-trigger: SIGNOFF_ARGS =
+signoff-trigger: CHECK_NETLIST = $(TRIGGER_VIEWS)/cerredo_dprx.v
+signoff-trigger: CHECK_ODB = $(TRIGGER_RESULTS)/6_final.odb
+signoff-trigger: CHECK_CHAINS = $(TRIGGER_REPORTS)/scan_chains.tsv
+signoff-trigger: CHECK_SPEF = $(TRIGGER_VIEWS)/cerredo_dprx_ss.spef
+signoff-trigger: CHECK_VARS = CHECK_SOURCES=$(TRIGGER_COPY) CHECK_WORK=build/checks-trigger \
+  RATE_SWITCH_DIR=build/checks-trigger/rate_switch TIMING_DIR=build/timing/$(TRIGGER_RUN)
+signoff-trigger: trigger
+	$(MAKE) --no-print-directory trigger-views
+	$(SIGNOFF_STEPS)

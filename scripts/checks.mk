@@ -1,5 +1,8 @@
 PYTHON ?= python3
-SIM_CHECKS = $(PYTHON) scripts/sim_checks.py $(if $(CHECK_TIMEOUT),--timeout $(CHECK_TIMEOUT))
+# CHECK_SOURCES names an ECO's patched copy in place of the project's sources, CHECK_WORK the folder
+# of the runs, so that two designs can be checked side by side
+CHECK_OPTIONS = $(if $(CHECK_SOURCES),--sources $(CHECK_SOURCES)) $(if $(CHECK_WORK),--work $(CHECK_WORK))
+SIM_CHECKS = $(PYTHON) scripts/sim_checks.py $(if $(CHECK_TIMEOUT),--timeout $(CHECK_TIMEOUT)) $(CHECK_OPTIONS)
 
 .PHONY: check-reset check-scan check-rate-switch write-sdf
 
@@ -35,7 +38,7 @@ write-sdf:
 RATE_SWITCH_DIR ?= build/checks/rate_switch
 
 check-rate-switch:
-	$(PYTHON) scripts/sim_checks.py --timeout $(or $(CHECK_TIMEOUT),5400) rate-switch --odb $(SDF_ODB) --spef $(SDF_SPEF) --sdc $(SDF_SDC) \
+	$(PYTHON) scripts/sim_checks.py --timeout $(or $(CHECK_TIMEOUT),5400) $(CHECK_OPTIONS) rate-switch --odb $(SDF_ODB) --spef $(SDF_SPEF) --sdc $(SDF_SDC) \
 	  --netlist $(or $(NETLIST),$(FINAL_RESULTS)/6_final.v) --folder $(RATE_SWITCH_DIR) \
 	  $(if $(RATE_SWITCH_FAULT),--leg-fault-ns $(RATE_SWITCH_FAULT))
 

@@ -12,6 +12,9 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+# design.json, rtl/models, tb/ and tests/ of the design under check: the project itself, or an ECO's
+# patched copy under build/ (--sources)
+SOURCES = ROOT
 BUILD = ROOT / "build" / "checks"
 THREADS = 4
 CHAINS = 8
@@ -62,12 +65,12 @@ def fresh_folder(*parts):
 
 
 def rtl_sources():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((SOURCES / "design.json").read_text())
     return [require_file(ROOT / name, "design file") for name in design["files"]]
 
 
 def macro_models():
-    models = sorted((ROOT / "rtl" / "models").glob("*.sv"))
+    models = sorted((SOURCES / "rtl" / "models").glob("*.sv"))
     if not models:
         raise CheckFailed("no macro models in rtl/models")
     return models
@@ -101,7 +104,7 @@ def check_reset(options):
     designs = [("rtl", rtl_sources())]
     if options.netlist:
         designs.append(("netlist", [require_file(options.netlist, "netlist")]))
-    testbench = require_file(ROOT / "tb" / "reset_x_tb.sv", "testbench")
+    testbench = require_file(SOURCES / "tb" / "reset_x_tb.sv", "testbench")
     models = macro_models()
 
     lines = []
@@ -291,10 +294,10 @@ def netlist_shape(path):
 def check_rate_switch(options):
     for name in ("odb", "spef", "sdc", "netlist"):
         setattr(options, name, require_file(getattr(options, name), name))
-    testbench = require_file(ROOT / "tb" / "cerredo_dprx_tb.sv", "testbench")
-    timing = require_file(ROOT / "tb" / "netlist_timing.sv", "testbench")
-    require_file(ROOT / "tests" / "cases" / "rate_switch" / "script.hex", "case file")
-    folder = pathlib.Path(os.path.abspath(options.folder))
+    testbench = require_file(SOURCES / "tb" / "cerredo_dprx_tb.sv", "testbench")
+    timing = require_file(SOURCES / "tb" / "netlist_timing.sv", "testbench")
+    require_file(SOURCES / "tests" / "cases" / "rate_switch" / "script.hex", "case file")
+    folder = pathlib.Path(os.path.abspath(options.folder or BUILD / "rate_switch"))
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -495,7 +498,7 @@ def write_placed_netlist(odb, folder, timeout):
 
 
 def check_scan(options):
-    testbench = require_file(ROOT / "tb" / "scan_shift_tb.sv", "testbench")
+    testbench = require_file(SOURCES / "tb" / "scan_shift_tb.sv", "testbench")
     models = macro_models()
     registers, lockups = read_chains(require_file(options.chains, "chain listing"))
     folder = fresh_folder("scan")
@@ -549,6 +552,8 @@ def check_scan(options):
 def main():
     parser = argparse.ArgumentParser(description="the project's own reset, scan and rate-switch simulations")
     parser.add_argument("--timeout", type=int, default=900, help="seconds allowed to each tool run")
+    parser.add_argument("--sources", default=".", help="folder of design.json, rtl/models, tb/ and tests/, from the project root")
+    parser.add_argument("--work", default="build/checks", help="folder of the checks' runs, from the project root")
     checks = parser.add_subparsers(dest="check", required=True)
     reset = checks.add_parser("reset")
     reset.add_argument("--netlist")
@@ -562,9 +567,12 @@ def main():
     rate_switch.add_argument("--spef", required=True)
     rate_switch.add_argument("--sdc", required=True)
     rate_switch.add_argument("--netlist", required=True, help="hand-off netlist that the database must match")
-    rate_switch.add_argument("--folder", default=str(BUILD / "rate_switch"))
+    rate_switch.add_argument("--folder", help="default: rate_switch in the work folder")
     rate_switch.add_argument("--leg-fault-ns", type=float, help="force the uhbr leg open this long from the first switch")
     options = parser.parse_args()
+    global SOURCES, BUILD
+    SOURCES = require_file(ROOT / options.sources / "design.json", "design description").parent
+    BUILD = ROOT / options.work
 
     check = {"reset": check_reset, "scan": check_scan, "rate-switch": check_rate_switch}[options.check]
     start = time.monotonic()
