@@ -287,9 +287,16 @@ sign-off's deck was not run on it, since the trial wrote no GDS.
 
 The ECO stage now works so. The first rounds place their changes and give the
 touched nets new global routes incrementally, the block is routed in detail
-on those guides, and closing rounds time the routed database in each mode,
-repair only a real miss and route their own change in the same way, so the
-database that was timed last is the one signed off. On run 12:
+on those guides, and closing rounds time the routed database in each mode and
+repair only a real miss, so the database that was timed last is the one signed
+off. Each detailed route here is a route of the whole block: every wire is
+taken off and every net is routed again on its guides, the touched nets' new
+ones and the others' kept ones (run 13: all 512,898 guides read, 14,646
+violations after the first pass against 14,613 in the first route). A closing
+round that repairs routes the whole block again in the same way (run 13's
+first closing round, 3 buffers on 2 nets for slew: 512,920 guides read and
+14,672 violations after the first pass). Only release 1.1's functional ECO routes a subset
+(``runs/eco_trigger.rst``). On run 12:
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +431,8 @@ Findings of the review of the first full pass
      - Outline
    * - F3, the ECO does not end on the database it timed
      - fixed, closing rounds time the routed database and route their own
-       repair; the divergence came from the old wires left in
+       repair; the divergence came from the old wires left in. Each of these
+       routes is a whole new detailed route of the block on its guides
      - ECO on the routed database, run 13
    * - F4, the PHY data launch edge
      - wrong as a fault of the constraint, since the capture clock counts the

@@ -100,7 +100,7 @@ OpenROAD and Python 3. The test command is `make ci`.
 | `make ci` | elaboration, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make signoff` | the whole layout and its ECO rounds from a clean checkout, the hand-off views, then the whole sign-off run on the ECO database beside the project's own checks, each with its log in `build/signoff-steps/` (186 minutes at 12 flow threads in run 13) |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS (run `base`, or `FLOW_RUN=name`) |
-| `make eco` | `make layout`, then the ECO rounds on the routed database: port buffers, hbr setup and hold in each mode, each placing its changes with incremental global routes; a detailed route of the block on those guides; closing rounds that time the routed database in each mode and repair and route only a real miss (a negative slack, or a pin over its slew or capacitance limit); then the final report and GDS. The result, run `base_eco`, is what is signed off and handed over |
+| `make eco` | `make layout`, then the ECO rounds on the routed database: port buffers, hbr setup and hold in each mode, each placing its changes with incremental global routes; a detailed route of the whole block on those guides, with every wire taken off first; closing rounds that time the routed database in each mode and repair only a real miss (a negative slack, or a pin over its slew or capacitance limit), each repair followed by another whole detailed route; then the final report and GDS. The result, run `base_eco`, is what is signed off and handed over |
 | `make eco-rounds` | the ECO rounds alone, on the routed database as it stands |
 | `make phy-launch` | one phy_rx_data path per functional mode at SS and FF, both clocks expanded from the port |
 | `make views` | GDS, LEF abstract, netlists, SPEF per corner, SDC per mode and a Liberty model per mode and corner in `build/views/`, from the ECO database, each read back, and each model timed against the database on a few port paths |
