@@ -93,6 +93,9 @@ signoff-trigger: CHECK_CHAINS = $(TRIGGER_REPORTS)/scan_chains.tsv
 signoff-trigger: CHECK_SPEF = $(TRIGGER_VIEWS)/cerredo_dprx_ss.spef
 signoff-trigger: CHECK_VARS = CHECK_SOURCES=$(TRIGGER_COPY) CHECK_WORK=build/checks-trigger \
   RATE_SWITCH_DIR=build/checks-trigger/rate_switch TIMING_DIR=build/timing/$(TRIGGER_RUN)
-signoff-trigger: trigger
+# TRIGGER_BASE=trigger-eco takes the 1.0 database as it stands instead of building it
+TRIGGER_BASE = trigger
+
+signoff-trigger: $(TRIGGER_BASE)
 	$(MAKE) --no-print-directory trigger-views
 	$(SIGNOFF_STEPS)

@@ -124,15 +124,10 @@ reason = "link status bits, each read alone in the apb domain"
 workload = "test=workload"
 
 # the 1.0 layout is kept: the new cells go into free sites, only the nets that the change touches
-# are routed again, and the tree gains one sink
+# are routed again, and the tree gains one sink. The check leaves fillers and decaps out, so the 19
+# that gave way to new cells stand in the ECO's place.log and run record, not here.
 [frozen]
 start = "build/flow/results/asap7/cerredo_dprx/base_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_link_regs.trigger_mask[2]*",
-  "FILLER_432_1106", "FILLER_432_1084", "FILLER_439_1118", "FILLER_439_1096", "FILLER_594_1122",
-  "FILLER_594_1116", "FILLER_245_1459", "FILLER_394_1194", "FILLER_394_1192", "FILLER_394_1182",
-  "FILLER_413_1163", "FILLER_467_1100", "FILLER_467_1078", "FILLER_512_1115", "FILLER_512_1113",
-  "FILLER_512_1099", "FILLER_594_1102", "FILLER_483_1115", "FILLER_483_1105",
-]
-reason = "the new TRIGGER_MASK bit 2 register is a new sink of the leaf that clocks the other CONTROL registers, and the fillers and decaps listed stood in the free sites that the ten new cells take (the ECO's place.log lists them)"
+except = ["u_link_regs.trigger_mask[2]*"]
+reason = "the new TRIGGER_MASK bit 2 register is a new sink of the leaf that clocks the other CONTROL registers"
