@@ -131,3 +131,27 @@ start = "build/flow/results/asap7/cerredo_dprx/base_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_link_regs.trigger_mask[2]*"]
 reason = "the new TRIGGER_MASK bit 2 register is a new sink of the leaf that clocks the other CONTROL registers"
+
+# the change's own size: one register, four cells of its next state, three of the miscorrection
+# term and two of the read-back, and no 1.0 cell moved, removed or resized. The change touches 24
+# nets (10 new, 14 that gain or lose a pin); the ceiling leaves room for 16 held neighbours that
+# the route check may add.
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40

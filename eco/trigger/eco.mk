@@ -16,7 +16,8 @@ ORFS_TRIGGER = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(strip $(FLOW_DONT_USE))'
 TRIGGER_SESSION = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl TRIGGER_IN=$(TRIGGER_START) \
   TRIGGER_PLACED=$(TRIGGER_RESULTS)/eco_placed.odb TRIGGER_DEF=$(TRIGGER_RESULTS)/eco_placed.def \
-  TRIGGER_NETS=$(TRIGGER_REPORTS)/nets.txt TRIGGER_EDITED=$(TRIGGER_RESULTS)/eco_edited.odb \
+  TRIGGER_NETS=$(TRIGGER_REPORTS)/nets.txt TRIGGER_ROUTE_NETS=$(TRIGGER_REPORTS)/route_nets.txt \
+  TRIGGER_EDITED=$(TRIGGER_RESULTS)/eco_edited.odb \
   TRIGGER_CELLS=$(TRIGGER_REPORTS)/cells.txt TRIGGER_FILLERS=$(TRIGGER_REPORTS)/fillers.txt \
   TRIGGER_CHAINS_IN=$(FLOW_REPORTS)/scan_chains.tsv TRIGGER_CHAINS=$(TRIGGER_REPORTS)/scan_chains.tsv \
   TRIGGER_GRT_PRE=$(FLOW_BLOCK)/grt_pre.tcl TRIGGER_DRC=$(TRIGGER_REPORTS)/route_drc.rpt \
@@ -52,13 +53,21 @@ trigger-eco: trigger-synth
 	set -o pipefail; $(TRIGGER_SESSION) $(FLOW_OPENROAD) eco/trigger/trigger.tcl 2>&1 | tee $(TRIGGER_REPORTS)/trigger.log
 	set -o pipefail; source $(FLOW_OBJECTS)/vars.sh && $(TRIGGER_SESSION) \
 	  openroad -python -no_init -no_splash -exit eco/trigger/place.py 2>&1 | tee $(TRIGGER_REPORTS)/place.log
-	set -o pipefail; source $(FLOW_OBJECTS)/vars.sh && $(TRIGGER_SESSION) \
-	  openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/trigger/hold_wires.py 2>&1 | \
-	  tee $(TRIGGER_REPORTS)/route.log
-	[ ! -s $(TRIGGER_REPORTS)/route_drc.rpt ] || { echo "trigger: routing violations, see $(TRIGGER_REPORTS)/route_drc.rpt"; exit 1; }
-	set -o pipefail; source $(FLOW_OBJECTS)/vars.sh && $(TRIGGER_SESSION) \
-	  openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/trigger/splice.py 2>&1 | \
-	  tee $(TRIGGER_REPORTS)/splice.log
+	cp $(TRIGGER_REPORTS)/nets.txt $(TRIGGER_REPORTS)/route_nets.txt
+	set -o pipefail; source $(FLOW_OBJECTS)/vars.sh; \
+	for round in 1 2 3 4; do \
+	  $(TRIGGER_SESSION) openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/trigger/hold_wires.py 2>&1 | \
+	    tee $(TRIGGER_REPORTS)/route_$$round.log || exit 1; \
+	  [ ! -s $(TRIGGER_REPORTS)/route_drc.rpt ] || { echo "trigger: routing violations, see $(TRIGGER_REPORTS)/route_drc.rpt"; exit 1; }; \
+	  $(TRIGGER_SESSION) openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/trigger/splice.py 2>&1 | \
+	    tee $(TRIGGER_REPORTS)/splice_$$round.log || exit 1; \
+	  TRIGGER_CHECK=$(TRIGGER_REPORTS)/check_$$round.rpt TRIGGER_NEIGHBOURS=$(TRIGGER_REPORTS)/neighbours_$$round.txt $(TRIGGER_SESSION) \
+	    openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/trigger/check_routes.py 2>&1 | \
+	    tee $(TRIGGER_REPORTS)/check_$$round.log || exit 1; \
+	  [ -s $(TRIGGER_REPORTS)/neighbours_$$round.txt ] || exit 0; \
+	  cat $(TRIGGER_REPORTS)/neighbours_$$round.txt >> $(TRIGGER_REPORTS)/route_nets.txt; \
+	done; \
+	echo "trigger: the routed nets still meet held nets after four rounds"; exit 1
 	$(ORFS_TRIGGER) FLOW_VARIANT=$(TRIGGER_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # hand-off views of the ECO database, written and read back as those of 1.0

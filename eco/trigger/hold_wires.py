@@ -14,7 +14,7 @@ for lef in [os.environ["TECH_LEF"], os.environ["SC_LEF"], *os.environ["ADDITIONA
 design = Design(tech)
 design.readDef(os.environ["TRIGGER_DEF"])
 block = design.getBlock()
-touched = set(open(os.environ["TRIGGER_NETS"]).read().split())
+touched = set(open(os.environ["TRIGGER_ROUTE_NETS"]).read().split())
 
 # patches as the DEF writes them: NEW layer ( x y ) RECT ( dx1 dy1 dx2 dy2 ), relative to the point
 patch = re.compile(r"(?:NEW|ROUTED) (\w+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
@@ -77,6 +77,14 @@ for net in block.getNets():
         neighbours.add(net.getName())
 if neighbours:
     sys.exit(f"hold_wires: {len(neighbours)} held nets cover pins of new cells: {' '.join(sorted(neighbours))}")
+
+# nets that an earlier round's check added still carry their 1.0 wires
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"hold_wires: no net {name}")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
 
 held = 0
 shapes = 0

@@ -11,7 +11,7 @@ design = Design(tech)
 design.readDb(os.environ["TRIGGER_PLACED"])
 block = design.getBlock()
 layers = block.getTech()
-touched = set(open(os.environ["TRIGGER_NETS"]).read().split())
+touched = set(open(os.environ["TRIGGER_ROUTE_NETS"]).read().split())
 
 statements = {}
 with open(os.environ["TRIGGER_ROUTED_DEF"]) as text:
@@ -43,7 +43,7 @@ def encode(net, words):
     if "NONDEFAULTRULE" in words or "VIRTUAL" in words or "SHAPE" in words:
         sys.exit(f"splice: {net.getName()} has routing that this splice does not encode")
     if net.getWire() is not None:
-        sys.exit(f"splice: {net.getName()} still has wires in the placed database")
+        odb.dbWire_destroy(net.getWire())
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
@@ -98,6 +98,7 @@ for name in sorted(touched):
         sys.exit(f"splice: no net {name} in the placed database")
     total += encode(net, statements[name])
 print(f"splice: {len(touched)} nets routed again, {total} vias and patches")
+# the placed database still holds the 1.0 wires of the nets that an earlier check added
 
 design.evalTclString(f"filler_placement -prefix TRIGGER_FILL_ $::env(FILL_CELLS)")
 design.evalTclString("global_connect")
