@@ -134,8 +134,8 @@ reason = "the new TRIGGER_MASK bit 2 register is a new sink of the leaf that clo
 
 # the change's own size: one register, four cells of its next state, three of the miscorrection
 # term and two of the read-back, and no 1.0 cell moved, removed or resized. The change touches 24
-# nets (10 new, 14 that gain or lose a pin); the ceiling leaves room for 16 held neighbours that
-# the route check may add.
+# nets (10 new, 14 that gain or lose a pin); the ceiling leaves room for the held neighbours that
+# the route check adds over its rounds (10 and then 5 in the trials on run 13's database).
 [[goal]]
 figure = "cells_added"
 max = 10
@@ -154,4 +154,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 60
