@@ -156,6 +156,16 @@ included.
      - 0 in detailed routing; deck clean
      - cell area 7,966.5 (sign-off)
      - :doc:`closure`, :doc:`signoff`
+   * - 14 (``base_eco``)
+     - GDS after the ECO rounds, one ``make signoff`` on a clean checkout of
+       the 1.0 sources
+     - +109.2 (hbr +176.8, shift +336.6)
+     - 0
+     - +12.3 (FF), every mode
+     - 0
+     - 0 in detailed routing; deck clean
+     - cell area 7,966.5 (sign-off)
+     - this page
 
 Run 10 was the first to route clean: with every SRAM pin on an M4 track,
 detailed routing ended with no violation after five passes (8,109, 803, 345,
@@ -201,3 +211,14 @@ report and GDS took 2 minutes and the views 11. The sign-off run (18 minutes
 at -j 8) and the own checks then ran side by side, and the rate-switch check
 with SDF, the longest of them, took 57 minutes. :doc:`closure` has the figures
 and :doc:`signoff` the excerpts.
+
+Run 14 is ``make signoff`` on a clean checkout of commit f8a2746 with an empty
+build folder, at 12 flow threads. That commit holds the 1.0 sources. It
+differs from 2575e23 in records and documents, the three extended bench runs,
+the model comparison of the views read-back, a path in the gating table and
+one comment of the flow settings, and none of these is an input of the layout.
+It took 161 minutes, exit 0, with SIGNOFF PASS (28 checks) and every
+own check passing (the rate switch with SDF 36 minutes). Its final DEF and
+netlist of ``base_eco`` are byte for byte those of run 13, and the sign-off run
+wrote the same figures into ``runs/signoff.csv``, so the 1.0 database rebuilds
+exactly. Release 1.1's ECO starts from it (:doc:`eco_trigger`).
