@@ -13,6 +13,15 @@ Figures come from run 13 unless another database is named. Run 13 is the
 database ``base_eco`` built from a clean checkout of commit 2575e23, and it was
 signed off by the whole sign-off run.
 
+Release 1.1 is the same layout with a functional ECO (run ``trigger``): ten
+cells in free sites and their nets, with no 1.0 cell moved and the outline,
+pins, supplies and keep-out unchanged. Its views are written from the ECO
+database into ``build/views-trigger/`` by ``make trigger-views``. For the top,
+it differs from 1.0 in CONTROL bit 10 (TRIGGER_MASK bit 2, see the interface
+document) and in scan chain 2, which is one flop longer (see Test mode and scan). The port
+figures below hold for both, since the ECO moved no port register's clock
+arrival by more than the rounding of the figures (see the ECO's run record).
+
 Placement
 ---------
 
@@ -330,10 +339,10 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
      - 0
      - inverted
    * - 2
-     - 1,122
+     - 1,122 (1.1: 1,123)
      - link
      - 0
-     - as entered
+     - as entered (1.1: inverted)
    * - 3
      - 1,121
      - link
@@ -360,7 +369,9 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
      - 0
      - as entered
 
-The chains hold 8,971 flops in all (run 13). Twelve registers stay off
+The chains hold 8,971 flops in all (run 13). Release 1.1 stitches its one new
+register, TRIGGER_MASK bit 2, into chain 2 right after bit 1, so chain 2 is one
+flop longer, its scan_out inverts, and the chains hold 8,972 flops. Twelve registers stay off
 them, because they have an asynchronous reset and ASAP7 has no scan flop with
 one: both stages of the APB, link and leg reset synchronizers, the two leg
 enable flops of the rate mux, and both stages of the hold acknowledge
