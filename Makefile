@@ -46,8 +46,20 @@ SIGNOFF_JOBS = 8
 
 .PHONY: signoff-base signoff-trigger
 
+# The 1.0 database is built first, then the two releases' views, sign-off runs and own checks run
+# side by side as two makes of their own, each with its log in build/. No make here runs with -j:
+# ORFS under a job server starts a stage's SDC before the step that writes it ("No rule to make
+# target 2_1_floorplan.sdc" on the first clean run of make -j2).
 signoff:
-	$(MAKE) --no-print-directory -j2 signoff-base signoff-trigger
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base BASE_FROM= > build/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-trigger TRIGGER_BASE=trigger-eco > build/signoff-trigger.log 2>&1 & trigger=$$!; \
+	for part in base trigger; do \
+	  if wait $${!part}; then echo "== build/signoff-$$part.log: passed"; else echo "== build/signoff-$$part.log: FAILED"; status=1; fi; \
+	  tail -n 40 build/signoff-$$part.log; \
+	done; \
+	exit $$status
 
 # The sign-off run and the own checks of one design run side by side, each with its log in its
 # steps folder. Each runs even when another fails, and the target fails if any did. The gating
@@ -80,7 +92,9 @@ signoff-base: CHECK_ODB = $(FINAL_RESULTS)/6_final.odb
 signoff-base: CHECK_CHAINS = $(FLOW_REPORTS)/scan_chains.tsv
 signoff-base: CHECK_SPEF = $(VIEWS_DIR)/cerredo_dprx_ss.spef
 signoff-base: CHECK_VARS =
-signoff-base: eco
+# BASE_FROM= takes the 1.0 database as it stands instead of building it
+BASE_FROM = eco
+signoff-base: $(BASE_FROM)
 	$(MAKE) --no-print-directory views
 	$(SIGNOFF_STEPS)
 
