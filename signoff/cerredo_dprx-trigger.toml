@@ -135,7 +135,9 @@ reason = "the new TRIGGER_MASK bit 2 register is a new sink of the leaf that clo
 # the change's own size: one register, four cells of its next state, three of the miscorrection
 # term and two of the read-back, and no 1.0 cell moved, removed or resized. The change touches 24
 # nets (10 new, 14 that gain or lose a pin); the ceiling leaves room for the held neighbours that
-# the route check adds over its rounds (10 and then 5 in the trials on run 13's database).
+# the route check brings into the route where a routed net meets one on M1 or M2 (one in the
+# trials with keep-outs, 10 and then 5 in the earlier trials that routed every neighbour in a
+# violation).
 [[goal]]
 figure = "cells_added"
 max = 10

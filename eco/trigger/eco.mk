@@ -21,7 +21,9 @@ TRIGGER_SESSION = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl TRIGGER_IN=$(TRIGGER_START)
   TRIGGER_CELLS=$(TRIGGER_REPORTS)/cells.txt TRIGGER_FILLERS=$(TRIGGER_REPORTS)/fillers.txt \
   TRIGGER_CHAINS_IN=$(FLOW_REPORTS)/scan_chains.tsv TRIGGER_CHAINS=$(TRIGGER_REPORTS)/scan_chains.tsv \
   TRIGGER_GRT_PRE=$(FLOW_BLOCK)/grt_pre.tcl TRIGGER_DRC=$(TRIGGER_REPORTS)/route_drc.rpt \
-  TRIGGER_ROUTED_DEF=$(TRIGGER_RESULTS)/eco_routed.def TRIGGER_ROUTED=$(TRIGGER_RESULTS)/5_route.odb
+  TRIGGER_ROUTED_DEF=$(TRIGGER_RESULTS)/eco_routed.def TRIGGER_ROUTED=$(TRIGGER_RESULTS)/5_route.odb \
+  TRIGGER_KEEPOUT=$(TRIGGER_REPORTS)/keepouts.txt TRIGGER_OPEN=$(TRIGGER_REPORTS)/open.txt \
+  TRIGGER_THREADS=$(FLOW_THREADS)
 
 .PHONY: eco-copy trigger-bench trigger-synth trigger trigger-eco trigger-views
 
@@ -45,8 +47,9 @@ trigger: eco
 	$(MAKE) --no-print-directory trigger-eco
 
 # edit and placement, the route of the touched nets in a session of their own with every other net
-# held as fixed metal, the splice of those routes into the placed database, then the flow's final
-# report and GDS on the result
+# held as fixed metal, the splice of those routes into the placed database and the check of the
+# result, in rounds until the check finds nothing, then the flow's final report and GDS
+TRIGGER_ROUNDS = 1 2 3 4 5 6
 trigger-eco: trigger-synth
 	rm -rf $(TRIGGER_RESULTS) $(TRIGGER_REPORTS) && mkdir -p $(TRIGGER_RESULTS) $(TRIGGER_REPORTS)
 	cp $(ECO_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/4_cts.sdc $(ECO_RESULTS)/5_route.sdc $(TRIGGER_RESULTS)/
@@ -55,19 +58,19 @@ trigger-eco: trigger-synth
 	  openroad -python -no_init -no_splash -exit eco/trigger/place.py 2>&1 | tee $(TRIGGER_REPORTS)/place.log
 	cp $(TRIGGER_REPORTS)/nets.txt $(TRIGGER_REPORTS)/route_nets.txt
 	set -o pipefail; source $(FLOW_OBJECTS)/vars.sh; \
-	for round in 1 2 3 4; do \
-	  $(TRIGGER_SESSION) openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/trigger/hold_wires.py 2>&1 | \
+	for round in $(TRIGGER_ROUNDS); do \
+	  $(TRIGGER_SESSION) openroad -python -no_init -no_splash -exit eco/trigger/hold_wires.py 2>&1 | \
 	    tee $(TRIGGER_REPORTS)/route_$$round.log || exit 1; \
-	  [ ! -s $(TRIGGER_REPORTS)/route_drc.rpt ] || { echo "trigger: routing violations, see $(TRIGGER_REPORTS)/route_drc.rpt"; exit 1; }; \
-	  $(TRIGGER_SESSION) openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/trigger/splice.py 2>&1 | \
+	  cp $(TRIGGER_REPORTS)/route_drc.rpt $(TRIGGER_REPORTS)/route_drc_$$round.rpt; \
+	  $(TRIGGER_SESSION) openroad -python -no_init -no_splash -exit eco/trigger/splice.py 2>&1 | \
 	    tee $(TRIGGER_REPORTS)/splice_$$round.log || exit 1; \
-	  TRIGGER_CHECK=$(TRIGGER_REPORTS)/check_$$round.rpt TRIGGER_NEIGHBOURS=$(TRIGGER_REPORTS)/neighbours_$$round.txt $(TRIGGER_SESSION) \
-	    openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/trigger/check_routes.py 2>&1 | \
+	  TRIGGER_CHECK=$(TRIGGER_REPORTS)/check_$$round.rpt TRIGGER_NEIGHBOURS=$(TRIGGER_REPORTS)/neighbours_$$round.txt \
+	    $(TRIGGER_SESSION) openroad -python -no_init -no_splash -exit eco/trigger/check_routes.py 2>&1 | \
 	    tee $(TRIGGER_REPORTS)/check_$$round.log || exit 1; \
-	  [ -s $(TRIGGER_REPORTS)/neighbours_$$round.txt ] || exit 0; \
+	  [ "$$(cat $(TRIGGER_REPORTS)/open.txt)" != 0 ] || exit 0; \
 	  cat $(TRIGGER_REPORTS)/neighbours_$$round.txt >> $(TRIGGER_REPORTS)/route_nets.txt; \
 	done; \
-	echo "trigger: the routed nets still meet held nets after four rounds"; exit 1
+	echo "trigger: the routed nets still break rules after the last round"; exit 1
 	$(ORFS_TRIGGER) FLOW_VARIANT=$(TRIGGER_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # hand-off views of the ECO database, written and read back as those of 1.0

@@ -8,6 +8,10 @@ from openroad import Design, Tech
 # Every net that the change leaves alone becomes a special net with its wires, vias and patches as
 # special shapes, so that the router sees them as fixed metal and routes the touched nets alone.
 # The router rips up and moves ordinary neighbours, clock trunks too, whatever their wire type.
+# This scratch session exists only to route the touched nets, so it keeps the window that their
+# pins span and a margin, and leaves out the cells and shapes outside it. Keep-outs from the route
+# check of earlier rounds keep the routes off the spots where they met a held net under a rule that
+# the router does not apply to special wiring.
 tech = Tech()
 for lef in [os.environ["TECH_LEF"], os.environ["SC_LEF"], *os.environ["ADDITIONAL_LEFS"].split()]:
     tech.readLef(lef)
@@ -86,6 +90,17 @@ for name in sorted(touched):
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
+dbu = block.getDbUnitsPerMicron()
+margin = 6 * dbu
+pin_boxes = [iterm.getBBox() for name in touched for iterm in block.findNet(name).getITerms()]
+window = (min(box.xMin() for box in pin_boxes) - margin, min(box.yMin() for box in pin_boxes) - margin,
+          max(box.xMax() for box in pin_boxes) + margin, max(box.yMax() for box in pin_boxes) + margin)
+
+
+def inside(x1, y1, x2, y2):
+    return x1 < window[2] and window[0] < x2 and y1 < window[3] and window[1] < y2
+
+
 held = 0
 shapes = 0
 unrouted = []
@@ -106,6 +121,8 @@ for net in block.getNets():
     while paths.getNextPath(path):
         while paths.getNextShape(piece):
             shape = piece.shape
+            if not inside(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                continue
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
                 box = odb.dbSBox_create(swire, via, piece.point.getX(), piece.point.getY(), "NONE")
@@ -117,6 +134,8 @@ for net in block.getNets():
 
     # the router's patches, which the path iterator leaves out, come from the DEF
     for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
+        if not inside(x1, y1, x2, y2):
+            continue
         odb.dbSBox_create(swire, block.getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
         shapes += 1
 
@@ -131,8 +150,45 @@ print(f"hold_wires: {held} nets held as special wiring ({shapes} shapes, {sum(ma
 if None in patches:
     sys.exit("hold_wires: the DEF has patches outside any net")
 
+# the window alone: cells, supply shapes and ports outside it are left out
+removed = 0
+for inst in list(block.getInsts()):
+    box = inst.getBBox()
+    if not inside(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+        odb.dbInst_destroy(inst)
+        removed += 1
+trimmed = 0
+for net in block.getNets():
+    if net.getName() in touched:
+        continue
+    for swire in net.getSWires():
+        for box in list(swire.getWires()):
+            if not inside(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+                odb.dbSBox_destroy(box)
+                trimmed += 1
+for bterm in list(block.getBTerms()):
+    if bterm.getNet().getName() not in touched:
+        odb.dbBTerm_destroy(bterm)
+print(f"hold_wires: window ({window[0] / dbu:.2f}, {window[1] / dbu:.2f}) to ({window[2] / dbu:.2f}, {window[3] / dbu:.2f}), "
+      f"{removed} cells and {trimmed} special shapes outside it left out")
+
+keepouts = 0
+if os.path.exists(os.environ["TRIGGER_KEEPOUT"]):
+    for line in open(os.environ["TRIGGER_KEEPOUT"]):
+        layer, x1, y1, x2, y2 = line.split()
+        odb.dbObstruction_create(block, block.getTech().findLayer(layer), int(x1), int(y1), int(x2), int(y2))
+        keepouts += 1
+print(f"hold_wires: {keepouts} keep-outs from earlier rounds")
+
+# The Python session takes no thread count from the command line; the router ran on one thread
+# until it was set here. In the trials the router held one M2 spacing violation against special
+# wiring from its fourth pass on, which the check with every net ordinary does not find, so eight
+# passes are enough and the check judges the result.
+design.evalTclString(f"set_thread_count {os.environ['TRIGGER_THREADS']}")
 design.evalTclString(f"source $::env(FASTROUTE_TCL)")
 design.evalTclString(f"source {os.environ['TRIGGER_GRT_PRE']}")
 design.evalTclString("global_route -verbose")
-design.evalTclString(f"detailed_route -output_drc {os.environ['TRIGGER_DRC']} -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1")
+if os.path.exists(os.environ["TRIGGER_DRC"]):
+    os.remove(os.environ["TRIGGER_DRC"])
+design.evalTclString(f"detailed_route -output_drc {os.environ['TRIGGER_DRC']} -droute_end_iter 8 -verbose 1")
 design.evalTclString(f"write_def {os.environ['TRIGGER_ROUTED_DEF']}")
