@@ -7,9 +7,10 @@ from openroad import Design, Tech
 # there (corner spacing on M2 and M3 in the first trial), and it reported some violations against
 # special wiring that the same check finds nowhere with the nets ordinary. So the spliced database is
 # checked again with every net ordinary, over the routed nets' area, and that check decides.
-# A violation of a routed net with a held net on M1 or M2, where the routes meet the pins, brings
-# the held net into the next round's route. Any other violation of a routed net becomes a keep-out
-# for the next round: a box on its layer over the marker, 30 nm wider on each side than the corner
+# The check covers every net routed in any round. On M1 and M2, where the routes meet the pins, the
+# nets of a violation are routed again together in the next round, a held neighbour among them. A
+# violation on a higher layer becomes a keep-out for the next round, and its routed nets are routed
+# again: a box on its layer over the marker, 30 nm wider on each side than the corner
 # spacing (20 nm on M2 and M3) and the end-of-line keep-out (25 nm) need, so that no routed shape
 # can stand there again. On M2 a keep-out beside a pin took the route off its pin in a trial.
 tech = Tech()
@@ -58,6 +59,7 @@ checked = read(report)
 grow = 0.03
 keepouts = []
 neighbours = set()
+again = set()
 involved = 0
 for kind, nets, box, layer in checked:
     if not any(net in routed for net in nets):
@@ -65,18 +67,29 @@ for kind, nets, box, layer in checked:
     involved += 1
     held = [net for net in nets if net not in routed]
     print(f"check_routes: {kind} {' '.join(nets)} {box} {layer}")
-    if held and layer in ("M1", "M2"):
+    if layer in ("M1", "M2"):
+        clocks = [net for net in held if block.findNet(net).getSigType() == "CLOCK"]
+        if clocks:
+            raise SystemExit(f"check_routes: a routed net meets the held clock net {' '.join(clocks)} on {layer}")
         neighbours.update(held)
+        again.update(nets)
         continue
+    again.update(net for net in nets if net in routed)
     keepouts.append(f"{layer} {round((box[0] - grow) * dbu)} {round((box[1] - grow) * dbu)} "
                     f"{round((box[2] + grow) * dbu)} {round((box[3] + grow) * dbu)}\n")
 
 print(f"check_routes: the router left {len(router)} violations; {len(checked)} violations in the routed area, "
       f"{involved} with a routed net: {len(keepouts)} keep-outs added, {len(neighbours)} held nets to route next: "
       f"{' '.join(sorted(neighbours))}")
+# the next round routes the nets in violations again, the held neighbours among them, and holds
+# the rest as this round left them
+with open(os.environ["TRIGGER_ROUND_NETS"], "w") as out:
+    out.write("".join(f"{name}\n" for name in sorted(again)))
+if again:
+    design.evalTclString(f"write_def {os.environ['TRIGGER_ROUND_DEF']}")
 with open(os.environ["TRIGGER_NEIGHBOURS"], "w") as out:
     out.write("".join(f"{name}\n" for name in sorted(neighbours)))
 with open(os.environ["TRIGGER_KEEPOUT"], "a") as out:
     out.write("".join(keepouts))
 with open(os.environ["TRIGGER_OPEN"], "w") as out:
-    out.write(f"{len(neighbours) + len(keepouts)}\n")
+    out.write(f"{len(again)}\n")

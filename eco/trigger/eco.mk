@@ -23,7 +23,8 @@ TRIGGER_SESSION = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl TRIGGER_IN=$(TRIGGER_START)
   TRIGGER_GRT_PRE=$(FLOW_BLOCK)/grt_pre.tcl TRIGGER_DRC=$(TRIGGER_REPORTS)/route_drc.rpt \
   TRIGGER_ROUTED_DEF=$(TRIGGER_RESULTS)/eco_routed.def TRIGGER_ROUTED=$(TRIGGER_RESULTS)/5_route.odb \
   TRIGGER_KEEPOUT=$(TRIGGER_REPORTS)/keepouts.txt TRIGGER_OPEN=$(TRIGGER_REPORTS)/open.txt \
-  TRIGGER_THREADS=$(FLOW_THREADS)
+  TRIGGER_THREADS=$(FLOW_THREADS) TRIGGER_ROUND_NETS=$(TRIGGER_REPORTS)/round_nets.txt \
+  TRIGGER_ROUND_DEF=$(TRIGGER_RESULTS)/round.def TRIGGER_ROUND_IN=$(TRIGGER_RESULTS)/round.odb
 
 .PHONY: eco-copy trigger-bench trigger-synth trigger trigger-eco trigger-views
 
@@ -48,7 +49,8 @@ trigger: eco
 
 # edit and placement, the route of the touched nets in a session of their own with every other net
 # held as fixed metal, the splice of those routes into the placed database and the check of the
-# result, in rounds until the check finds nothing, then the flow's final report and GDS
+# result; then rounds that route again only the nets in violations, on the last round's result,
+# until the check finds nothing; then the flow's final report and GDS
 TRIGGER_ROUNDS = 1 2 3 4 5 6
 trigger-eco: trigger-synth
 	rm -rf $(TRIGGER_RESULTS) $(TRIGGER_REPORTS) && mkdir -p $(TRIGGER_RESULTS) $(TRIGGER_REPORTS)
@@ -57,8 +59,12 @@ trigger-eco: trigger-synth
 	set -o pipefail; source $(FLOW_OBJECTS)/vars.sh && $(TRIGGER_SESSION) \
 	  openroad -python -no_init -no_splash -exit eco/trigger/place.py 2>&1 | tee $(TRIGGER_REPORTS)/place.log
 	cp $(TRIGGER_REPORTS)/nets.txt $(TRIGGER_REPORTS)/route_nets.txt
+	cp $(TRIGGER_REPORTS)/nets.txt $(TRIGGER_REPORTS)/round_nets.txt
+	cp $(TRIGGER_RESULTS)/eco_placed.def $(TRIGGER_RESULTS)/round.def
+	cp $(TRIGGER_RESULTS)/eco_placed.odb $(TRIGGER_RESULTS)/round.odb
 	set -o pipefail; source $(FLOW_OBJECTS)/vars.sh; \
 	for round in $(TRIGGER_ROUNDS); do \
+	  cp $(TRIGGER_REPORTS)/round_nets.txt $(TRIGGER_REPORTS)/round_nets_$$round.txt; \
 	  $(TRIGGER_SESSION) openroad -python -no_init -no_splash -exit eco/trigger/hold_wires.py 2>&1 | \
 	    tee $(TRIGGER_REPORTS)/route_$$round.log || exit 1; \
 	  cp $(TRIGGER_REPORTS)/route_drc.rpt $(TRIGGER_REPORTS)/route_drc_$$round.rpt; \
@@ -69,6 +75,7 @@ trigger-eco: trigger-synth
 	    tee $(TRIGGER_REPORTS)/check_$$round.log || exit 1; \
 	  [ "$$(cat $(TRIGGER_REPORTS)/open.txt)" != 0 ] || exit 0; \
 	  cat $(TRIGGER_REPORTS)/neighbours_$$round.txt >> $(TRIGGER_REPORTS)/route_nets.txt; \
+	  cp $(TRIGGER_RESULTS)/5_route.odb $(TRIGGER_RESULTS)/round.odb; \
 	done; \
 	echo "trigger: the routed nets still break rules after the last round"; exit 1
 	$(ORFS_TRIGGER) FLOW_VARIANT=$(TRIGGER_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -8,7 +8,9 @@ from openroad import Design, Tech
 # Every net that the change leaves alone becomes a special net with its wires, vias and patches as
 # special shapes, so that the router sees them as fixed metal and routes the touched nets alone.
 # The router rips up and moves ordinary neighbours, clock trunks too, whatever their wire type.
-# This scratch session exists only to route the touched nets, so it keeps the window that their
+# Each round reads the result of the one before, so that the nets of this round are routed again
+# and the rest, the routes of earlier rounds too, are held. This scratch session exists only to
+# route the round's nets, so it keeps the window that their
 # pins span and a margin, and leaves out the cells and shapes outside it. Keep-outs from the route
 # check of earlier rounds keep the routes off the spots where they met a held net under a rule that
 # the router does not apply to special wiring.
@@ -16,16 +18,18 @@ tech = Tech()
 for lef in [os.environ["TECH_LEF"], os.environ["SC_LEF"], *os.environ["ADDITIONAL_LEFS"].split()]:
     tech.readLef(lef)
 design = Design(tech)
-design.readDef(os.environ["TRIGGER_DEF"])
+design.readDef(os.environ["TRIGGER_ROUND_DEF"])
 block = design.getBlock()
-touched = set(open(os.environ["TRIGGER_ROUTE_NETS"]).read().split())
+touched = set(open(os.environ["TRIGGER_ROUND_NETS"]).read().split())
+# the change's own nets, which earlier rounds may have routed to the new pins
+changed = set(open(os.environ["TRIGGER_NETS"]).read().split())
 
 # patches as the DEF writes them: NEW layer ( x y ) RECT ( dx1 dy1 dx2 dy2 ), relative to the point
 patch = re.compile(r"(?:NEW|ROUTED) (\w+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
 patches = {}
 name = None
 section = False
-with open(os.environ["TRIGGER_DEF"]) as text:
+with open(os.environ["TRIGGER_ROUND_DEF"]) as text:
     for line in text:
         if line.startswith("NETS "):
             section = True
@@ -65,7 +69,7 @@ def covers(shape):
 
 neighbours = set()
 for net in block.getNets():
-    if net.isSpecial() or net.getName() in touched or net.getWire() is None:
+    if net.isSpecial() or net.getName() in touched | changed or net.getWire() is None:
         continue
     paths = odb.dbWirePathItr()
     paths.begin(net.getWire())

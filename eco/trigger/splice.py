@@ -4,14 +4,15 @@ import sys
 import odb
 from openroad import Design, Tech
 
-# The routes of the touched nets, read from the routing session's DEF, are encoded as wires of the
-# placed database, whose other nets keep the 1.0 wires as they were.
+# The routes of the round's nets, read from the routing session's DEF, are encoded as wires of the
+# round's input database (the placed one in the first round, the last round's result after), whose
+# other nets keep their wires as they were.
 tech = Tech()
 design = Design(tech)
-design.readDb(os.environ["TRIGGER_PLACED"])
+design.readDb(os.environ["TRIGGER_ROUND_IN"])
 block = design.getBlock()
 layers = block.getTech()
-touched = set(open(os.environ["TRIGGER_ROUTE_NETS"]).read().split())
+touched = set(open(os.environ["TRIGGER_ROUND_NETS"]).read().split())
 
 statements = {}
 with open(os.environ["TRIGGER_ROUTED_DEF"]) as text:
@@ -97,7 +98,7 @@ for name in sorted(touched):
     if net is None:
         sys.exit(f"splice: no net {name} in the placed database")
     total += encode(net, statements[name])
-print(f"splice: {len(touched)} nets routed again, {total} vias and patches")
+print(f"splice: {len(touched)} nets routed again in this round, {total} vias and patches")
 # the placed database still holds the 1.0 wires of the nets that an earlier check added
 
 design.evalTclString(f"filler_placement -prefix TRIGGER_FILL_ $::env(FILL_CELLS)")
