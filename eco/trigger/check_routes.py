@@ -9,8 +9,9 @@ from openroad import Design, Tech
 # checked again with every net ordinary, over the routed nets' area, and that check decides.
 # The check covers every net routed in any round. On M1 and M2, where the routes meet the pins, the
 # nets of a violation are routed again together in the next round, a held neighbour among them. A
-# violation on a higher layer becomes a keep-out for the next round, and its routed nets are routed
-# again: a box on its layer over the marker, 30 nm wider on each side than the corner
+# violation on a higher layer, or of one net with itself (a notch between two via enclosures of
+# net3188 on M2, which came back when that net was routed again), becomes a keep-out for the next
+# round, and its routed nets are routed again: a box on its layer over the marker, 30 nm wider on each side than the corner
 # spacing (20 nm on M2 and M3) and the end-of-line keep-out (25 nm) need, so that no routed shape
 # can stand there again. On M2 a keep-out beside a pin took the route off its pin in a trial.
 tech = Tech()
@@ -67,7 +68,7 @@ for kind, nets, box, layer in checked:
     involved += 1
     held = [net for net in nets if net not in routed]
     print(f"check_routes: {kind} {' '.join(nets)} {box} {layer}")
-    if layer in ("M1", "M2"):
+    if layer in ("M1", "M2") and len(set(nets)) > 1:
         clocks = [net for net in held if block.findNet(net).getSigType() == "CLOCK"]
         if clocks:
             raise SystemExit(f"check_routes: a routed net meets the held clock net {' '.join(clocks)} on {layer}")
