@@ -19,8 +19,10 @@ pins, supplies and keep-out unchanged. Its views are written from the ECO
 database into ``build/views-trigger/`` by ``make trigger-views``. For the top,
 it differs from 1.0 in CONTROL bit 10 (TRIGGER_MASK bit 2, see the interface
 document) and in scan chain 2, which is one flop longer (see Test mode and scan). The port
-figures below hold for both, since the ECO moved no port register's clock
-arrival by more than the rounding of the figures (see the ECO's run record).
+figures below are those of 1.0. In a trial of the ECO on run 13's database,
+before its route was reworked, no port register's clock arrival moved by more
+than 0.1 ps; release 1.1 is not signed off yet, and its own figures are to
+come from its sign-off run (see the ECO's run record).
 
 Placement
 ---------

@@ -166,6 +166,25 @@ included.
      - 0 in detailed routing; deck clean
      - cell area 7,966.5 (sign-off)
      - this page
+   * - 16
+     - stopped at the floorplan, four minutes in
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not reached
+     - this page
+   * - 17 (``base_eco``, ``trigger``)
+     - 1.0 GDS after the ECO rounds; 1.1 ECO routed clean by its check, its
+       final report and GDS; sign-off runs stopped unfinished
+     - not read (sign-off unfinished)
+     - not read
+     - not read
+     - 0
+     - 1.1 ECO: 0 violations of routed nets after 4 rounds
+     - not read
+     - this page, :doc:`eco_trigger`
 
 Run 10 was the first to route clean: with every SRAM pin on an M4 track,
 detailed routing ended with no violation after five passes (8,109, 803, 345,
@@ -222,3 +241,30 @@ own check passing (the rate switch with SDF 36 minutes). Its final DEF and
 netlist of ``base_eco`` are byte for byte those of run 13, and the sign-off run
 wrote the same figures into ``runs/signoff.csv``, so the 1.0 database rebuilds
 exactly. Release 1.1's ECO starts from it (:doc:`eco_trigger`).
+
+Run 16 is ``make signoff`` on a clean checkout of commit 1ae3fa3 with an empty
+build folder. That commit ran the two releases under ``make -j2``, and the job
+server reached ORFS, which then asked for the floorplan's SDC before the step
+that writes it ("No rule to make target ... 2_1_floorplan.sdc"); the run
+stopped after 247 seconds. Commit 82d9b4f builds the 1.0 database first and
+runs the two releases as two makes without a job server.
+
+Run 17 is ``make signoff`` on a clean checkout of commit 82d9b4f with an empty
+build folder, at 12 flow threads, started beside the routing trials of
+:doc:`eco_trigger`, which slowed it: the route on the ECO rounds' guides took
+54 minutes (24 in run 13), and ``base_eco`` was complete 4 hours 14 minutes
+in. While the 1.0 closing rounds ran, and before the ECO stage began, its
+checkout was moved forward to commit 6ab168b, whose changes are the ECO route
+scripts and comments of the ECO configuration, none of them an input of 1.0;
+between the ECO's route rounds 2 and 3 its route check was replaced by that of
+commit e8c1a29. So the run is no clean run of one commit, and its 1.1 part
+stands as a trial. The ECO routed clean by its check in four rounds, 30 nets
+in all, and ``signoff run signoff/cerredo_dprx-trigger.toml --only
+frozen,routing,placement,goals`` on its final database passed placement, frozen
+(cells_added 10, cells_removed, cells_resized and cells_moved 0,
+nets_rerouted 29) and routing (6 of 6 items), and its goals passed but for
+the bench throughput goal of the locked limits, which that selection does not
+measure. The
+run was stopped with the session, before the sign-off runs and own checks of
+either release had finished, so it has no figures of its own.
+

@@ -12,7 +12,7 @@ is hardened flat on ASAP7 as `cerredo_dprx`, with three modes on one layout
 
 ![block layout](runs/layout.png)
 
-**Status: SIGNOFF PASS from one `make signoff` on a clean checkout (run 13, commit 2575e23).** The run built the layout from an empty build folder, ran the ECO rounds, the route on their guides and the closing rounds, wrote the views, and ended with `signoff run signoff/cerredo_dprx.toml -D run=base_eco --record` at SIGNOFF PASS (28 checks passed, 6 not applicable) and every own check passing. The closure work of each class is recorded in [runs/closure.rst](runs/closure.rst), the runs in [runs/](runs/runs.rst) and the sign-off excerpts in [runs/signoff.rst](runs/signoff.rst). [signoff/pending](signoff/pending) holds no open item. The picture shows the routed block of run 13, drawn by `make picture`.
+**Status: SIGNOFF PASS from one `make signoff` on a clean checkout (run 13, commit 2575e23).** The run built the layout from an empty build folder, ran the ECO rounds, the route on their guides and the closing rounds, wrote the views, and ended with `signoff run signoff/cerredo_dprx.toml -D run=base_eco --record` at SIGNOFF PASS (28 checks passed, 6 not applicable) and every own check passing. The closure work of each class is recorded in [runs/closure.rst](runs/closure.rst), the runs in [runs/](runs/runs.rst) and the sign-off excerpts in [runs/signoff.rst](runs/signoff.rst). [signoff/pending](signoff/pending) holds no open item of 1.0. Release 1.1, the ECO that adds a miscorrection trigger source, is not signed off yet (see Release 1.1). The picture shows the routed block of run 13, drawn by `make picture`.
 
 **RTL freeze.** The RTL is frozen at commit 85dfbf8, where it last changed. The
 first full pass called for no RTL change; from here on an RTL change needs a
@@ -88,6 +88,74 @@ Nothing is open in `signoff/pending`. These limits of the evidence stand:
   for each.
 - The port-register window at SS is 24.6 ps against its 25 ps limit.
 
+## Release 1.1 (not signed off)
+
+Release 1.1 adds a third trigger source, a miscorrected verdict under
+TRIGGER_MASK bit 2 (CONTROL bit 10), as a functional ECO on the routed 1.0
+database. The released RTL, bench, flow, constraints and
+`signoff/cerredo_dprx.toml` stay as they are, so `make eco` still builds 1.0.
+The RTL and bench changes are patches in `eco/trigger/`, applied to a copy
+under `build/eco/trigger/` (`make eco-copy`); the specification, interface
+document, verification plan and design review on main describe 1.1 and say
+where it differs from 1.0. The ECO stage (`make trigger-eco`) edits, places
+and routes the change on the 1.0 database, and
+`signoff/cerredo_dprx-trigger.toml` signs it off with the locked limits and a
+`[frozen]` table on the 1.0 database. [runs/eco_trigger.rst](runs/eco_trigger.rst)
+records the change, its placement and every routing trial.
+
+**1.1 is not signed off.** What stands:
+
+- A trial sign-off run of the ECO configuration on run 13's database, before
+  the route was reworked, passed 26 checks, among them equiv against the
+  resynthesized patched RTL, rtl, gatesim, coverage, mutants (29 of 30 and 18
+  of 20), slack in every mode, electrical, lvs, ir and power, with the frozen
+  figures cells_added 10, cells_removed, cells_resized and cells_moved 0, and
+  nets_rerouted 24. It failed routing and drc on 11 corner-spacing violations
+  (20 nm, M2 and M3) between the new routes and held nets, which the router
+  does not check against special wiring, frozen on a filler except (since
+  taken out), and record, since that run wrote no 1.1 rows into
+  `runs/signoff.csv`. The own timing checks on that database left insertion, skew and
+  the port window as in 1.0 (24.6 / 23.3 ps), with port arrivals within 0.1 ps.
+- The reworked route (window, thread count, keep-outs, and rounds on the last
+  result that route again only the nets in violations; commits 86739d6,
+  6ab168b and e8c1a29) routed the ECO on run 17's 1.0 database clean by its
+  own check in four rounds, 30 nets in all. `signoff run
+  signoff/cerredo_dprx-trigger.toml --only frozen,routing,placement,goals` on
+  that database passed placement, frozen (cells_added 10, cells_removed,
+  cells_resized and cells_moved 0, nets_rerouted 29) and routing, and the
+  goals but the bench throughput goal, which that selection does not measure
+  (runs/eco_trigger.rst). DRC, timing, equivalence and the rest of the
+  sign-off have not run on it: run 17 was no clean run of one commit (its
+  checkout was moved forward to the reworked route while 1.0 was built), and
+  it was stopped before its sign-off runs ended.
+- `make signoff` now builds the 1.0 database first and then runs the two
+  releases side by side as two makes (commit 82d9b4f): the first clean run
+  with `make -j2` stopped four minutes in, since ORFS under a job server
+  started the floorplan SDC before the step that writes it.
+
+Open for 1.1, in this order: `make signoff` as one command on a clean
+checkout, which builds and signs off 1.0 and then the ECO with its own checks
+(about three hours on this machine); `signoff run
+signoff/cerredo_dprx-trigger.toml --release` on its result; the 1.1 column of
+the targets table and the run record; `runs/eco_trigger_port_arrivals.csv` from
+`scripts/port_arrivals.py`. `signoff/pending` lists the DRC rule that failed
+in the trial and has not been run on the reworked route.
+
+Findings of the review of release 1.0:
+
+- G1 (the route after an ECO round is a whole new detailed route): fixed in
+  the wording of this README and the closure record (commit 4ab9ea6), which
+  now say what the ECO routing script already said; only the 1.1 ECO routes a
+  subset of nets.
+- G2 (nine BUFx16f after the apb test mux, built in the shift balance round):
+  still open, for the next release that changes the base layers. In run 17 the
+  round read the apb tree 89.7 ps before the link tree at FF with no stage and
+  -3.2 ps after nine, about 10.3 ps a stage; those buffers belong in the clock
+  tree stage, where the tree builder and the insertion and skew checks see them.
+- G3 (no spare cells): still open with G2, since spare cells change the base
+  layers.
+- G4 (stale outline comment in the flow settings): fixed (commit f8a2746).
+
 ## Using it
 
 The project needs the machine's `signoff` command (the project's sign-off;
@@ -97,8 +165,12 @@ OpenROAD and Python 3. The test command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | elaboration, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make signoff` | the whole layout and its ECO rounds from a clean checkout, the hand-off views, then the whole sign-off run on the ECO database beside the project's own checks, each with its log in `build/signoff-steps/` (186 minutes at 12 flow threads in run 13) |
+| `make ci` | elaboration, `signoff run --only lock,design,bench,coverage,mutants`, the ECO configuration's `--only lock,design,bench` on the patched copy, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make signoff` | release 1.0 and release 1.1 from a clean checkout: the 1.0 layout and its ECO rounds (`make eco`), then side by side the 1.0 views, sign-off run and own checks (`make signoff-base`, log `build/signoff-base.log`, steps in `build/signoff-steps/`) and the 1.1 ECO on that database with its views, sign-off run and own checks (`make signoff-trigger`, log `build/signoff-trigger.log`, steps in `build/signoff-trigger-steps/`) |
+| `make eco-copy` | the released sources copied to `build/eco/trigger/` with the patches of `eco/trigger/` applied |
+| `make trigger-synth` | the patched RTL through the flow's synthesis (run `trigger_synth`), for the ECO's equivalence check |
+| `make trigger-eco` | the 1.1 ECO on the 1.0 database as it stands: edit, placement, the route of the touched nets with every other net held, and the final report and GDS (run `trigger`); `make trigger` builds the 1.0 database first |
+| `make trigger-views` | the hand-off views of the ECO database in `build/views-trigger/`, read back as those of 1.0 |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS (run `base`, or `FLOW_RUN=name`) |
 | `make eco` | `make layout`, then the ECO rounds on the routed database: port buffers, hbr setup and hold in each mode, each placing its changes with incremental global routes; a detailed route of the whole block on those guides, with every wire taken off first; closing rounds that time the routed database in each mode and repair only a real miss (a negative slack, or a pin over its slew or capacitance limit), each repair followed by another whole detailed route; then the final report and GDS. The result, run `base_eco`, is what is signed off and handed over |
 | `make eco-rounds` | the ECO rounds alone, on the routed database as it stands |
@@ -128,6 +200,7 @@ later stage, so that ORFS runs them again.
 | `constraints/` | one SDC per mode |
 | `flow/` | the flow scripts and ORFS configuration |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO, locked limits and open items |
 | `doc/` | specification, interface, units, verification plan, design review, clock checks, integration notes |
+| `eco/` | the copy script and, in `eco/trigger/`, the 1.1 ECO: its RTL and bench patches, its stage scripts and make targets |
 | `runs/` | run records and the layout picture |
