@@ -265,6 +265,6 @@ frozen,routing,placement,goals`` on its final database passed placement, frozen
 nets_rerouted 29) and routing (6 of 6 items), and its goals passed but for
 the bench throughput goal of the locked limits, which that selection does not
 measure. The
-run was stopped with the session, before the sign-off runs and own checks of
+run was stopped before the sign-off runs and own checks of
 either release had finished, so it has no figures of its own.
 
