@@ -138,8 +138,9 @@ checkout, which builds and signs off 1.0 and then the ECO with its own checks
 (about three hours on this machine); `signoff run
 signoff/cerredo_dprx-trigger.toml --release` on its result; the 1.1 column of
 the targets table and the run record; `runs/eco_trigger_port_arrivals.csv` from
-`scripts/port_arrivals.py`. `signoff/pending` lists the DRC rule that failed
-in the trial and has not been run on the reworked route.
+`scripts/port_arrivals.py`. Sign-off's DRC deck passed on run 17's ECO
+database (48 windows), so `signoff/pending` no longer lists the M2 rule that
+failed in the trial.
 
 Findings of the review of release 1.0:
 
