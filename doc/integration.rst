@@ -18,11 +18,14 @@ cells in free sites and their nets, with no 1.0 cell moved and the outline,
 pins, supplies and keep-out unchanged. Its views are written from the ECO
 database into ``build/views-trigger/`` by ``make trigger-views``. For the top,
 it differs from 1.0 in CONTROL bit 10 (TRIGGER_MASK bit 2, see the interface
-document) and in scan chain 2, which is one flop longer (see Test mode and scan). The port
-figures below are those of 1.0. In a trial of the ECO on run 13's database,
-before its route was reworked, no port register's clock arrival moved by more
-than 0.1 ps; release 1.1 is not signed off yet, and its own figures are to
-come from its sign-off run (see the ECO's run record).
+document) and in scan chain 2, which is one flop longer (see Test mode and scan).
+The port figures below are those of 1.0 (run 13) unless a 1.1 figure is given.
+Release 1.1 was signed off on run 19, ``make signoff`` on a clean checkout of
+commit a259860, whose 1.0 database has the figures of run 13. There no port
+register's clock arrival moved by more than 0.1 ps from 1.0 to 1.1 at SS or FF
+in uhbr or hbr (``runs/eco_trigger_port_arrivals.csv``), the port-register
+window stayed at 24.6 ps (SS) and 23.3 ps (FF), and the clock to err_trigger of
+each model moved by at most 0.1 ps.
 
 Placement
 ---------
@@ -446,17 +449,25 @@ where its clock-to-trigger arc must be faster at FF than at SS.
 .. list-table::
    :header-rows: 1
 
-   * - Clock to err_trigger, rising (run 13)
-     - SS
-     - FF
+   * - Clock to err_trigger, rising
+     - 1.0 SS (run 13)
+     - 1.0 FF (run 13)
+     - 1.1 SS (run 19)
+     - 1.1 FF (run 19)
    * - uhbr, from clk_uhbr
      - 463.5 ps
+     - 283.2 ps
+     - 463.6 ps
      - 283.2 ps
    * - hbr, from clk_hbr
      - 467.6 ps
      - 285.1 ps
+     - 467.7 ps
+     - 285.2 ps
    * - shift, from scan_clk
      - 452.8 ps
+     - 281.6 ps
+     - 452.9 ps
      - 281.6 ps
 
 Each model is written in an OpenROAD session of its own, with only its

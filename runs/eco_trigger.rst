@@ -242,5 +242,63 @@ does not measure. ``signoff run signoff/cerredo_dprx-trigger.toml --only
 drc`` on the same database then passed its rule items on the 48 windows that
 the deck drew (18 minutes, four jobs); it failed only on the pending row for
 M2.S.6, under which nothing failed, and that row was removed. Timing and the
-rest of the sign-off were not run on this database, and the run record and
-port arrivals of 1.1 are still to come from a whole sign-off run.
+rest of the sign-off were not run on this database.
+
+ECO of release 1.1, run 19
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` of run 19 (:doc:`runs`), a clean checkout of commit a259860,
+ran the ECO stage on its own 1.0 database, under the committed rules
+throughout. The edit added the same 10 cells, touched the same 24 nets, and
+the same 19 fillers and decaps gave way. Run 18, of the same commit, ran the
+same rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Violations of routed nets (check)
+     - Keep-outs after the round
+     - Held nets routed next
+   * - 1
+     - 24, the change's nets
+     - 11 corner spacing with held nets
+     - 7
+     - ``_28494_``, ``_28918_``, ``_29312_``, ``table_wdata[33]``
+   * - 2
+     - 9
+     - 11: 8 of ``net3188`` with itself on M2 (a keep-out each, under the
+       rule of commit e8c1a29), 3 corner spacing
+     - 17
+     - ``table_wdata[42]``
+   * - 3
+     - 4
+     - 4, corner spacing of ``net3330`` with ``_29312_``, ``net3121``,
+       ``table_wdata[33]`` and ``_06120_``
+     - 19
+     - ``net3121``
+   * - 4
+     - 4
+     - 0
+     - 19
+     - none
+
+The router itself ended each round with no violation. The 30 nets routed are
+those of run 17: the change's 24 (among them the clock leaf net
+``clknet_leaf_149_clk_link_regs``, which gains the new sink) and the held
+neighbours ``_28494_``, ``_28918_``, ``_29312_``, ``table_wdata[33]``,
+``table_wdata[42]`` and ``net3121``. The check's area held 156, 156, 149 and
+145 violations in the four rounds, all but those listed with no routed net.
+The rounds took 9 minutes, about 2 minutes each with nothing else running,
+and the final report and GDS 4 more.
+
+Its sign-off run (:doc:`signoff`) passed frozen with cells_added 10,
+cells_removed, cells_resized and cells_moved 0 and nets_rerouted 29, and
+goals, routing, drc, lvs and every other check: SIGNOFF PASS, 29 checks.
+``scripts/port_arrivals.py`` compared the clock arrival of every port register
+(87 in all) in the timing checks of the two databases, at SS and FF in uhbr
+and hbr, and wrote ``runs/eco_trigger_port_arrivals.csv``: 5, 3, 3 and 1
+registers moved in uhbr SS, uhbr FF, hbr SS and hbr FF, by +0.1 ps at most,
+``err_trigger``'s register among them, and the port window stayed at 24.6 ps
+(SS) and 23.3 ps (FF).

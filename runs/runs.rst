@@ -185,6 +185,27 @@ included.
      - 1.1 ECO: 0 violations of routed nets after 4 rounds
      - not read
      - this page, :doc:`eco_trigger`
+   * - 18 (``base_eco``, ``trigger``)
+     - 1.0 and 1.1, one ``make signoff`` on a clean checkout; own checks
+       ended but were not read
+     - +109.2 (1.0); 1.1 passed, figure not read
+     - 0
+     - +12.3 (FF), every mode (1.0)
+     - 0
+     - 0 in detailed routing; deck clean in both releases
+     - cell area 7,966.5 (1.0), 7,967.8 (1.1)
+     - this page
+   * - 19 (``base_eco``, ``trigger``)
+     - 1.0 and 1.1, one ``make signoff`` on a clean checkout; both signed
+       off, every own check passing
+     - +109.2 (hbr +176.8, shift +336.6) in 1.0; +108.7 (hbr +176.1, shift
+       +336.6) in 1.1
+     - 0
+     - +12.3 (FF), every mode, both releases
+     - 0
+     - 0 in detailed routing; deck clean in both releases
+     - cell area 7,966.5 (1.0), 7,967.8 (1.1)
+     - this page, :doc:`eco_trigger`, :doc:`signoff`
 
 Run 10 was the first to route clean: with every SRAM pin on an M4 track,
 detailed routing ended with no violation after five passes (8,109, 803, 345,
@@ -268,3 +289,42 @@ measure. The
 run was stopped before the sign-off runs and own checks of
 either release had finished, so it has no figures of its own.
 
+
+Run 18 is ``make signoff`` on a clean checkout of commit a259860 with an empty
+build folder, at 12 flow threads, with a CI test of the same commit beside it
+for its first hour. The 1.0 layout reached its GDS in 1 hour 44 minutes, the
+route on the ECO rounds' guides took 48 minutes, and one closing round
+repaired slew and routed the block again; ``base_eco`` was complete 3 hours 38
+minutes in. Its final DEF
+and netlist are byte for byte those of run 17. The 1.0 sign-off run ended at
+SIGNOFF PASS (28 checks passed) with the figures of run 13. The 1.1 ECO added
+10 cells, 19 fillers and decaps gave way, and its four route rounds routed 24,
+9, 4 and 4 nets, with 11, 11, 4 and 0 violations of routed nets by its check
+and 0, 7, 17 and 19 keep-outs; the 30 nets routed are those of run 17, though
+the final DEF differs from run 17's, whose rounds ran under two versions of
+the check. The 1.1 sign-off run ended at SIGNOFF PASS (29 checks passed). The
+own checks of both releases ran to their end, but the build folder was gone
+before their logs were read, so run 18 has no own-check result and no figures
+in the targets table; run 19 repeats it.
+
+Run 19 is ``make signoff`` on a clean checkout of commit a259860 with an empty
+build folder, at 12 flow threads, with nothing else running on the machine.
+The 1.0 layout reached its GDS in 32 minutes (detailed routing at 14,613,
+1,369, 630, 3 and 0 violations, as in run 13). The ECO rounds and the route on
+their guides (14,646, 1,445, 622, 2, 2 and 0) followed, and the closing rounds
+found 14 pins over their slew limit in uhbr, repaired them and routed the
+block again (14,672, 1,227, 619, 4 and 0); the hbr round then found nothing to
+repair (worst setup +176.83 ps). ``base_eco`` was complete 1 hour 29 minutes
+in. Its 1.0 sign-off run ended at SIGNOFF PASS (28 checks passed) and wrote
+into ``runs/signoff.csv`` the figures of run 13, unchanged, and its own checks
+passed with the figures of run 13: reset (12 runs), scan (8,971 flops), rate
+switch with SDF at SS and FF (41 minutes), and the timing checks (insertion
+321.9 / 326.3 ps, skew 39.3 / 37.7 ps, port window 24.6 / 23.3 ps, SLVT
+6.93%). The 1.1 ECO on that database took 17 minutes to its GDS: 10 cells
+added, 19 fillers and decaps gave way, and the four route rounds of run 18
+(24, 9, 4 and 4 nets; 11, 11, 4 and 0 violations of routed nets; 19 keep-outs
+at the end), about 2 minutes a round. Its sign-off run ended at SIGNOFF PASS
+(29 checks passed) and its own checks all passed: reset (12 runs), scan
+(8,972 flops, chain 2 one longer), rate switch with SDF at SS and FF (43 minutes) and the timing
+checks with the figures of 1.0. The gating table of 1.0 came out identical to the committed one. The whole run took 2 hours 35 minutes and ended with exit status 0.
+:doc:`eco_trigger` has the ECO's rounds and :doc:`signoff` the excerpts.

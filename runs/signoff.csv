@@ -14,3 +14,18 @@ cerredo_dprx,setup_slack_ns,0.109183
 cerredo_dprx,synth_cells,50898
 cerredo_dprx,timed_endpoints,65385
 cerredo_dprx,wire_length_um,287287
+cerredo_dprx-trigger,bench_checked_mbps,80000
+cerredo_dprx-trigger,bench_checked_mbps_hbr,32401
+cerredo_dprx-trigger,cell_area_um2,7967.75
+cerredo_dprx-trigger,core_area_um2,21463.5
+cerredo_dprx-trigger,die_area_um2,22753.5
+cerredo_dprx-trigger,excepted_endpoints,1144
+cerredo_dprx-trigger,exceptions,27
+cerredo_dprx-trigger,hold_slack_ns,0.012292
+cerredo_dprx-trigger,max_delays_ns,1
+cerredo_dprx-trigger,period_ns,1
+cerredo_dprx-trigger,power_mw,93.6538
+cerredo_dprx-trigger,setup_slack_ns,0.108682
+cerredo_dprx-trigger,synth_cells,50973
+cerredo_dprx-trigger,timed_endpoints,65392
+cerredo_dprx-trigger,wire_length_um,287490

@@ -217,3 +217,46 @@ run 13's database at commit c39a707, after three bench runs were extended::
 
 An earlier release run at commit e99c1ff, before the bench change, also gave
 SIGNOFF PASS with 29 checks passed.
+
+Release 1.1, run 19
+-------------------
+
+``make signoff`` on a clean checkout of commit a259860 (run 19, see
+:doc:`runs`) ran ``signoff run signoff/cerredo_dprx-trigger.toml --record -j
+8`` on the database of the 1.1 ECO stage, beside the 1.0 run of the same
+checkout (``-D run=base_eco``, SIGNOFF PASS with 28 checks passed and the
+figures of run 13)::
+
+   PASS  frozen       7 of 7 items passed, 169 s
+         note: clock_tree: frozen.except allows 1 changes
+   PASS  lvs          7 of 7 items passed, 250 s
+   PASS  electrical   19 of 19 items passed, 290 s
+   PASS  slack        72 of 72 items passed, 291 s
+   PASS  routing      6 of 6 items passed, 654 s
+   PASS  ir           2 of 2 items passed, 657 s
+   PASS  gatesim      24 of 24 items passed, 869 s
+   PASS  equiv        6 of 6 items passed, 881 s
+   PASS  drc          3 of 3 items passed, 903 s
+         note: the deck ran on 48 of the die's 238 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 972 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: bench_checked_mbps=80000 bench_checked_mbps_hbr=32401 synth_cells=50973 die_area_um2=22754
+            core_area_um2=21464 cell_area_um2=7967.8 wire_length_um=2.8749e+05 power_mw=93.654 period_ns=1
+            setup_slack_ns=0.10868 hold_slack_ns=0.012292 timed_endpoints=65392 exceptions=27
+            excepted_endpoints=1144 max_delays_ns=1
+   SIGNOFF PASS cerredo_dprx-trigger: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The items of the frozen and goals checks, from the run's report::
+
+   frozen  ports, pins, pin_order, outline, placement, clock_tree: 0 changes each
+           listed: 0 frozen.except names that match no change
+           cells_added 10, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 29
+   goals   bench_checked_mbps 80000 (at least 80000), die_area_um2 22754 (at most 22760),
+           cells_added 10 (at most 10), cells_moved, cells_removed, cells_resized 0 (at most 0),
+           nets_rerouted 29 (at most 60)
+
+Worst slack by mode at SS: setup +108.7 ps (uhbr), +176.1 ps (hbr) and +336.6
+ps (shift), against +109.2, +176.8 and +336.6 ps in 1.0; hold +12.3 ps (FF) in
+every mode, as in 1.0. IR drop VDD 2.0353% and VSS 1.7979%, as in 1.0. The
+mutant run caught 29 of 30 and 18 of 20 on the patched copy, with the
+survivors 24, 94 and 98 of 1.0.
