@@ -260,3 +260,17 @@ ps (shift), against +109.2, +176.8 and +336.6 ps in 1.0; hold +12.3 ps (FF) in
 every mode, as in 1.0. IR drop VDD 2.0353% and VSS 1.7979%, as in 1.0. The
 mutant run caught 29 of 30 and 18 of 20 on the patched copy, with the
 survivors 24, 94 and 98 of 1.0.
+
+Release run of 1.1
+------------------
+
+``signoff run signoff/cerredo_dprx-trigger.toml --release -j 12`` on run 19's
+ECO database at commit bd27c0d, whose ``runs/signoff.csv`` holds the 1.1 rows
+that run 19 wrote (11 minutes)::
+
+   PASS  frozen       7 of 7 items passed, 164 s
+   PASS  drc          3 of 3 items passed, 599 s
+   PASS  mutants      2 of 2 items passed, 623 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cerredo_dprx-trigger: 30 passed; not applicable: antenna, rebuilt, levels, faults

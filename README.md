@@ -12,7 +12,7 @@ is hardened flat on ASAP7 as `cerredo_dprx`, with three modes on one layout
 
 ![block layout](runs/layout.png)
 
-**Status: SIGNOFF PASS from one `make signoff` on a clean checkout (run 13, commit 2575e23).** The run built the layout from an empty build folder, ran the ECO rounds, the route on their guides and the closing rounds, wrote the views, and ended with `signoff run signoff/cerredo_dprx.toml -D run=base_eco --record` at SIGNOFF PASS (28 checks passed, 6 not applicable) and every own check passing. The closure work of each class is recorded in [runs/closure.rst](runs/closure.rst), the runs in [runs/](runs/runs.rst) and the sign-off excerpts in [runs/signoff.rst](runs/signoff.rst). [signoff/pending](signoff/pending) holds no open item of 1.0. Release 1.1, the ECO that adds a miscorrection trigger source, is not signed off yet (see Release 1.1). The picture shows the routed block of run 13, drawn by `make picture`.
+**Status: releases 1.0 and 1.1 at SIGNOFF PASS.** Release 1.0 was signed off on run 13, one `make signoff` on a clean checkout of commit 2575e23: the run built the layout from an empty build folder, ran the ECO rounds, the route on their guides and the closing rounds, wrote the views, and ended with `signoff run signoff/cerredo_dprx.toml -D run=base_eco --record` at SIGNOFF PASS (28 checks passed, 6 not applicable) and every own check passing. Release 1.1, the functional ECO that adds a miscorrection trigger source, was signed off on run 19, one `make signoff` on a clean checkout of commit a259860, which rebuilt 1.0 with the figures of run 13 and then applied the ECO to that database: `signoff run signoff/cerredo_dprx-trigger.toml --record` ended at SIGNOFF PASS (29 checks passed) with every own check passing. The closure work of each class is recorded in [runs/closure.rst](runs/closure.rst), the runs in [runs/](runs/runs.rst), the ECO in [runs/eco_trigger.rst](runs/eco_trigger.rst) and the sign-off excerpts in [runs/signoff.rst](runs/signoff.rst). [signoff/pending](signoff/pending) holds no open item of either release. The picture shows the routed 1.0 block of run 13, drawn by `make picture`; 1.1 adds ten cells to it.
 
 **RTL freeze.** The RTL is frozen at commit 85dfbf8, where it last changed. The
 first full pass called for no RTL change; from here on an RTL change needs a
@@ -20,38 +20,42 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Checked throughput, UHBR workload | 80,000 bits/us | 80,000 | sign-off bench, run 13 |
-| Checked throughput, HBR workload | 32,400 bits/us | 32,401 | sign-off bench, run 13 |
-| Bench runs on the RTL | all pass | 12 of 12 | sign-off bench, run 13 |
-| Line and branch coverage | 90% | 99.36% lines, 99.01% branches | sign-off, run 13 |
-| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%); 28 and 16 in run 13, before three runs were extended | sign-off `--release`, commit c39a707 |
-| Cells | about 50,000 | 50,898 at synthesis | sign-off, run 13 |
-| Trigger latency | 8 link cycles | 5 (bench assertion at the largest skew) | bench run `skew` |
-| Setup slack at SS, uhbr / hbr / shift | 0 ps | +109.2 / +176.8 / +336.6 ps | sign-off, run 13 |
-| Hold slack, worst of SS, TT and FF, every mode | 0 ps | +12.3 ps (FF) | sign-off, run 13 |
-| Clock insertion at SS, uhbr / hbr | 350 ps | 321.9 / 326.3 ps | `make timing-checks`, run 13 |
-| Clock skew at SS / FF | 80 ps | 39.3 / 37.7 ps | `make timing-checks`, run 13 |
-| Port-register window at SS / FF | 25 ps | 24.6 / 23.3 ps | `make timing-checks`, run 13 |
-| SLVT share of cells | 35% | 6.93% | `make timing-checks`, run 13 |
-| Utilization outside the keep-out | 54% | 53.7% of the fixed outline; 53.5% at placement | `make check-floorplan`, run 12 (same floorplan and netlist as run 13) |
-| Die | 1.2 times as tall as wide, at most 22,760 um2 | 137.70 x 165.24 um, 22,753.5 um2 | sign-off goals, run 13 |
-| Static IR drop, VDD / VSS | 3% | 2.04% / 1.80% | sign-off, run 13 |
-| Power at 1.0 GHz, workload | none set | 93.65 mW | sign-off, run 13 |
-| Global route overflow | 0 | 0 | run 13 (`base`) |
-| DRC | clean | clean (the deck ran on 48 of the die's 238 windows; four more draws with `--seed` passed too) | sign-off, run 13 |
-| LVS | clean | clean | sign-off, run 13 |
-| Antennas | clean | no rules in the kit (not applicable) | sign-off |
-| Scan shift, 8 chains on the final database | exact | 8,971 flops and 3 lockup latches shift exactly | `make check-scan`, run 13 |
-| Four-state reset simulation of the final netlist | no unknown output | 12 runs, none unknown | `make check-reset`, run 13 |
-| Rate switch on the final netlist | passes | passes with SDF at SS and FF; fails with the UHBR leg held open for 5,000 ns (fault run beside run 13) | `make check-rate-switch`, run 13 |
-| Liberty models against the database | within 5 ps | setup and hold 0.0 ps, clock-to-output at most 3.9 ps early | `make views-check` on run 13's views |
+| Target | Limit | 1.0 (run 13) | 1.1 (run 19) | Source |
+|---|---|---|---|---|
+| Checked throughput, UHBR workload | 80,000 bits/us | 80,000 | 80,000 | sign-off bench |
+| Checked throughput, HBR workload | 32,400 bits/us | 32,401 | 32,401 | sign-off bench |
+| Bench runs on the RTL | all pass | 12 of 12 | 12 of 12, on the patched copy | sign-off bench |
+| Line and branch coverage | 90% | 99.36% lines, 99.01% branches | 99.36% lines, 99.01% branches | sign-off |
+| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%), 18 of 20 (90%) in the release run at commit c39a707; 28 and 16 in run 13, before three runs were extended | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off |
+| Cells | about 50,000 | 50,898 at synthesis | 50,973 at synthesis of the patched RTL; 10 cells added to the layout | sign-off |
+| Trigger latency | 8 link cycles | 5 (bench assertion at the largest skew) | 5 for every source (bench assertion at the largest skew) | bench run `skew` |
+| Setup slack at SS, uhbr / hbr / shift | 0 ps | +109.2 / +176.8 / +336.6 ps | +108.7 / +176.1 / +336.6 ps | sign-off |
+| Hold slack, worst of SS, TT and FF, every mode | 0 ps | +12.3 ps (FF) | +12.3 ps (FF) | sign-off |
+| Clock insertion at SS, uhbr / hbr | 350 ps | 321.9 / 326.3 ps | 321.9 / 326.3 ps | `make timing-checks` |
+| Clock skew at SS / FF | 80 ps | 39.3 / 37.7 ps | 39.3 / 37.7 ps | `make timing-checks` |
+| Port-register window at SS / FF | 25 ps | 24.6 / 23.3 ps | 24.6 / 23.3 ps; no port register's arrival moved by more than 0.1 ps | `make timing-checks`, `scripts/port_arrivals.py` |
+| SLVT share of cells | 35% | 6.93% | 6.93% | `make timing-checks` |
+| Utilization outside the keep-out | 54% | 53.7% of the fixed outline; 53.5% at placement (`make check-floorplan`, run 12, same floorplan and netlist as run 13) | 1.0's, with 1.2 um2 more cell area (7,967.8 against 7,966.5 um2) | as named |
+| Die | 1.2 times as tall as wide, at most 22,760 um2 | 137.70 x 165.24 um, 22,753.5 um2 | the same outline (frozen) | sign-off goals |
+| Static IR drop, VDD / VSS | 3% | 2.04% / 1.80% | 2.04% / 1.80% | sign-off |
+| Power at 1.0 GHz, workload | none set | 93.65 mW | 93.65 mW | sign-off |
+| Global route overflow | 0 | 0 (`base`) | not applicable: the ECO routes its 30 nets in windows, clean by its check after four rounds | flow, ECO route |
+| Layout kept (frozen check against 1.0) | the ECO's goals: cells moved, removed and resized 0, added at most 10, nets rerouted at most 60 | not applicable | added 10, removed 0, resized 0, moved 0, nets rerouted 29; ports, pins, outline, placement and clock tree unchanged but the new sink | sign-off frozen and goals |
+| DRC | clean | clean (48 of the die's 238 windows; four more draws with `--seed` passed too) | clean (48 windows) | sign-off |
+| LVS | clean | clean | clean | sign-off |
+| Antennas | clean | no rules in the kit (not applicable) | not applicable | sign-off |
+| Scan shift, 8 chains on the final database | exact | 8,971 flops and 3 lockup latches shift exactly | 8,972 flops (chain 2 one longer) and 3 lockup latches shift exactly | `make check-scan` |
+| Four-state reset simulation of the final netlist | no unknown output | 12 runs, none unknown | 12 runs, none unknown | `make check-reset` |
+| Rate switch on the final netlist | passes | passes with SDF at SS and FF; fails with the UHBR leg held open for 5,000 ns (fault run beside run 13) | passes with SDF at SS and FF | `make check-rate-switch` |
+| Liberty models against the database | within 5 ps | setup and hold 0.0 ps, clock-to-output at most 3.9 ps early (views of run 13) | setup and hold 0.0 ps, clock-to-output at most 3.9 ps early | views read-back |
 
-All figures come from run 13, `make signoff` on a clean checkout of commit
-2575e23 (flow runs `base` and `base_eco` of that checkout), with extracted
-parasitics where the layout is timed, unless another source is named. The
-model comparison was added to the views read-back after run 13 and ran on that
+The 1.0 figures come from run 13, `make signoff` on a clean checkout of
+commit 2575e23 (flow runs `base` and `base_eco` of that checkout), and the 1.1
+figures from run 19, `make signoff` on a clean checkout of commit a259860
+(flow runs `base`, `base_eco` and `trigger`), with extracted parasitics where
+the layout is timed, unless another source is named. Run 19's 1.0 sign-off,
+own checks and views gave the 1.0 figures of run 13 again. The model
+comparison was added to the views read-back after run 13 and ran on that
 run's views.
 
 ## Release 1.0
@@ -88,7 +92,7 @@ Nothing is open in `signoff/pending`. These limits of the evidence stand:
   for each.
 - The port-register window at SS is 24.6 ps against its 25 ps limit.
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
 Release 1.1 adds a third trigger source, a miscorrected verdict under
 TRIGGER_MASK bit 2 (CONTROL bit 10), as a functional ECO on the routed 1.0
@@ -103,44 +107,47 @@ and routes the change on the 1.0 database, and
 `[frozen]` table on the 1.0 database. [runs/eco_trigger.rst](runs/eco_trigger.rst)
 records the change, its placement and every routing trial.
 
-**1.1 is not signed off.** What stands:
+Release 1.1 is the block as run 19 built it: `make signoff` on a clean
+checkout of commit a259860 with an empty build folder. The run rebuilt the 1.0
+database (its sign-off, own checks and views gave the figures of run 13), and
+then the ECO on it: the edit added 10 cells in free sites, 19 fillers and
+decaps gave way, no 1.0 cell moved, and four route rounds routed 30 nets (the
+change's 24 and 6 held neighbours) with every other wire kept, clean by the
+ECO's own check. `signoff run signoff/cerredo_dprx-trigger.toml --record`
+ended at SIGNOFF PASS with 29 checks passed, frozen (cells_added 10,
+cells_removed, cells_resized and cells_moved 0, nets_rerouted 29), goals,
+equiv against the resynthesized patched RTL, slack in every mode, drc and lvs
+among them, and every own check of the ECO database passed: reset, scan,
+rate switch with SDF, insertion, skew, port window, SLVT and the gating
+table. The views of the ECO database were built and read back. The run's 1.1
+rows are in `runs/signoff.csv`, and each port register's clock arrival at SS
+and FF before and after the ECO is in `runs/eco_trigger_port_arrivals.csv`
+(written by `scripts/port_arrivals.py`; none moved by more than 0.1 ps).
+`signoff run signoff/cerredo_dprx-trigger.toml --release -j 12` on the same
+database at commit bd27c0d, which adds run 19's records and its 1.1 rows of
+`runs/signoff.csv`, applied the release bars and compared the figures with
+that file: SIGNOFF PASS, 30 checks passed, the record's 17 items among them.
+The commits after a259860 change only records and documents; a whole `make
+signoff` of the release commit itself was not run.
 
-- A trial sign-off run of the ECO configuration on run 13's database, before
-  the route was reworked, passed 26 checks, among them equiv against the
-  resynthesized patched RTL, rtl, gatesim, coverage, mutants (29 of 30 and 18
-  of 20), slack in every mode, electrical, lvs, ir and power, with the frozen
-  figures cells_added 10, cells_removed, cells_resized and cells_moved 0, and
-  nets_rerouted 24. It failed routing and drc on 11 corner-spacing violations
-  (20 nm, M2 and M3) between the new routes and held nets, which the router
-  does not check against special wiring, frozen on a filler except (since
-  taken out), and record, since that run wrote no 1.1 rows into
-  `runs/signoff.csv`. The own timing checks on that database left insertion, skew and
-  the port window as in 1.0 (24.6 / 23.3 ps), with port arrivals within 0.1 ps.
-- The reworked route (window, thread count, keep-outs, and rounds on the last
-  result that route again only the nets in violations; commits 86739d6,
-  6ab168b and e8c1a29) routed the ECO on run 17's 1.0 database clean by its
-  own check in four rounds, 30 nets in all. `signoff run
-  signoff/cerredo_dprx-trigger.toml --only frozen,routing,placement,goals` on
-  that database passed placement, frozen (cells_added 10, cells_removed,
-  cells_resized and cells_moved 0, nets_rerouted 29) and routing, and the
-  goals but the bench throughput goal, which that selection does not measure
-  (runs/eco_trigger.rst). DRC, timing, equivalence and the rest of the
-  sign-off have not run on it: run 17 was no clean run of one commit (its
-  checkout was moved forward to the reworked route while 1.0 was built), and
-  it was stopped before its sign-off runs ended.
-- `make signoff` now builds the 1.0 database first and then runs the two
-  releases side by side as two makes (commit 82d9b4f): the first clean run
-  with `make -j2` stopped four minutes in, since ORFS under a job server
-  started the floorplan SDC before the step that writes it.
+Nothing of 1.1 is open in `signoff/pending`. The limits of the evidence of
+1.0 stand for 1.1, and these are its own:
 
-Open for 1.1, in this order: `make signoff` as one command on a clean
-checkout, which builds and signs off 1.0 and then the ECO with its own checks
-(about three hours on this machine); `signoff run
-signoff/cerredo_dprx-trigger.toml --release` on its result; the 1.1 column of
-the targets table and the run record; `runs/eco_trigger_port_arrivals.csv` from
-`scripts/port_arrivals.py`. Sign-off's DRC deck passed on run 17's ECO
-database (48 windows), so `signoff/pending` no longer lists the M2 rule that
-failed in the trial.
+- The ECO routes each touched net again in full. Most of the rounds' work is
+  `net3330`, a 1.0 net of many loads that gains one pin: its whole route is
+  new, not only the branch to the new pin.
+- The rounds routed 30 nets and the frozen check counts 29 rerouted; the
+  difference was not looked into.
+- The ECO's route check finds 145 violations in its area that involve no
+  routed net; the same check on the 1.0 database finds 149 over about the
+  same area, so they are 1.0's own, which sign-off's routing and DRC checks
+  passed.
+- Runs 18 and 19 ran the same route rounds (24, 9, 4 and 4 nets routed;
+  11, 11, 4 and 0 violations of routed nets). Run 17's rounds, under two
+  versions of the route check, gave another final DEF than run 18; the final
+  DEFs of runs 18 and 19 were not compared, since run 18's build was gone.
+- The three mutant survivors of 1.0 survive on the patched copy (29 of 30 and
+  18 of 20 caught); the verification plan argues each, and none is proved.
 
 Findings of the review of release 1.0:
 
