@@ -139,8 +139,8 @@ Nothing of 1.1 is open in `signoff/pending`. The limits of the evidence of
 - The rounds routed 30 nets and the frozen check counts 29 rerouted; the
   difference was not looked into.
 - The ECO's route check finds 145 violations in its area that involve no
-  routed net; the same check on the 1.0 database finds 149 over about the
-  same area, so they are 1.0's own, which sign-off's routing and DRC checks
+  routed net; the same check on run 17's 1.0 database found 149 over about
+  the same area, so they are 1.0's own, which sign-off's routing and DRC checks
   passed.
 - Runs 18 and 19 ran the same route rounds (24, 9, 4 and 4 nets routed;
   11, 11, 4 and 0 violations of routed nets). Run 17's rounds, under two
