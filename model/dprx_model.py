@@ -431,6 +431,7 @@ class Reception:
         self.out_of_sync = {}
         self.verdicts = []
         self.wrong_symbols = set()
+        self.uncompared_verdicts = 0
 
 
 class Block:
@@ -453,11 +454,14 @@ class Block:
         for index in indexes:
             self.maps.clear(index)
 
-    def receive(self, config, lines, first_word, end_word, clear_frames=(), map_reads=(), clear_word=None):
+    def receive(self, config, lines, first_word, end_word, clear_frames=(), map_reads=(), clear_word=None,
+                early=-1):
         # compares deskewed words first_word to end_word - 1, counted from frame 0 of the stream;
         # clear_frames holds (frame, maps) for a map clear over that frame's codeword, map_reads are
         # (map, address, word of the request) served by the first update after that word,
-        # and clear_word is the word in which CLEAR_COUNTERS takes effect
+        # clear_word is the word in which CLEAR_COUNTERS takes effect, and early is how many words
+        # before word 0 of a frame the comparison may end and still count the verdict that the word
+        # takes (2 for a datapath hold with RUN set, 0 when RUN is cleared, -1 for a lost deskew)
         rate = config.rate
         width = rate.bits
         frame_words = rate.frame_words
@@ -531,8 +535,9 @@ class Block:
                     records[(f, lane, interleave)] = CodewordRecord(rate.codeword)
 
             # verdicts of frame f - 3 come with its word 0
+            miscorrections = 0
             if (f - 3) * frame_words >= first_word:
-                self._verdicts(config, f - 3, records, pending, result)
+                miscorrections = self._verdicts(config, f - 3, records, pending, result)
 
             in_sync = True
             bad_run = 0
@@ -589,7 +594,9 @@ class Block:
                                              pending, clear_frames, cleared, requests, j, result)
 
                 # trigger
-                if (config.trigger_mask & 1 and fire_bit) or (config.trigger_mask & 2 and fire_codeword):
+                fire_verdict = k == 0 and miscorrections > 0
+                if (config.trigger_mask & 1 and fire_bit) or (config.trigger_mask & 2 and fire_codeword) \
+                        or (config.trigger_mask & 4 and fire_verdict):
                     self.counters.add("triggers", 1)
                     result.trigger_words.append(j)
                     result.trigger_lines.append(last_line(j))
@@ -604,6 +611,12 @@ class Block:
             for lane in active:
                 for interleave in range(2):
                     records[(f, lane, interleave)].whole = whole
+
+        # the verdict is counted when word 0 leaves deskew in lock, two words before it is compared,
+        # so an end shortly before word 0 still counts it, with no trigger
+        after = (end_word - 1) // frame_words + 1
+        if (after - 3) * frame_words >= first_word and end_word >= after * frame_words - early:
+            result.uncompared_verdicts = self._verdicts(config, after - 3, records, {}, result)
 
         assert not requests, "map reads never served: %r" % requests
         return result
@@ -638,6 +651,7 @@ class Block:
                 requests.remove(request)
 
     def _verdicts(self, config, c, records, pending, result):
+        miscorrections = 0
         for lane in range(config.lanes):
             for interleave in range(2):
                 record = records.get((c, lane, interleave))
@@ -654,4 +668,6 @@ class Block:
                     outcome = "miscorrected" if record.wrong else None
                 if outcome:
                     self.counters.add(outcome, 1)
+                miscorrections += outcome == "miscorrected"
                 result.verdicts.append((c, lane, interleave, decoded.verdict, record.wrong, outcome))
+        return miscorrections

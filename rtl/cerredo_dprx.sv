@@ -122,7 +122,7 @@ module cerredo_dprx
   logic [1:0]   pattern;
   logic         scramble;
   logic         map_enable;
-  logic [1:0]   trigger_mask;
+  logic [2:0]   trigger_mask;
   logic [7:0]   table_length;
   logic         table_write;
   logic [7:0]   table_addr;

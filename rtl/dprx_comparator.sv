@@ -6,7 +6,7 @@ module dprx_comparator
   input  logic                 rate_uhbr,
   input  logic                 run,
   input  logic [3:0]           lane_active,
-  input  logic [1:0]           trigger_mask,
+  input  logic [2:0]           trigger_mask,
   input  logic                 map_enable,
   input  logic [3:0][19:0]     word,
   input  logic                 frame_start,
@@ -479,11 +479,18 @@ module dprx_comparator
   end
 
   // trigger
+  // a miscorrected verdict counts at stage 4 beside word 0 of frame c+3, the
+  // word that takes it, so the trigger reads that count under the word's
+  // compare and a count where no word is compared fires nothing
+  logic miscorrection;
+
+  assign miscorrection = miscorrected_count != 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       err_trigger <= 1'b0;
     end else begin
-      err_trigger <= compared && ((trigger_mask[0] && |symbol_wrong) || (trigger_mask[1] && |reach_three));
+      err_trigger <= compared && ((trigger_mask[0] && |symbol_wrong) || (trigger_mask[1] && |reach_three) || (trigger_mask[2] && miscorrection));
     end
   end
 

@@ -14,7 +14,7 @@ module dprx_link_regs (
   output logic [1:0]       pattern,
   output logic             scramble,
   output logic             map_enable,
-  output logic [1:0]       trigger_mask,
+  output logic [2:0]       trigger_mask,
   output logic [7:0]       table_length,
   output logic             config_restart,
   output logic             table_write,
@@ -94,14 +94,14 @@ module dprx_link_regs (
       pattern <= 2'd2;
       scramble <= 1'b0;
       map_enable <= 1'b0;
-      trigger_mask <= 2'd0;
+      trigger_mask <= 3'd0;
     end else if (register_write && address == ADDR_CONTROL) begin
       run <= req_wdata[0];
       lanes <= req_wdata[2:1];
       pattern <= req_wdata[4:3];
       scramble <= req_wdata[5];
       map_enable <= req_wdata[6];
-      trigger_mask <= req_wdata[9:8];
+      trigger_mask <= req_wdata[10:8];
     end
   end
 
@@ -280,7 +280,7 @@ module dprx_link_regs (
   always_comb begin
     read_value = 32'd0;
     case (address)
-      ADDR_CONTROL: read_value = {22'd0, trigger_mask, 1'b0, map_enable, scramble, pattern, lanes, run};
+      ADDR_CONTROL: read_value = {21'd0, trigger_mask, 1'b0, map_enable, scramble, pattern, lanes, run};
       ADDR_TABLE_LENGTH: read_value = {24'd0, table_length};
       ADDR_TABLE_ADDR: read_value = {24'd0, table_addr};
       ADDR_TABLE_DATA0: read_value = table_data[0];

@@ -10,6 +10,7 @@ module cerredo_dprx_tb;
   localparam int SCRIPT_DEPTH = 4096;
   localparam int TRIGGER_DEPTH = 4096;
   localparam int TRIGGER_LATENCY = 6;
+  localparam string CASE_ROOT = "build/eco/trigger/tests/cases/";
   localparam int RESET_CYCLES = 10;
   localparam int STATUS_SETTLE_WORDS = 256;
   localparam int LOCK_STATUS_SLACK = 8;
@@ -112,6 +113,7 @@ module cerredo_dprx_tb;
   int          uhbr_length = 0;
   int          hbr_length = 0;
   int          trigger_count = 0;
+  int          play_count = -1;
   logic        case_ready = 1'b0;
   real         watchdog_ns = 0.0;
 
@@ -447,7 +449,7 @@ module cerredo_dprx_tb;
     string path;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {CASE_ROOT, test_name, "/"};
 
     path = {folder, "script.hex"};
     if (!file_exists(path))
@@ -463,19 +465,13 @@ module cerredo_dprx_tb;
     if (file_exists(path))
       load_stim(path, HBR, hbr_length);
 
-    for (int i = 0; i < STIM_DEPTH; i++)
-      trigger_flag[i] = 1'b0;
     for (int i = 0; i < TRIGGER_DEPTH; i++)
       trigger_list[i] = '1;
     path = {folder, "triggers.hex"};
     if (file_exists(path))
       $readmemh(path, trigger_list);
-    for (int i = 0; i < TRIGGER_DEPTH && trigger_list[i] != '1; i++) begin
-      if (trigger_list[i] >= STIM_DEPTH)
-        fail($sformatf("trigger index %0d out of range", trigger_list[i]));
-      trigger_flag[trigger_list[i]] = 1'b1;
+    for (int i = 0; i < TRIGGER_DEPTH && trigger_list[i] != '1; i++)
       trigger_count++;
-    end
 
     watchdog_ns = 1000.0 + RESET_CYCLES * PCLK_PERIOD;
     for (int i = 0; i < SCRIPT_DEPTH && script[i][95:88] != OP_END; i++)
@@ -490,6 +486,15 @@ module cerredo_dprx_tb;
     #(watchdog_ns);
     fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
   end
+
+  // trigger entries carry the play in bits 31:16 and the stream line in bits 15:0
+  task automatic select_triggers(input int play);
+    for (int i = 0; i < STIM_DEPTH; i++)
+      trigger_flag[i] = 1'b0;
+    for (int i = 0; i < trigger_count; i++)
+      if (trigger_list[i][31:16] == play[15:0])
+        trigger_flag[trigger_list[i][15:0]] = 1'b1;
+  endtask
 
   // script ops
   task automatic apb_op(input logic write, input logic [23:0] address, input logic [31:0] data,
@@ -616,6 +621,8 @@ module cerredo_dprx_tb;
           fail($sformatf("STREAM %s has fewer lines than one frame", a == UHBR ? "uhbr" : "hbr"));
         played_rate = a;
         played_edge = -1;
+        play_count++;
+        select_triggers(play_count);
         streaming = 1'b1;
         $display("%0.3f ns: playing the %s stream", $realtime, a == UHBR ? "uhbr" : "hbr");
       end

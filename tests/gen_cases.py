@@ -37,7 +37,7 @@ CHECKED_HI = 0x154
 TRIGGERS = 0x158
 ID_VALUE = 0x44505258
 CONTROL_RESET = 0x14
-CONTROL_MASK = 0x37F
+CONTROL_MASK = 0x77F
 SNAPSHOT = 1
 CLEAR_COUNTERS = 2
 MAP_READ = 1
@@ -80,6 +80,13 @@ APB_LINK = (20.0, 400.0)
 APB_ARRIVAL = (5.0, 80.0)
 APB_TIMEOUT = (2560.0, 3000.0)
 
+# a CONTROL write that holds the datapath keeps from the compare the words from HOLD_WORDS after
+# the word for which it waits, at the bench's clock phases when its play starts right after an apb
+# op. A play started a few words later moves that word, by the entry in HOLD_SHIFT, since the write
+# still waits for the same pclk edge.
+HOLD_WORDS = 30
+HOLD_SHIFT = {0: 0, 1: -1, 8: 2, 9: 1}
+
 # compare stage of a deskewed word, in word clocks after its last line
 COMPARE_DELAY = (2, 12)
 MAP_DELAY = (4, 14)
@@ -93,9 +100,10 @@ def deskew_depth():
     return int(found.group(1))
 
 
-def control_value(run=False, lanes=4, pattern="prbs31", scramble=False, map_enable=False, trigger_mask=0):
+def control_value(run=False, lanes=4, pattern="prbs31", scramble=False, map_enable=False, trigger_mask=0,
+                  lanes_field=None):
     value = int(run)
-    value |= LANES_FIELD[lanes] << 1
+    value |= (LANES_FIELD[lanes] if lanes_field is None else lanes_field) << 1
     value |= PATTERN_FIELD[pattern] << 3
     value |= int(scramble) << 5
     value |= int(map_enable) << 6
@@ -120,6 +128,7 @@ class CaseStream:
     def __init__(self, rate, source, lanes, stuffing):
         self.rate = rate
         self.transmitter = transmitter.Stream(rate, source, lanes, stuffing)
+        self.pending_frames = set()
         self._lines = None
 
     @property
@@ -151,7 +160,8 @@ class Run:
         self.block = model.Block()
         self.streams = {}
         self.rate = UHBR
-        self.control = dict(run=False, lanes=4, pattern="prbs31", scramble=False, map_enable=False, trigger_mask=0)
+        self.control = dict(run=False, lanes=4, pattern="prbs31", scramble=False, map_enable=False, trigger_mask=0,
+                            lanes_field=None)
         self.table = []
         self.playing = None
         self.elapsed = (0.0, 0.0)
@@ -170,6 +180,7 @@ class Run:
         self.partial = False
         self.snapshots = []
         self.unlocked_frames = set()
+        self.play = -1
 
     def pick(self, kind, low, high):
         return low if self.modes[kind] == "low" else high
@@ -225,12 +236,12 @@ class Run:
 
     def write_control(self, **fields):
         new = dict(self.control, **fields)
-        restart = any(self.control[key] != new[key] for key in ("lanes", "pattern", "scramble"))
-        restart = restart or (self.control["run"] and not new["run"])
-        if restart:
+        restart = any(self.control[key] != new[key] for key in ("lanes", "pattern", "scramble", "lanes_field"))
+        stop = self.control["run"] and not new["run"]
+        if restart or stop:
             self.end_untracked()
         if self.lock_word is not None and (restart or not new["run"]):
-            self.end_lock(arrival=True)
+            self.end_lock(arrival=True, early=0 if stop else 2)
         assert self.lock_word is None or new["map_enable"] == self.control["map_enable"]
         self.control = new
         self.write(CONTROL, control_value(**self.control))
@@ -255,6 +266,7 @@ class Run:
         self.op(STREAM, STREAM_SELECT[rate])
         self.playing = self.streams[rate]
         self.elapsed = (0.0, 0.0)
+        self.play += 1
 
     def wait_lock(self, first_error, earliest=2):
         # a lock seen within the bound starts no later than the frame before the first error
@@ -269,6 +281,15 @@ class Run:
         self.lock_at(self.pick("lock", earliest, latest), first_error)
         self.elapsed = (max(self.elapsed[0], earliest * frame_words + arrival),
                         max(self.elapsed[1], latest * frame_words + arrival + LOCK_SEEN))
+
+    def relock(self, frame):
+        # the stream fixes the lock frame, so the errors may start in the frame that locks
+        frame_words = FRAME_WORDS[self.rate]
+        arrival = self.playing.arrival()
+        bound = int(frame * frame_words + arrival + LOCK_SEEN - self.elapsed[0])
+        self.op(WAIT_LOCK, bound)
+        self.lock_at(frame, frame)
+        self.elapsed = (frame * frame_words + arrival, frame * frame_words + arrival + LOCK_SEEN)
 
     def check_lock(self, first_error):
         # timed plays check the lock with a wait that keeps the timeline exact
@@ -353,10 +374,11 @@ class Run:
         self.checked_slack = 0
         self.write(COMMAND, CLEAR_COUNTERS)
 
-    def end_lock(self, arrival=True):
+    def end_lock(self, arrival=True, early=-1, exact=None):
         # the next op ends the lock, so everything before it is compared now
         stream = self.playing
         frame_words = FRAME_WORDS[self.rate]
+        symbols = model.RATES[stream.rate].symbols
         if self.anchor is not None:
             low, high = self.anchor + self.since[0], self.anchor + self.since[1]
         else:
@@ -366,21 +388,35 @@ class Run:
             high += self.words(APB_ARRIVAL[1])
         first = int(low - stream.arrival() - COMPARE_DELAY[1])
         last = int(high - stream.arrival() - COMPARE_DELAY[0])
+        if exact is not None:
+            first = last = exact
         end = self.pick("end", first, last)
         assert self.lock_word <= end
-        for frame, lane, _, _ in stream.transmitter.errors:
-            in_lock = self.lock_word < (frame + 4) * frame_words and frame * frame_words < end
+        for frame, lane, symbol, _ in stream.transmitter.errors:
+            word = frame * frame_words + symbol // symbols
+            in_lock = self.lock_word < (frame + 4) * frame_words and frame * frame_words < end and word < last
             if lane < self.control["lanes"] and in_lock and not self.partial:
                 if frame in self.unlocked_frames:
                     assert (frame + 1) * frame_words <= self.lock_word, \
                         "%s: frame %d may be compared" % (self.name, frame)
                     continue
-                assert self.first_error <= frame and (frame + 4) * frame_words <= first, \
+                assert self.first_error <= frame and word < first, \
+                    "%s: error in frame %d is not certainly compared" % (self.name, frame)
+                if exact is not None:
+                    continue
+                if frame in stream.pending_frames:
+                    # the verdict certainly comes too late to count, or the frame is certainly cut short
+                    lost = (frame + 1) * frame_words <= first and last < (frame + 3) * frame_words - 2
+                    assert lost or (frame + 1) * frame_words > last, \
+                        "%s: verdict of frame %d may be counted" % (self.name, frame)
+                    continue
+                assert (frame + 4) * frame_words <= first, \
                     "%s: error in frame %d is not certainly compared with its verdict" % (self.name, frame)
         result = self.block.receive(self.config(), stream.lines, self.lock_word, end,
-                                    self.map_clears, self.map_reads, self.clear_word)
+                                    self.map_clears, self.map_reads, self.clear_word, early)
         self.results.append((stream, self.config(), self.lock_word, end, result))
-        self.trigger_lines.extend(result.trigger_lines)
+        assert all(line < 1 << 16 for line in result.trigger_lines)
+        self.trigger_lines.extend((self.play << 16) | line for line in result.trigger_lines)
         for position, (index, key) in self.deferred:
             value = result.map_reads[key]
             code, a, _, c = self.ops[position]
@@ -425,27 +461,54 @@ class Run:
     def link_reset(self, cycles=20):
         self.end_untracked()
         if self.lock_word is not None:
-            self.end_lock(arrival=False)
+            self.end_lock(arrival=False, early=2)
         self.op(LINK_RESET, cycles)
         self.advance(cycles * PCLK_NS, (cycles + 1) * PCLK_NS)
         self.block.link_reset()
         self.checked_slack = 0
-        self.control = dict(run=False, lanes=4, pattern="prbs31", scramble=False, map_enable=False, trigger_mask=0)
+        self.control = dict(run=False, lanes=4, pattern="prbs31", scramble=False, map_enable=False, trigger_mask=0,
+                            lanes_field=None)
 
     def apb_reset(self, cycles=20):
         self.end_untracked()
         if self.lock_word is not None:
-            self.end_lock(arrival=False)
+            self.end_lock(arrival=False, early=2)
         self.op(APB_RESET, cycles)
         self.advance(cycles * PCLK_NS, (cycles + 1) * PCLK_NS)
 
     def switch_rate(self, rate):
         self.end_untracked()
         if self.lock_word is not None:
-            self.end_lock(arrival=False)
+            self.end_lock(arrival=False, early=2)
         self.op(WRITE, RATE, 1 if rate == UHBR else 0)
         self.rate = rate
         self.elapsed = (0.0, 0.0)
+
+    def timed_hold(self, end):
+        # a CONTROL write that changes only the LANES code (2 and 3 both mean four lanes) holds the
+        # datapath with RUN set. It must follow an exact wait, and the case gives the first word that
+        # is not compared, as it falls for the bench's clock phases.
+        assert self.elapsed[1] - self.elapsed[0] < 3, "hold after an untimed op"
+        code = 3 if self.control["lanes_field"] is None else None
+        self.end_lock(early=2, exact=end)
+        self.control = dict(self.control, lanes_field=code)
+        self.write(CONTROL, control_value(**self.control))
+
+    def timed_stop(self, end):
+        # a CONTROL write that clears RUN ends the compare at the same word as a hold written at the
+        # same moment, because the lock falls at the edge at which the datapath reset rises
+        assert self.elapsed[1] - self.elapsed[0] < 3, "stop after an untimed op"
+        self.end_untracked()
+        self.end_lock(early=0, exact=end)
+        self.control = dict(self.control, run=False)
+        self.write(CONTROL, control_value(**self.control))
+
+    def lost_lock(self, end, bound):
+        # a lane that loses its alignment ends the deskew and the lock, and the case gives the first
+        # word that is not compared. That word carries no frame start, so it takes no verdict.
+        self.op(WAIT_UNLOCK, bound)
+        self.shift(0, bound)
+        self.end_lock(early=-1, exact=end)
 
     def end(self):
         assert self.lock_word is None
@@ -734,7 +797,7 @@ def case_codewords_hbr(run, depth):
 
 def case_skew(run, depth):
     rng = random.Random(105)
-    frames = 18
+    frames = 46
     stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs31", False),
                         lanes_at((depth // 2, 0), (depth, 11), (0, 3), (depth, 0)),
                         stuffed(frames, {9, 11}))
@@ -748,19 +811,88 @@ def case_skew(run, depth):
         stream.codeword(frame, 0, 0, find_pattern(stream, frame, 0, rng.sample(data_positions(UHBR), 1), rng, "corrected"))
         stream.flip(frame, 3, 2 * rng.randrange(198) + 1, random_mask(rng))
     stream.codeword(10, 3, 0, find_pattern(stream, 10, 0, [30, 31, 158], rng, "one root"))
+
+    # miscorrections on the latest and the earliest lane, taken alone in word 0 of frame 11 and
+    # beside a wrong bit in word 0 of frame 12
+    stream.codeword(8, 1, 0, find_pattern(stream, 8, 0, rng.sample(data_positions(UHBR), 3), rng, "two roots"))
+    stream.codeword(9, 2, 0, find_pattern(stream, 9, 0, rng.sample(data_positions(UHBR), 3), rng, "two roots"))
+    stream.flip(12, 0, 1, 0x001)
+    assert not [error for error in stream.transmitter.errors if error[0] == 11 and error[2] < 2]
+
+    # a miscorrection in frame 22 whose verdict meets a hold, with wrong bits on lane 0 in the words
+    # around word 0 of frame 25, which show the last compared word, and one in frame 29, the first
+    # frame compared after the relock
+    stream.codeword(22, 3, 0, find_pattern(stream, 22, 0, rng.sample(data_positions(UHBR), 3), rng, "two roots"))
+    for word in range(192, 198):
+        stream.flip(24, 0, 2 * word, 0x040)
+    for word in (1, 3):
+        stream.flip(25, 0, 2 * word + 1, 0x002)
+    stream.codeword(29, 1, 1, find_pattern(stream, 29, 1, rng.sample(data_positions(UHBR), 3), rng, "two roots"))
+    # the alignment pattern of lane 3 broken in frames 36 to 39, so the lane and the lock are lost
+    # with word 0 of frame 39, which would take the miscorrected verdict of frame 36
+    stream.codeword(36, 3, 0, find_pattern(stream, 36, 0, [0, 70, 140], rng, "two roots"))
+    for frame in (37, 38, 39):
+        stream.flip(frame, 3, 0, 0x008)
+    for word in (194, 195, 196, 197):
+        stream.flip(38, 0, 2 * word, 0x040)
+    for word in (1, 3):
+        stream.flip(39, 0, 2 * word + 1, 0x002)
+    stream.pending_frames = {24, 25, 37, 38, 39}
     run.add_stream(stream)
 
     run.write_control(pattern="prbs31")
     run.clear_maps()
-    run.write_control(run=True, map_enable=True, trigger_mask=1)
+    run.write_control(run=True, map_enable=True, trigger_mask=5)
     run.op(TRIGGERS_ON)
     run.stream(UHBR)
     run.wait_lock(8)
-    run.wait_until_compared(17)
+    run.wait_until_compared(16)
     run.write_control(run=False)
-    run.op(TRIGGERS_OFF)
     run.check_counters()
     run.check_maps(nonzero_words(run))
+
+    # the hold starts one cycle before the verdict is taken, in its cycle, and one and two cycles
+    # after it, which keeps word 0 of frame 25 and the three words before it from the compare in turn
+    verdict = 25 * 198
+    for shift in (1, 0, 9, 8):
+        run.write_control(run=True, map_enable=False, lanes_field=3)
+        if shift:
+            run.wait_words(shift)
+        run.stream(UHBR)
+        run.check_lock(8)
+        end = verdict - 2 + HOLD_SHIFT[shift]
+        run.wait_until_word(end - HOLD_WORDS)
+        run.timed_hold(end)
+        run.relock(29)
+        run.wait_until_compared(33)
+        run.write_control(run=False)
+        run.check_counters()
+
+    run.write_control(run=True, lanes_field=3)
+    run.stream(UHBR)
+    run.check_lock(8)
+    run.lost_lock(39 * 198, 40 * 198 - int(run.elapsed[0]))
+    run.write_control(run=False)
+    run.check_counters()
+
+    # RUN cleared so that word 0 of frame 11, which takes the miscorrected verdict of frame 8, is the
+    # first word not compared, and then the word before it. The verdict counts without a trigger in
+    # the first play and is lost in the second. Word 0 of frame 11 falls on the pclk phase of the hold
+    # in the verdict's cycle, so the first play needs no shift. Setting RUN alone does not restart the
+    # datapath, so the LANES code changes with it to keep the front ends off the repeated last frame.
+    verdict = 11 * 198
+    for shift, code in ((0, None), (1, 3)):
+        run.write_control(run=True, lanes_field=code)
+        if shift:
+            run.wait_words(shift)
+        run.stream(UHBR)
+        run.check_lock(8)
+        end = verdict + HOLD_SHIFT[shift]
+        run.wait_until_word(end - HOLD_WORDS)
+        run.timed_stop(end)
+        run.check_counters()
+
+    run.op(TRIGGERS_OFF)
     run.end()
 
 
@@ -772,14 +904,20 @@ def case_rate_switch(run, depth):
     slow = CaseStream(HBR, transmitter.Source(HBR, "prbs31", True),
                       lanes_at((1, 0), (0, 7), (1, 3), (0, 2)), stuffed(12, {8}))
     sparse_errors(slow, range(7, 9), rng, doubles=True)
+
+    # a miscorrection in the last frame compared before each switch, whose verdict never comes
+    fast.codeword(13, 1, 0, find_pattern(fast, 13, 0, [40, 90, 140], rng, "two roots"))
+    slow.codeword(10, 2, 1, find_pattern(slow, 10, 1, [40, 90, 140], rng, "two roots"))
+    fast.pending_frames = {13}
+    slow.pending_frames = {10}
     run.add_stream(fast)
     run.add_stream(slow)
 
     run.write_control(pattern="prbs31", scramble=True)
     run.clear_maps()
-    run.write_control(run=True, map_enable=True, trigger_mask=3)
+    run.write_control(run=True, map_enable=True, trigger_mask=7)
     run.stream(UHBR)
-    run.wait_lock(8)
+    run.check_lock(8)
     run.write(RATE, 1, link=False)
     run.read(RATE, 0x201, 0x701, link=False)
     run.read(LINK_STATUS, 0x7F, 0xFF, link=False)
@@ -789,13 +927,13 @@ def case_rate_switch(run, depth):
     run.switch_rate(HBR)
     run.write_error(RATE, 1)
     run.stream(HBR)
-    run.wait_lock(7)
+    run.check_lock(7)
     run.read(RATE, 0x400, 0x701, link=False)
     run.wait_until_compared(12)
 
     run.switch_rate(UHBR)
     run.stream(UHBR)
-    run.wait_lock(8)
+    run.check_lock(8)
     run.read(RATE, 0x201, 0x701, link=False)
     run.wait_until_compared(14)
     run.write_control(run=False)
@@ -812,9 +950,13 @@ def case_link_reset(run, depth):
     slow = CaseStream(HBR, transmitter.Source(HBR, "prbs7", False),
                       lanes_at((2, 0), (0, 5), (1, 0), (2, 9)), stuffed(12, {8}))
     sparse_errors(slow, range(7, 9), rng)
+
+    # a miscorrection whose verdict is still pending when the link reset starts
+    slow.codeword(10, 3, 0, find_pattern(slow, 10, 0, [60, 110, 160], rng, "two roots"))
+    slow.pending_frames = {10}
     run.add_stream(fast)
     run.add_stream(slow)
-    config = dict(pattern="prbs7", trigger_mask=1)
+    config = dict(pattern="prbs7", trigger_mask=5)
 
     # uhbr, reset in mid-traffic
     run.clear_maps()
@@ -843,18 +985,22 @@ def case_link_reset(run, depth):
     run.switch_rate(HBR)
     run.stream(HBR)
     run.write_control(run=True, **config)
-    run.wait_lock(7)
+    run.check_lock(7)
     run.wait_until_compared(12)
     run.write_control(run=False)
     run.check_counters()
-    run.write_control(run=True)
-    run.untracked_lock(8 * 508)
+    run.write_control(pattern="prbs31")
+    run.stream(HBR)
+    run.write_control(run=True, pattern="prbs7")
+    run.check_lock(7)
+    run.wait_until_compared(12)
     run.link_reset()
     run.read(RATE, 0x0, 0x1, link=False)
     run.read(CONTROL, CONTROL_RESET, CONTROL_MASK)
+    run.check_counters()
     run.stream(HBR)
     run.write_control(run=True, **config)
-    run.wait_lock(7)
+    run.check_lock(7)
     run.wait_until_compared(12)
     run.write_control(run=False)
     run.check_counters()
@@ -865,7 +1011,7 @@ def case_link_reset(run, depth):
     run.read(CONTROL, CONTROL_RESET, CONTROL_MASK)
     run.stream(HBR)
     run.write_control(run=True, **config)
-    run.wait_lock(7)
+    run.check_lock(7)
     run.wait_until_compared(12)
     run.write_control(run=False)
     run.check_counters()
@@ -892,7 +1038,7 @@ def case_link_reset(run, depth):
     run.switch_rate(HBR)
     run.stream(HBR)
     run.write_control(run=True, **config)
-    run.wait_lock(7)
+    run.check_lock(7)
     run.read(RATE, 0x400, 0x701, link=False)
     run.wait_until_compared(12)
     run.write_control(run=False)
@@ -923,7 +1069,7 @@ def case_apb_reset(run, depth):
     sparse_errors(slow, range(7, 9), rng, doubles=True)
     run.add_stream(fast)
     run.add_stream(slow)
-    config = dict(run=True, pattern="prbs31", trigger_mask=1)
+    config = dict(run=True, pattern="prbs31", trigger_mask=5)
 
     # uhbr, reset in mid-traffic while locked
     run.write_control(**config)
@@ -1096,6 +1242,10 @@ def case_link_down(run, depth):
     for lane in range(4):
         stream.codeword(32, lane, lane % 2, [(40 + 7 * lane, 0x011 << lane)])
     run.unlocked_frames = {32}
+
+    # frame 33 is the first frame compared after the relock, and its miscorrected verdict is the only
+    # trigger source of mask bit 2 alone. Its errors sit after the words that the counter clear may reach.
+    stream.codeword(33, 2, 1, find_pattern(stream, 33, 1, [130, 150, 170], rng, "two roots"))
     run.add_stream(stream)
     config = dict(run=True, pattern="prbs31", scramble=True, trigger_mask=3)
 
@@ -1109,14 +1259,14 @@ def case_link_down(run, depth):
     run.check_maps([(index, address) for index in range(8) for address in (5, 20, 30, 60)])
 
     run.write_control(pattern="prbs7", map_enable=False)
-    run.write_control(**config)
+    run.write_control(**dict(config, trigger_mask=4))
     run.stream(UHBR)
     run.untracked_lock(8 * 198)
     run.op(WAIT_UNLOCK, 28 * 198)
     run.read(LINK_STATUS, 0x0, 0x1, link=False)
     run.end_untracked()
     run.elapsed = (24 * 198.0, 30 * 198.0)
-    run.wait_lock(39, earliest=33)
+    run.relock(33)
     run.timed_clear_counters()
     run.wait_until_compared(44)
     run.write_control(run=False)
