@@ -10,7 +10,7 @@ module cerredo_dprx_tb;
   localparam int SCRIPT_DEPTH = 4096;
   localparam int TRIGGER_DEPTH = 4096;
   localparam int TRIGGER_LATENCY = 6;
-  localparam string CASE_ROOT = "build/eco/trigger/tests/cases/";
+  localparam string CASE_ROOT = "tests/cases/";
   localparam int RESET_CYCLES = 10;
   localparam int STATUS_SETTLE_WORDS = 256;
   localparam int LOCK_STATUS_SLACK = 8;
