@@ -203,11 +203,12 @@ skew. One fault was shown.
        broken in frames 36 to 39 of the skew stream, the lane and the lock
        are lost with word 0 of frame 39, and the miscorrected verdict of frame
        36 is not counted (``READ 0x0144 returned 0x00000015, expected
-       0x00000016``, the expectation following the request). A lost deskew
-       removes the frame start of that word, so no verdict is taken.
+       0x00000016``, the expectation following the request). Lane 3 leads
+       the latest lane by one word, so the lost deskew removes the frame start
+       of word 0, and no verdict is taken.
      - low
-     - The specification states that a lock lost through the deskew with
-       word 0 or earlier takes no verdict, so count and trigger agree. The
-       count without a trigger is left to a datapath hold and to a RUN clear.
-       The RTL is unchanged.
+     - The specification states that a lock lost through the deskew takes
+       the verdict only when word 0 is compared, so count and trigger agree.
+       The count without a trigger is left to a datapath hold and to a RUN
+       clear. The RTL is unchanged.
      - skew run, sixth play (lock lost with word 0 of frame 39)

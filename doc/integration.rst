@@ -205,6 +205,10 @@ Resets
    again. PHY data is ignored until the link reset has ended and the lanes
    have aligned.
 
+   To keep the maps and the pattern table whole across a link reset, assert
+   link_rst_n with MAP_EN clear and no table write in progress, or after
+   clk_link has stopped.
+
 Rate switch
 -----------
 

@@ -91,7 +91,7 @@ Ports
      - out
      - 4
      - clk_link
-     - lane n aligned
+     - lane n aligned, 0 for an inactive lane
    * - status_uhbr
      - out
      - 1
@@ -134,8 +134,8 @@ APB transfers
 The slave is APB3. Every access takes at least one wait state. Registers in
 the APB domain answer in the cycle after the access phase starts. Registers in
 the link domain are reached through a request and acknowledge handshake, and
-apb_pready stays low until the link domain answers. If no answer comes within
-256 pclk cycles, the access completes with apb_pslverr and a read returns
+apb_pready stays low until the link domain answers. If no answer comes, the
+access completes after 257 wait states with apb_pslverr and a read returns
 zero. This happens while the link domain is in reset and while clk_link is
 stopped. During a rate switch an access waits until the new leg runs.
 
@@ -143,11 +143,13 @@ Note that the handshake is withdrawn at the timeout. A write that timed out
 because clk_link stopped after the request entered the link domain's
 synchronizer is carried out when the clock starts again, although it was
 reported as failed. A write that timed out during a link reset has no
-effect.
+effect. A write issued while clk_link is already stopped has no effect.
 
 An access to an address not listed completes at once with apb_pslverr. A write
 to a read-only register completes with apb_pslverr and no effect. While
-presetn is asserted apb_pready is low and no transfer is accepted.
+presetn is asserted apb_pready is low and no transfer is accepted. The APB
+domain leaves reset two pclk edges after presetn rises, and a transfer begun
+before then waits.
 
 Registers
 ---------
@@ -175,8 +177,8 @@ Registers
      - LINK_STATUS
      - RO
      - 0x0
-     - bit 0 LOCK; bits 4:1 ALIGNED; bit 5 DESKEWED; bit 6 IN_SYNC; bit 7
-       LINK_RESET
+     - bit 0 LOCK; bits 4:1 ALIGNED (0 for an inactive lane); bit 5
+       DESKEWED; bit 6 IN_SYNC; bit 7 LINK_RESET
 
 LINK_STATUS bits are synchronized copies of link-domain states and can lag
 them by a few cycles. LINK_RESET is set while the link domain is in reset or
@@ -297,6 +299,9 @@ keeps it has no effect.
      - 0x0
      - snapshot of trigger cycles
 
+A read of COMMAND or MAP_COMMAND returns zero. Reserved bits read as zero, and
+writes to them have no effect.
+
 A write of CONTROL that changes LANES, PATTERN or SCRAMBLE, or clears RUN,
 ends the lock, and the datapath searches again as after a rate switch. The
 counters keep their values. LANES values 2 and 3 both select four lanes, but a
@@ -332,7 +337,9 @@ Counters and snapshots
    An increment in the same cycle reaches the counter but not the snapshot.
    CLEAR_COUNTERS sets every counter to zero in one cycle, and an increment
    in that cycle is lost. With both bits set, the snapshot takes the values
-   before the clear.
+   before the clear. A word's own counts (CHECKED and the per-lane counts)
+   change at the edge at which TRIGGERS counts its trigger, one edge after
+   err_trigger rises for it.
 
 Trigger sources in one word
    Where two or three enabled sources fire in the same compared word,
@@ -371,9 +378,12 @@ Map clear
    request: the first update of each word in that codeword starts from zero
    in both halves, and its second update, of position w + 128, starts from
    the word as the first update left it. So an error counted at position w
-   earlier in that codeword is kept. While the map is not being updated, the
-   engine writes zeros to all 128 words. MAP_COMMAND completes when the
-   clear is done.
+   earlier in that codeword is kept. MAP_COMMAND completes once word 127 has
+   had its first update in that codeword. Where the map stops being updated
+   before then (words lost to sync, the end of the lock, MAP_EN cleared), the
+   engine writes zeros to the words not yet cleared and completes. While the
+   map is not being updated, the engine writes zeros to all 128 words.
+   MAP_COMMAND completes when the clear is done.
 
 Rate write during a switch
    Completes with apb_pslverr, and the switch in progress goes on unchanged.

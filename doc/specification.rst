@@ -122,12 +122,13 @@ low four bits.
 The stuffing flag of a frame is decided by a vote over the frame control
 symbols of every active lane: each copy that equals the stuffing code is a vote
 for stuffing, each copy that equals the no-stuffing code a vote against, and
-any other value does not vote. The frame has stuffing when the votes for
-exceed the votes against. The two codes differ in at least three bits (HBR,
-K28.0 against K28.3 in either disparity) and ten bits (UHBR), so a single bit
-error can remove a vote but never reverse one. Every other symbol is classed
-by its position alone. A control code received in a payload position is
-therefore a symbol error and moves nothing.
+any other value does not vote. At HBR a copy votes in either disparity form.
+The frame has stuffing when the votes for exceed the votes against. The two
+codes differ in at least three bits (HBR, K28.0 against K28.3 in either
+disparity) and ten bits (UHBR), so a single bit error can remove a vote but
+never reverse one. Every other symbol is classed by its position alone. A
+control code received in a payload position is therefore a symbol error and
+moves nothing.
 
 Payload
 ~~~~~~~
@@ -230,8 +231,9 @@ all active lanes must leave the FIFOs together in every frame. A mismatch, or
 an active lane losing alignment, ends the deskewed state.
 
 The latest lane's word passes the deskew stage in one cycle. The tolerated
-lane-to-lane skew is ``DESKEW_DEPTH`` words between the earliest and the
-latest lane, bit offsets aside: 8 ns at UHBR and 9.88 ns at HBR.
+lane-to-lane skew is ``DESKEW_DEPTH`` words of time between the frame starts
+of the earliest and the latest lane, bit offsets included: 8 ns at UHBR and
+9.88 ns at HBR.
 
 Lock and sync
 -------------
@@ -248,6 +250,9 @@ is out of sync for the rest of that frame: those words are counted as
 out-of-sync words, not compared, and the codewords of that frame get no
 verdict. The sixteen bad words that mark the loss were compared and counted.
 Sync returns at the next frame start, where the payload source restarts.
+
+A run whose sixteenth bad word is the last word of a frame loses no word to
+sync, and the frame keeps its verdicts.
 
 Comparison and counts
 ---------------------
@@ -386,8 +391,8 @@ Word w holds positions w and w + 128. At UHBR a word recurs no sooner than 70
 updates later (198 - 128), and the read-modify-write takes three stages
 (read, add, write), so no bypass is needed.
 
-While the block is locked and MAP_EN is set, from the next frame start on,
-every compared symbol updates its position: the actual count by one when the symbol is wrong. The corrections
+While the block is locked and MAP_EN is set, from the first frame start at
+which both hold, every compared symbol updates its position: the actual count by one when the symbol is wrong. The corrections
 found for codeword c are held until its verdict and, when the decoder
 reports it corrected (a miscorrection included), added at their positions
 during frame c+3, in the same update as
@@ -450,9 +455,10 @@ within two words of word 0:
      - no, the count register is cleared with RUN
      - no
    * - lock lost through the deskew (a lane that loses its alignment)
-     - word 0, or earlier
-     - no, word 0 carries no frame start
-     - no
+     - word 1 at UHBR and word 2 at HBR for the latest lane, and one word
+       earlier for each word by which the lane leads the latest lane
+     - counts when word 0 is compared
+     - rises when word 0 is compared
 
 A lock that ends after word 0 has compared it, so count and trigger agree
 there. A link reset clears the counts in any case. CLEAR_COUNTERS and a
@@ -535,8 +541,8 @@ flop sets when the rate select, synchronized in two flops of the leg's
 domain, names the leg and the other leg's enable, synchronized the same way,
 is clear. It clears when the select names the other leg. The two gated clocks
 are combined by an OR gate, then pass the test mux, whose output is the root
-of clk_link. Since one leg always closes before the other opens, clk_link
-carries no short pulse.
+of clk_link. In a rate switch one leg always closes before the other opens,
+so clk_link carries no short pulse.
 
 Each leg has its own reset synchronizer on its own word clock. link_rst_n
 clears both enable flops at once through those synchronizers, without a clock,
@@ -577,10 +583,14 @@ Release order of the link reset:
 A link reset alone clears every link-domain register when its release
 reaches clk_link (clk_link stops while link_rst_n is low): configuration (to its
 reset values), counters, snapshots, alignment, deskew and lock. It does not
-clear the maps or the pattern table, whose contents are kept, or are unknown
+clear the maps or the pattern table, whose contents are unknown
 after power-up. It does not touch the APB domain. APB accesses that need the
 link domain complete with pslverr while it is held (see the interface
 document).
+
+A link reset asserted while clk_link runs may lose the map word and the table
+entry being written. Both are kept when MAP_EN is clear and no table write is
+in progress as link_rst_n falls, or when clk_link has already stopped.
 
 An APB reset alone clears the APB domain: the APB slave, the rate select (to
 UHBR) and the rate switch sequencer. While presetn is asserted, and until the
