@@ -175,18 +175,17 @@ test or run that covers each fix. Runs are those of the top-level testbench
        reset lasts at least four clk_link edges.
      - lane_gating run
 
-Release 1.1 trigger source
---------------------------
+Trigger on a miscorrected verdict
+---------------------------------
 
-Release 1.1 adds mask bit 2, a trigger on a miscorrected verdict, which
-changes the trigger path of R6. The change request and the RTL change were
-reviewed the same way. Cases were worked through the comparator cycle by
-cycle: the verdict taken as word 0 of frame c+3 leaves deskew, the verdict
-count at the compare stage beside that word, and err_trigger one edge later,
-against holds, RUN clears and lost locks landing on each cycle around word 0.
-The new term uses the same compare qualifier and output register as bits 0
-and 1, so its edge is unchanged, and the bench measured it at the largest
-skew. One fault was shown.
+Mask bit 2, a trigger on a miscorrected verdict, changes the trigger path of
+R6. Its plan and its RTL were reviewed the same way. Cases were worked
+through the comparator cycle by cycle: the verdict taken as word 0 of frame
+c+3 leaves deskew, the verdict count at the compare stage beside that word,
+and err_trigger one edge later, against holds, RUN clears and lost locks
+landing on each cycle around word 0. The bit 2 term uses the same compare
+qualifier and output register as bits 0 and 1, so it rises at the same edge,
+and the bench measured it at the largest skew. One fault was shown.
 
 .. list-table::
    :header-rows: 1
@@ -198,12 +197,12 @@ skew. One fault was shown.
      - Fix
      - Covered by
    * - T1
-     - The request names a lock lost in word 0 of frame c+3 as a case where
+     - The plan names a lock lost in word 0 of frame c+3 as a case where
        MISCORRECTED counts and no trigger fires. With the pattern of lane 3
        broken in frames 36 to 39 of the skew stream, the lane and the lock
        are lost with word 0 of frame 39, and the miscorrected verdict of frame
        36 is not counted (``READ 0x0144 returned 0x00000015, expected
-       0x00000016``, the expectation following the request). Lane 3 leads
+       0x00000016``, the expectation following the plan). Lane 3 leads
        the latest lane by one word, so the lost deskew removes the frame start
        of word 0, and no verdict is taken.
      - low

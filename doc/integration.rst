@@ -9,23 +9,18 @@ pins are on the west, north and east edges, and the supplies are straps on M8
 and M9. Every view is written from one database, so the abstract, the
 netlists, the parasitics and the timing models describe the same layout.
 
-Figures come from run 13 unless another database is named. Run 13 is the
-database ``base_eco`` built from a clean checkout of commit 2575e23, and it was
-signed off by the whole sign-off run.
-
-Release 1.1 is the same layout with a functional ECO (run ``trigger``): ten
-cells in free sites and their nets, with no 1.0 cell moved and the outline,
-pins, supplies and keep-out unchanged. Its views are written from the ECO
-database into ``build/views-trigger/`` by ``make trigger-views``. For the top,
-it differs from 1.0 in CONTROL bit 10 (TRIGGER_MASK bit 2, see the interface
-document) and in scan chain 2, which is one flop longer (see Test mode and scan).
-The port figures below are those of 1.0 (run 13) unless a 1.1 figure is given.
-Release 1.1 was signed off on run 19, ``make signoff`` on a clean checkout of
-commit a259860, whose 1.0 database has the figures of run 13. There no port
-register's clock arrival moved by more than 0.1 ps from 1.0 to 1.1 at SS or FF
-in uhbr or hbr (``runs/eco_trigger_port_arrivals.csv``), the port-register
-window stayed at 24.6 ps (SS) and 23.3 ps (FF), and the clock to err_trigger of
-each model moved by at most 0.1 ps.
+Figures come from run 13 unless another run is named. Run 13 is the database
+``base_eco`` built from a clean checkout of commit 2575e23, and it was signed
+off by the whole sign-off run. Its netlist has no trigger source for mask bit
+2 (TRIGGER_MASK bit 2, CONTROL bit 10). Run 19, ``make signoff`` on a clean
+checkout of commit a259860, rebuilt that database with the figures of run 13,
+added the source to it in ten cells in free sites with no cell moved and the
+outline, pins, supplies and keep-out unchanged (flow run ``trigger``), and
+signed both off. Against run 13, no port register's clock arrival moved by
+more than 0.1 ps at SS or FF in uhbr or hbr
+(``runs/eco_trigger_port_arrivals.csv``), and the port-register window stayed
+at 24.6 ps (SS) and 23.3 ps (FF). No layout built by ``make`` from the present
+sources has been measured yet.
 
 Placement
 ---------
@@ -332,7 +327,7 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
    :header-rows: 1
 
    * - Chain
-     - Flops (run 13)
+     - Flops (run 19)
      - Clock trees, in shift order (flops)
      - Lockup latches
      - scan_out
@@ -348,10 +343,10 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
      - 0
      - inverted
    * - 2
-     - 1,122 (1.1: 1,123)
+     - 1,123
      - link
      - 0
-     - as entered (1.1: inverted)
+     - inverted
    * - 3
      - 1,121
      - link
@@ -378,11 +373,9 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
      - 0
      - as entered
 
-The chains hold 8,971 flops in all (run 13). Release 1.1 stitches its one new
-register, TRIGGER_MASK bit 2, into chain 2 right after bit 1, so chain 2 is one
-flop longer, its scan_out inverts, and the chains hold 8,972 flops. Twelve registers stay off
-them, because they have an asynchronous reset and ASAP7 has no scan flop with
-one: both stages of the APB, link and leg reset synchronizers, the two leg
+The chains hold 8,972 flops in all (run 19). Twelve registers stay off them,
+because they have an asynchronous reset and ASAP7 has no scan flop with one:
+both stages of the APB, link and leg reset synchronizers, the two leg
 enable flops of the rate mux, and both stages of the hold acknowledge
 synchronizer.
 
@@ -454,10 +447,10 @@ where its clock-to-trigger arc must be faster at FF than at SS.
    :header-rows: 1
 
    * - Clock to err_trigger, rising
-     - 1.0 SS (run 13)
-     - 1.0 FF (run 13)
-     - 1.1 SS (run 19)
-     - 1.1 FF (run 19)
+     - SS (run 13)
+     - FF (run 13)
+     - SS (run 19)
+     - FF (run 19)
    * - uhbr, from clk_uhbr
      - 463.5 ps
      - 283.2 ps

@@ -312,22 +312,6 @@ wrong bits, bit 1 for a codeword that reaches three actual errors and bit 2
 for a miscorrected verdict. A write that changes only TRIGGER_MASK does not end
 the lock.
 
-.. list-table:: Release 1.1 against 1.0
-   :header-rows: 1
-
-   * - Item
-     - 1.0
-     - 1.1
-   * - CONTROL bit 10
-     - reserved, reads 0
-     - TRIGGER_MASK bit 2, reset 0, read back
-   * - CONTROL reset value
-     - 0x0000_0014
-     - 0x0000_0014
-   * - err_trigger sources
-     - mask bits 0 and 1
-     - mask bits 0 to 2
-
 Where requests meet
 -------------------
 

@@ -415,9 +415,6 @@ err_trigger is registered and rises after the fifth clk_link edge counted from
 the edge that captures the last-arriving lane's word in its input register,
 for every source.
 
-Release 1.1 adds mask bit 2 (CONTROL bit 10). Release 1.0 has only bits 0 and
-1, and bit 10 reads as zero there.
-
 Verdicts at the end of a lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

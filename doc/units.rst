@@ -157,9 +157,9 @@ Comparator
 ``dprx_comparator`` registers the stage 2 words beside the regenerator's
 stage 3 outputs and compares at stage 4. It owns the lock and sync state, the
 per-codeword actual-error records, the verdicts, the trigger and every count
-increment. In release 1.1 trigger_mask is three bits wide, from
-``dprx_link_regs`` (CONTROL bits 10:8), and the trigger's third source is the
-stage 4 miscorrected count, nonzero under the word's compare.
+increment. trigger_mask is three bits wide, from ``dprx_link_regs`` (CONTROL
+bits 10:8), and the trigger's third source is the stage 4 miscorrected count,
+nonzero under the word's compare.
 
 .. list-table::
    :header-rows: 1

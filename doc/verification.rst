@@ -9,13 +9,6 @@ from the same streams. The transmitter, the model and the testbench are
 written from the CERREDO-DPRX specification and the CERREDO-DPRX interface
 document, not from the RTL.
 
-Release 1.1 keeps the released model, generator, cases and testbench and
-carries its own as a patch on a copy under ``build/eco/trigger``, whose
-testbench reads its cases from ``build/eco/trigger/tests/cases``. The runs
-and figures below are those of 1.1. The changes are the trigger source of
-mask bit 2, a trigger list per play, and new cases in the skew, link_down,
-rate_switch, link_reset and apb_reset runs.
-
 Reference model
 ---------------
 
@@ -687,8 +680,7 @@ datapath reset one or two edges shorter still lasts two edges or more, and it
 only moves the start of the alignment search by those edges.
 
 Three mutants of the sign-off's mutant run survive the benches (29 of 30
-caught in all, 18 of 20 in control), on the released sources and on the 1.1
-copy alike. Mutants 94 and 98 change no port, and
+caught in all, 18 of 20 in control). Mutants 94 and 98 change no port, and
 mutant 24 changes only what the paragraph above leaves unchecked.
 
 .. list-table::
@@ -743,11 +735,12 @@ Three survivors of run 13 are caught by the runs that were extended for them.
      - the regenerator keeps tracking through the lost deskew and locks in
        frame 32 (``READ 0x0100 returned 0x00000007, expected 0x00000005``)
 
-Hand-applied mutants of the trigger change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-applied mutants of the miscorrection trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each new check was seen failing on a mutant applied by hand to a scratch copy
-of the 1.1 RTL, all twelve runs played each time.
+Each check of the trigger on a miscorrected verdict was seen failing on a
+mutant applied by hand to a scratch copy of the RTL, all twelve runs played
+each time.
 
 .. list-table::
    :header-rows: 1
@@ -805,9 +798,8 @@ lost through the deskew takes no verdict. From the RTL, the qualifier would
 act only if the deskew were flushed and released again in consecutive cycles
 with a frame start, which the lane front ends do not produce, because the
 frame starts of each lane come from its own frame counter. The clear of the
-comparator's whole-frame flags on a lost lock (``rst || !locked``, unchanged
-from 1.0) also survives as a hand-applied mutant, and no case was added for
-it.
+comparator's whole-frame flags on a lost lock (``rst || !locked``) also
+survives as a hand-applied mutant, and no case was added for it.
 
 Case files
 ----------
