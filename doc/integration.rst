@@ -230,8 +230,7 @@ clock.
 
 Counters, maps, configuration and the pattern table keep their contents. An
 access to a link-domain register during the switch waits until the new leg
-runs, and it completes with apb_pslverr if no answer comes within 256 pclk
-cycles.
+runs, and it completes with apb_pslverr after 257 wait states if no answer comes.
 
 If the old word clock has stopped, its leg cannot close and SWITCHING stays
 set. Asserting link_rst_n closes both legs without a clock. After its release

@@ -373,7 +373,7 @@ Rate write during a switch
    Completes with apb_pslverr, and the switch in progress goes on unchanged.
 
 Link domain in reset or clk_link stopped
-   Link-domain registers time out after 256 pclk cycles with apb_pslverr.
+   Link-domain registers time out after 257 wait states with apb_pslverr.
    APB-domain registers answer as usual. While link_rst_n is low both legs
    are closed and clk_link stops, so the link registers and the status
    outputs keep their values until two clk_link edges after the leg opens

@@ -794,7 +794,7 @@ In the cycle in which word 0 and its miscorrected count are at stage 4,
 err_trigger is therefore held in reset. A trace of a scratch copy with this
 mutant shows ``locked`` low, the datapath reset high and the count at 1 in
 that cycle of the skew run. A datapath hold acts in the same way, and a lock
-lost through the deskew takes no verdict. From the RTL, the qualifier would
+lost through the deskew takes word 0's verdict only when word 0 is compared. From the RTL, the qualifier would
 act only if the deskew were flushed and released again in consecutive cycles
 with a frame start, which the lane front ends do not produce, because the
 frame starts of each lane come from its own frame counter. The clear of the
