@@ -87,15 +87,15 @@
       "+test=workload",
       "+test=workload_hbr",
       "+test=rate_switch",
-      "+test=link_reset",
-      "+test=apb_reset",
-      "+test=codewords",
-      "+test=codewords_hbr",
+      "+test=link_reset,apb_reset",
+      "+test=codewords,codewords_hbr",
       "+test=skew",
-      "+test=lanes",
-      "+test=maps",
-      "+test=link_down",
-      "+test=lane_gating"
+      "+test=lanes,lane_gating",
+      "+test=maps,link_down",
+      "+test=lock_end_counts",
+      "+test=lanes_hold",
+      "+test=false_lock",
+      "+test=reset_trigger"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,17 +2,17 @@ CERREDO-DPRX verification
 =========================
 
 The block is verified at its ports by one self-checking testbench, which runs
-twelve short runs on the RTL and on the netlists. Each run plays PHY streams
+twelve short runs on the RTL and on the netlists. A run plays one case or
+several in turn (``+test=NAME,NAME``), each from both resets with the PHY lines
+idle. Each case plays PHY streams
 built by a transmitter model, drives an APB script, and checks every count, map
 word and trigger against figures that a separate reference model has computed
 from the same streams. The transmitter, the model and the testbench are
 written from the CERREDO-DPRX specification and the CERREDO-DPRX interface
 document, not from the RTL.
 
-Release 1.1 keeps the released model, generator, cases and testbench and
-carries its own as a patch on a copy under ``build/eco/trigger``, whose
-testbench reads its cases from ``build/eco/trigger/tests/cases``. The runs
-and figures below are those of 1.1. The changes are the trigger source of
+The testbench reads its cases from ``tests/cases``. The runs and figures below
+are those of 1.1. The changes are the trigger source of
 mask bit 2, a trigger list per play, and new cases in the skew, link_down,
 rate_switch, link_reset and apb_reset runs.
 
@@ -32,7 +32,11 @@ case, including the count of roots in range. It regenerates the expected
 stream from the received stuffing vote, decodes 8b/10b with its own running
 disparity, descrambles at both rates, keeps the per-codeword record of actual
 errors, and applies the verdict rules, the sync rules and the map rules
-(corrections held until frame c+3, clears over one codeword).
+(corrections held until frame c+3, clears over one codeword). It also takes a
+given alignment in place of the first pattern, finds the alignment that a
+search started at a given bit takes, and marks the misaligned frames of a
+lock (32 or more bad words) and the frame that completes four in a row, after
+which every active lane drops its alignment at its next expected pattern word.
 
 Transmitter
 -----------
@@ -119,6 +123,16 @@ in every word around the verdict word, with mask bit 0 set, list the last
 compared word in the trigger file, so a hold that lands one word away fails
 the run. A RUN clear one word late compares word 0 of frame 11 and fires mask
 bit 2, and one word early loses the verdict count.
+
+The same rule aims the timed writes of the lock_end_counts and lanes_hold runs
+at any word. The write starts on the first pclk edge after the word waited
+for, so a UHBR play is started up to nine words late to put that word just
+ahead of the edge, and the first word not compared is then 30 words after it,
+counted on the active lanes. At HBR the word clock drifts against pclk, so
+each HBR play of these runs uses a landing measured for the bench (27 words
+after the word waited for, the lanes_hold play started 4 words late). A run
+whose landing moves fails on the counts that show it (BIT_ERRORS0 in
+lanes_hold, every count in lock_end_counts).
 
 Checked words depend on when the lock starts and ends, so they are checked
 against a range. The range assumes that a link-domain write takes effect 5 to
@@ -291,6 +305,54 @@ that each run shows.
      - gated lanes not counted, lanes working after a link reset and after an
        APB reset that found them gated, SNAPSHOT with CLEAR_COUNTERS
      - S6
+   * - lock_end_counts
+     - UHBR, HBR
+     - 1
+     - 1 word
+     - PRBS7
+     - one wrong payload bit (UHBR) or another data byte (HBR) in every data
+       symbol of lane 0 from the first compared frame on
+     - a RUN clear in mid-frame at an exact word, then every count and the map
+       words of lane 0 around the last compared symbols; a SNAPSHOT while
+       locked in mid-frame whose SYMBOL_ERRORS0 (and BIT_ERRORS0 at UHBR)
+       equals its PAYLOAD_ERRORS0
+     - counts at the end of a lock
+   * - lanes_hold
+     - UHBR, HBR
+     - 2 then 4 (UHBR), 1 then 2 (HBR)
+     - 1 word
+     - PRBS7
+     - in every frame a miscorrected codeword on lane 0 interleave 0, a
+       corrected one on interleave 1 and at UHBR an uncorrectable one on lane
+       1; 1, 2, 4 and 8 wrong bits on lane 0 in the four words before word 0
+       of the verdict frame
+     - a CONTROL write that changes only LANES with the second word before
+       word 0 as first word not compared, shown by BIT_ERRORS0; every verdict
+       taken with that word 0 counted
+     - verdicts at the end of a lock
+   * - false_lock
+     - UHBR
+     - 1
+     - 0
+     - table of 29 entries holding the alignment word at frame word 100,
+       unscrambled, no stuffing
+     - none
+     - five RUN restarts at random places of the frame: status_lock rises 0 to
+       15 words after the frame phase of the pattern met first (word 100 or
+       word 0); a lock on word 100 stays for four frames, ends within two
+       more and the block locks again on word 0; then LINK_STATUS 0x63 and no
+       error over six frames
+     - lock on the transmitter's frames
+   * - reset_trigger
+     - UHBR, HBR
+     - 1
+     - 1 word
+     - PRBS7
+     - one wrong bit in every other word of lane 0, mask bit 0
+     - link_rst_n falls in the word after an err_trigger pulse, at a random
+       word, for 3 to 10 pclk cycles; err_trigger low from the fall until 64
+       words after the release; counts and CONTROL at their reset values
+     - link reset
 
 Every UHBR run carries block headers at their fixed frame bits, so the payload
 count of S2 is exercised throughout.
@@ -854,6 +916,9 @@ line, and the first line of each is a comment naming the generator.
    * - 05
      - READ_RANGE
      - APB read of a, b <= data <= c, no pslverr
+   * - 06
+     - READ_DIFFERENCE
+     - APB reads of a and then of b, data of a minus data of b must equal c
    * - 10
      - STREAM
      - start playing the UHBR (a = 0) or HBR (a = 1) file from its first
@@ -870,6 +935,11 @@ line, and the first line of each is a comment naming the generator.
    * - 14
      - WAIT_UNLOCK
      - wait until status_lock is low, failing after a word clock cycles
+   * - 15
+     - WAIT_LOCK_PHASE
+     - wait until status_lock is low and then rises, failing after a word
+       clock cycles, and fail unless it rises 0 to c lines after stream line b
+       modulo the frame
    * - 20
      - LINK_RESET
      - hold link_rst_n low for a pclk cycles
@@ -882,6 +952,12 @@ line, and the first line of each is a comment naming the generator.
    * - 23
      - CLOCK_START
      - restart the clocks in mask a
+   * - 24
+     - LINK_RESET_QUIET
+     - within b word clock cycles, in the first word after an err_trigger
+       pulse while locked, pull link_rst_n low for a pclk cycles, and fail if
+       err_trigger is high from then until c word clock cycles after the
+       release
    * - 30
      - MEASURE_START
      - start counting word clock cycles with status_lock high

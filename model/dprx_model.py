@@ -3,6 +3,8 @@ import dprx_8b10b
 DESKEW_DEPTH = 16
 LANES = 4
 BAD_RUN = 16
+MISALIGNED_WORDS = 32
+MISALIGNED_FRAMES = 4
 COUNT_LIMIT = (1 << 32) - 1
 CHECKED_LIMIT = (1 << 48) - 1
 MAP_LIMIT = 0xFFFF
@@ -339,6 +341,16 @@ def pattern_positions(bits, length, rate):
     return found
 
 
+def search_alignment(lines, lane, rate, start_bit):
+    # the first pattern at or after start_bit that recurs one frame period later
+    bits = lane_bits(lines, lane, rate)
+    found = set(pattern_positions(bits, len(lines) * rate.bits, rate))
+    for position in sorted(found):
+        if position >= start_bit and position + rate.frame_bits in found:
+            return position
+    return None
+
+
 def _decode_map():
     columns = dprx_8b10b.code_columns()
     data = {}
@@ -432,6 +444,8 @@ class Reception:
         self.verdicts = []
         self.wrong_symbols = set()
         self.uncompared_verdicts = 0
+        self.bad_words = {}
+        self.misaligned_end = None
 
 
 class Block:
@@ -455,13 +469,16 @@ class Block:
             self.maps.clear(index)
 
     def receive(self, config, lines, first_word, end_word, clear_frames=(), map_reads=(), clear_word=None,
-                early=-1):
+                early=-1, alignment=None):
         # compares deskewed words first_word to end_word - 1, counted from frame 0 of the stream;
         # clear_frames holds (frame, maps) for a map clear over that frame's codeword, map_reads are
         # (map, address, word of the request) served by the first update after that word,
         # clear_word is the word in which CLEAR_COUNTERS takes effect, and early is how many words
         # before word 0 of a frame the comparison may end and still count the verdict that the word
-        # takes (2 for a datapath hold with RUN set, 0 when RUN is cleared, -1 for a lost deskew)
+        # takes (2 for a datapath hold with RUN set, 0 when RUN is cleared, -1 for a lost deskew).
+        # alignment gives each lane's first frame bit where the lanes did not align on their first
+        # pattern. Frames with MISALIGNED_WORDS bad words or more are misaligned, and the frame that
+        # completes MISALIGNED_FRAMES of them in a row is kept in misaligned_end.
         rate = config.rate
         width = rate.bits
         frame_words = rate.frame_words
@@ -479,6 +496,9 @@ class Block:
         streams = {}
         for lane in active:
             streams[lane] = lane_bits(lines, lane, rate)
+            if alignment is not None:
+                result.lane_starts[lane] = alignment[lane]
+                continue
             found = pattern_positions(streams[lane], 2 * rate.frame_bits, rate)
             assert found, "lane %d shows no alignment pattern" % lane
             result.lane_starts[lane] = found[0]
@@ -526,6 +546,7 @@ class Block:
             clear_word = max(clear_word, first_word)
         cleared = set()
         parity_words = 2 * PARITY_COUNT // rate.symbols
+        misaligned_run = 0
 
         for f in range(first_word // frame_words, (end_word - 1) // frame_words + 1):
             stuff, frame = expected_frame(f)
@@ -541,6 +562,7 @@ class Block:
 
             in_sync = True
             bad_run = 0
+            bad_words = 0
             negative = {lane: True for lane in active}
             for k in range(frame_words):
                 j = f * frame_words + k
@@ -602,12 +624,19 @@ class Block:
                     result.trigger_lines.append(last_line(j))
 
                 # sync
-                bad_run = bad_run + 1 if 2 * wrong_total > width * len(active) else 0
+                bad = 2 * wrong_total > width * len(active)
+                bad_words += bad
+                bad_run = bad_run + 1 if bad else 0
                 if bad_run == BAD_RUN:
                     in_sync = False
                     result.out_of_sync[f] = k + 1
 
             whole = in_sync and (f + 1) * frame_words <= end_word
+            if (f + 1) * frame_words <= end_word:
+                result.bad_words[f] = bad_words
+                misaligned_run = misaligned_run + 1 if bad_words >= MISALIGNED_WORDS else 0
+                if misaligned_run == MISALIGNED_FRAMES and result.misaligned_end is None:
+                    result.misaligned_end = f
             for lane in active:
                 for interleave in range(2):
                     records[(f, lane, interleave)].whole = whole

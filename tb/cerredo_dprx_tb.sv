@@ -10,7 +10,7 @@ module cerredo_dprx_tb;
   localparam int SCRIPT_DEPTH = 4096;
   localparam int TRIGGER_DEPTH = 4096;
   localparam int TRIGGER_LATENCY = 6;
-  localparam string CASE_ROOT = "build/eco/trigger/tests/cases/";
+  localparam string CASE_ROOT = "tests/cases/";
   localparam int RESET_CYCLES = 10;
   localparam int STATUS_SETTLE_WORDS = 256;
   localparam int LOCK_STATUS_SLACK = 8;
@@ -36,15 +36,18 @@ module cerredo_dprx_tb;
   localparam logic [7:0] OP_READ = 8'h03;
   localparam logic [7:0] OP_READ_ERR = 8'h04;
   localparam logic [7:0] OP_READ_RANGE = 8'h05;
+  localparam logic [7:0] OP_READ_DIFFERENCE = 8'h06;
   localparam logic [7:0] OP_STREAM = 8'h10;
   localparam logic [7:0] OP_WAIT_WORDS = 8'h11;
   localparam logic [7:0] OP_WAIT_LOCK = 8'h12;
   localparam logic [7:0] OP_WAIT_PCLK = 8'h13;
   localparam logic [7:0] OP_WAIT_UNLOCK = 8'h14;
+  localparam logic [7:0] OP_WAIT_LOCK_PHASE = 8'h15;
   localparam logic [7:0] OP_LINK_RESET = 8'h20;
   localparam logic [7:0] OP_APB_RESET = 8'h21;
   localparam logic [7:0] OP_CLOCK_STOP = 8'h22;
   localparam logic [7:0] OP_CLOCK_START = 8'h23;
+  localparam logic [7:0] OP_LINK_RESET_QUIET = 8'h24;
   localparam logic [7:0] OP_MEASURE_START = 8'h30;
   localparam logic [7:0] OP_MEASURE_END = 8'h31;
   localparam logic [7:0] OP_TRIGGERS_ON = 8'h32;
@@ -104,6 +107,7 @@ module cerredo_dprx_tb;
 
   // case files
   string       test_name = "";
+  string       case_names [$];
   logic [79:0] uhbr_stim [0:STIM_DEPTH-1];
   logic [79:0] hbr_stim [0:STIM_DEPTH-1];
   logic [79:0] stim_probe [0:STIM_DEPTH-1];
@@ -140,6 +144,9 @@ module cerredo_dprx_tb;
   int          script_line = 0;
   logic        failed = 1'b0;
   event        halt;
+  logic        quiet_watch = 1'b0;
+  int          quiet_words = 0;
+  logic        link_released = 1'b1;
 
   // hold the failing process, because Verilator runs the rest of the time step after $finish
   task automatic fail(input string message);
@@ -240,6 +247,14 @@ module cerredo_dprx_tb;
         fail($sformatf("err_trigger=%b where no trigger is listed", err_trigger));
       if (due)
         triggers_seen++;
+    end
+
+    // err_trigger held low from a link reset until the watch ends
+    if (quiet_watch) begin
+      if (err_trigger !== 1'b0)
+        fail($sformatf("err_trigger=%b %0d words after link_rst_n %s", err_trigger, quiet_words,
+                       link_released ? "was released" : "fell"));
+      quiet_words++;
     end
 
     // locked cycle count
@@ -429,35 +444,69 @@ module cerredo_dprx_tb;
   function automatic real op_bound(input logic [95:0] entry);
     logic [7:0]  op;
     logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
     real         word_ns;
     real         apb_ns;
     op = entry[95:88];
     a = entry[87:64];
+    b = entry[63:32];
+    c = entry[31:0];
     word_ns = uhbr_period > HBR_PERIOD ? uhbr_period : HBR_PERIOD;
     apb_ns = (APB_WAIT_LIMIT + 4) * PCLK_PERIOD;
     case (op)
       OP_WRITE, OP_WRITE_ERR, OP_READ, OP_READ_ERR, OP_READ_RANGE: return apb_ns;
-      OP_WAIT_WORDS, OP_WAIT_LOCK, OP_WAIT_UNLOCK: return (a + 2) * word_ns;
+      OP_READ_DIFFERENCE: return 2 * apb_ns;
+      OP_WAIT_WORDS, OP_WAIT_LOCK, OP_WAIT_UNLOCK, OP_WAIT_LOCK_PHASE: return (a + 2) * word_ns;
       OP_WAIT_PCLK, OP_LINK_RESET, OP_APB_RESET: return (a + 2) * PCLK_PERIOD;
+      OP_LINK_RESET_QUIET: return (a + 2) * PCLK_PERIOD + (b + c + 2) * word_ns;
       OP_MEASURE_END: return 2 * apb_ns;
       default: return PCLK_PERIOD;
     endcase
   endfunction
 
-  task automatic load_case();
-    string folder;
+  task automatic load_script(input string name);
     string path;
-    if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME given");
-    folder = {CASE_ROOT, test_name, "/"};
-
-    path = {folder, "script.hex"};
+    path = {CASE_ROOT, name, "/script.hex"};
     if (!file_exists(path))
       fail({"missing ", path});
     for (int i = 0; i < SCRIPT_DEPTH; i++)
       script[i] = '0;
     $readmemh(path, script);
+  endtask
 
+  // a run plays the cases named in +test=NAME[,NAME...] in turn
+  task automatic find_cases();
+    string rest;
+    int    start;
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        case_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    watchdog_ns = 1000.0;
+    foreach (case_names[n]) begin
+      load_script(case_names[n]);
+      watchdog_ns = watchdog_ns + RESET_CYCLES * PCLK_PERIOD;
+      for (int i = 0; i < SCRIPT_DEPTH && script[i][95:88] != OP_END; i++)
+        watchdog_ns = watchdog_ns + op_bound(script[i]);
+    end
+    case_ready = 1'b1;
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    string path;
+    folder = {CASE_ROOT, name, "/"};
+    load_script(name);
+
+    uhbr_length = 0;
+    hbr_length = 0;
     path = {folder, "stim_uhbr.hex"};
     if (file_exists(path))
       load_stim(path, UHBR, uhbr_length);
@@ -470,15 +519,12 @@ module cerredo_dprx_tb;
     path = {folder, "triggers.hex"};
     if (file_exists(path))
       $readmemh(path, trigger_list);
+    trigger_count = 0;
     for (int i = 0; i < TRIGGER_DEPTH && trigger_list[i] != '1; i++)
       trigger_count++;
 
-    watchdog_ns = 1000.0 + RESET_CYCLES * PCLK_PERIOD;
-    for (int i = 0; i < SCRIPT_DEPTH && script[i][95:88] != OP_END; i++)
-      watchdog_ns = watchdog_ns + op_bound(script[i]);
-    $display("case %s: %0d uhbr words, %0d hbr words, %0d triggers, watchdog %0.0f ns",
-             test_name, uhbr_length, hbr_length, trigger_count, watchdog_ns);
-    case_ready = 1'b1;
+    $display("case %s: %0d uhbr words, %0d hbr words, %0d triggers, watchdog %0.0f ns for the run",
+             name, uhbr_length, hbr_length, trigger_count, watchdog_ns);
   endtask
 
   initial begin
@@ -564,12 +610,79 @@ module cerredo_dprx_tb;
     measuring = 1'b0;
   endtask
 
+  // status_lock must rise within limit words at a stream line whose place in the frame lies
+  // from phase to phase + window
+  task automatic wait_lock_phase(input int limit, input int phase, input int window);
+    int words;
+    int frame;
+    int place;
+    words = 0;
+    while (status_lock !== 1'b0) begin
+      if (words >= limit) begin
+        fail($sformatf("status_lock=%b, not 0, before the lock expected at frame phase %0d", status_lock, phase));
+        return;
+      end
+      @(played_tick);
+      words++;
+    end
+    while (status_lock !== 1'b1) begin
+      if (words >= limit) begin
+        fail($sformatf("status_lock=%b, not 1, after %0d words", status_lock, limit));
+        return;
+      end
+      @(played_tick);
+      words++;
+    end
+    frame = played_rate == UHBR ? UHBR_FRAME : HBR_FRAME;
+    place = ((played_edge - phase) % frame + frame) % frame;
+    $display("%0.3f ns: status_lock=1 at stream line %0d, %0d words after frame phase %0d", $realtime,
+             played_edge, place, phase);
+    if (place > window)
+      fail($sformatf("status_lock rose at stream line %0d, %0d words after frame phase %0d, where at most %0d are allowed",
+                     played_edge, place, phase, window));
+  endtask
+
+  // link_rst_n falls in the first word after an err_trigger pulse, within limit words, while
+  // locked. From then until watch words after the release err_trigger must stay low.
+  task automatic link_reset_quiet(input int cycles, input int limit, input int watch);
+    logic pulsed;
+    int   words;
+    pulsed = 1'b0;
+    words = 0;
+    forever begin
+      @(played_tick);
+      if (pulsed === 1'b1 && err_trigger === 1'b0 && status_lock === 1'b1)
+        break;
+      pulsed = err_trigger;
+      words++;
+      if (words > limit) begin
+        fail($sformatf("no err_trigger pulse while locked within %0d words", limit));
+        return;
+      end
+    end
+    $display("%0.3f ns: link_rst_n falls at stream line %0d after an err_trigger pulse", $realtime, played_edge);
+    link_rst_n = 1'b0;
+    active_lanes = 4'b1111;
+    link_released = 1'b0;
+    quiet_words = 0;
+    quiet_watch = 1'b1;
+    repeat (cycles) @(posedge pclk);
+    link_rst_n <= 1'b1;
+    link_released = 1'b1;
+    quiet_words = 0;
+    while (quiet_words < watch)
+      @(played_tick);
+    quiet_watch = 1'b0;
+    $display("%0.3f ns: err_trigger low from the fall to %0d words after the release", $realtime, watch);
+  endtask
+
   task automatic run_op(input logic [95:0] entry, output logic finished);
     logic [7:0]  op;
     logic [23:0] a;
     logic [31:0] b;
     logic [31:0] c;
     logic [31:0] data;
+    logic [31:0] other;
     logic        error;
     op = entry[95:88];
     a = entry[87:64];
@@ -597,6 +710,19 @@ module cerredo_dprx_tb;
         else if ((data & c) !== (b & c))
           fail($sformatf("READ 0x%04h returned 0x%08h, expected 0x%08h under mask 0x%08h", a[15:0], data, b, c));
         $display("%0.3f ns: read 0x%04h = 0x%08h", $realtime, a[15:0], data);
+      end
+
+      OP_READ_DIFFERENCE: begin
+        apb_op(1'b0, a, 32'h0, data, error);
+        if (error !== 1'b0)
+          fail($sformatf("READ_DIFFERENCE 0x%04h ended with pslverr=%b", a[15:0], error));
+        apb_op(1'b0, b[23:0], 32'h0, other, error);
+        if (error !== 1'b0)
+          fail($sformatf("READ_DIFFERENCE 0x%04h ended with pslverr=%b", b[15:0], error));
+        else if (data - other !== c)
+          fail($sformatf("READ 0x%04h (%0d) minus READ 0x%04h (%0d) gave %0d, expected %0d",
+                         a[15:0], data, b[15:0], other, data - other, c));
+        $display("%0.3f ns: read 0x%04h = %0d and 0x%04h = %0d", $realtime, a[15:0], data, b[15:0], other);
       end
 
       OP_READ_ERR: begin
@@ -642,6 +768,9 @@ module cerredo_dprx_tb;
       OP_WAIT_UNLOCK:
         wait_lock_state(1'b0, a);
 
+      OP_WAIT_LOCK_PHASE:
+        wait_lock_phase(a, b, c);
+
       OP_LINK_RESET: begin
         @(posedge pclk);
         link_rst_n <= 1'b0;
@@ -649,6 +778,9 @@ module cerredo_dprx_tb;
         repeat (a) @(posedge pclk);
         link_rst_n <= 1'b1;
       end
+
+      OP_LINK_RESET_QUIET:
+        link_reset_quiet(a, b, c);
 
       OP_APB_RESET: begin
         @(posedge pclk);
@@ -694,7 +826,30 @@ module cerredo_dprx_tb;
     endcase
   endtask
 
-  // reset and script
+  // each case starts from both resets with the PHY lines idle, as after power-up
+  task automatic start_case(input string name);
+    streaming = 1'b0;
+    phy_rx_data = '0;
+    played_rate = UHBR;
+    played_edge = -1;
+    play_count = -1;
+    triggers_on = 1'b0;
+    measuring = 1'b0;
+    active_lanes = 4'b1111;
+    uhbr_running = 1'b1;
+    hbr_running = 1'b1;
+    load_case(name);
+
+    // the link reset synchronizer has no clock while both legs are closed, so it needs a falling edge
+    #0.1;
+    link_rst_n = 1'b0;
+    presetn = 1'b0;
+
+    repeat (RESET_CYCLES) @(posedge pclk);
+    link_rst_n <= 1'b1;
+    presetn <= 1'b1;
+  endtask
+
   initial begin
     logic finished;
     presetn = 1'b0;
@@ -708,21 +863,16 @@ module cerredo_dprx_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    load_case();
-
-    // the link reset synchronizer has no clock while both legs are closed, so it needs a falling edge
-    #0.1;
-    link_rst_n = 1'b0;
-
-    repeat (RESET_CYCLES) @(posedge pclk);
-    link_rst_n <= 1'b1;
-    presetn <= 1'b1;
-
-    finished = 1'b0;
-    for (script_line = 0; script_line < SCRIPT_DEPTH && !finished; script_line++)
-      run_op(script[script_line], finished);
-    if (!finished)
-      fail("script has no END");
+    find_cases();
+    foreach (case_names[n]) begin
+      start_case(case_names[n]);
+      finished = 1'b0;
+      for (script_line = 0; script_line < SCRIPT_DEPTH && !finished; script_line++)
+        run_op(script[script_line], finished);
+      if (!finished)
+        fail("script has no END");
+      $display("%0.3f ns: case %s done", $realtime, case_names[n]);
+    end
     if (!failed)
       $display("BENCH PASS");
     $finish;

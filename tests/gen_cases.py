@@ -50,15 +50,18 @@ WRITE_ERR = 0x02
 READ = 0x03
 READ_ERR = 0x04
 READ_RANGE = 0x05
+READ_DIFFERENCE = 0x06
 STREAM = 0x10
 WAIT_WORDS = 0x11
 WAIT_LOCK = 0x12
 WAIT_PCLK = 0x13
 WAIT_UNLOCK = 0x14
+WAIT_LOCK_PHASE = 0x15
 LINK_RESET = 0x20
 APB_RESET = 0x21
 CLOCK_STOP = 0x22
 CLOCK_START = 0x23
+LINK_RESET_QUIET = 0x24
 MEASURE_START = 0x30
 MEASURE_END = 0x31
 TRIGGERS_ON = 0x32
@@ -86,6 +89,10 @@ APB_TIMEOUT = (2560.0, 3000.0)
 # still waits for the same pclk edge.
 HOLD_WORDS = 30
 HOLD_SHIFT = {0: 0, 1: -1, 8: 2, 9: 1}
+# At HBR the clock phases against pclk differ from play to play, so a timed write lands where it
+# was measured for the bench: HOLD_WORDS_HBR after the word waited for, in the plays of the
+# lock_end_counts and lanes_hold runs, with the play started late by the case's HBR shift.
+HOLD_WORDS_HBR = 27
 
 # compare stage of a deskewed word, in word clocks after its last line
 COMPARE_DELAY = (2, 12)
@@ -222,6 +229,10 @@ class Run:
     def read_range(self, address, low, high):
         self.op(READ_RANGE, address, low, high)
         self.advance(*APB_LINK)
+
+    def read_difference(self, first, second, difference):
+        self.op(READ_DIFFERENCE, first, second, difference)
+        self.advance(2 * APB_LINK[0], 2 * APB_LINK[1])
 
     def wait_words(self, count):
         self.op(WAIT_WORDS, count)
@@ -433,13 +444,14 @@ class Run:
 
     # reads of counters and maps
 
-    def check_counters(self):
+    def check_counters(self, first=()):
         self.write(COMMAND, SNAPSHOT)
         self.block.snapshot()
         counters = self.block.snapshot_counters
-        self.snapshots.append(counters.error_fields())
-        for name, value in counters.error_fields().items():
-            self.read(counter_address(name), value)
+        fields = counters.error_fields()
+        self.snapshots.append(fields)
+        for name in list(first) + [name for name in fields if name not in first]:
+            self.read(counter_address(name), fields[name])
         checked = counters.checked
         self.read_range(CHECKED_LO, max(0, checked - CHECKED_MARGIN), checked + self.checked_slack + CHECKED_MARGIN)
         self.read(CHECKED_HI, 0)
@@ -509,6 +521,71 @@ class Run:
         self.op(WAIT_UNLOCK, bound)
         self.shift(0, bound)
         self.end_lock(early=-1, exact=end)
+
+    def aimed_stream(self, rate, end, hbr_shift=0):
+        # At UHBR the pclk edge on which a timed write starts fixes its first word not compared, so
+        # the play starts up to nine words late to put the word waited for just ahead of that edge,
+        # as HOLD_SHIFT does for the skew run. The first word not compared is then
+        # 10 ceil((line + shift + 1.6) / 10) - shift - arrival + 27 for the line waited for.
+        if rate == UHBR:
+            shift = (27 - end - self.active_arrival()) % 10
+        else:
+            shift = hbr_shift
+        if shift:
+            self.wait_words(shift)
+        self.stream(rate)
+
+    def active_arrival(self):
+        stream = self.streams[self.rate]
+        width = model.RATES[self.rate].bits
+        return max((lane.delay_words * width + lane.offset_bits + width - 1) // width
+                   for lane in stream.transmitter.lanes[:self.control["lanes"]])
+
+    def aimed_wait(self, end):
+        # the word waited for is counted on the latest of all lanes, the deskew on the active ones
+        if self.rate == UHBR:
+            self.wait_until_word(end - HOLD_WORDS + self.active_arrival() - self.playing.arrival())
+        else:
+            self.wait_until_word(end - HOLD_WORDS_HBR)
+
+    def timed_lanes(self, end, lanes):
+        # a CONTROL write that changes only LANES, after an exact wait, with the first word not
+        # compared given by the case. The block relocks on the clean frames that follow, which
+        # adds only checked words.
+        assert self.elapsed[1] - self.elapsed[0] < 3, "hold after an untimed op"
+        self.end_lock(early=2, exact=end)
+        self.control = dict(self.control, lanes=lanes, lanes_field=None)
+        self.write(CONTROL, control_value(**self.control))
+        self.untracked_from = self.elapsed[0] - self.words(APB_LINK[1])
+
+    def discard_lock(self):
+        # a lock whose counts are not modelled, so a counter clear or a link reset must follow it
+        self.lock_word = None
+        self.anchor = None
+        self.partial = False
+        self.map_clears = []
+        self.map_reads = []
+        self.deferred = []
+        self.clear_word = None
+
+    def clear_counters(self):
+        assert self.lock_word is None and not self.control["run"]
+        self.write(COMMAND, CLEAR_COUNTERS)
+        self.block.clear_counters()
+        self.checked_slack = 0
+
+    def quiet_link_reset(self, cycles, limit, watch):
+        # the bench lets link_rst_n fall in the first word after an err_trigger pulse
+        self.end_untracked()
+        self.discard_lock()
+        self.op(LINK_RESET_QUIET, cycles, limit, watch)
+        self.shift(0, limit + 1)
+        self.advance(cycles * PCLK_NS, (cycles + 1) * PCLK_NS)
+        self.shift(watch, watch + 1)
+        self.block.link_reset()
+        self.checked_slack = 0
+        self.control = dict(run=False, lanes=4, pattern="prbs31", scramble=False, map_enable=False, trigger_mask=0,
+                            lanes_field=None)
 
     def end(self):
         assert self.lock_word is None
@@ -1330,6 +1407,242 @@ def case_lane_gating(run, depth):
     run.end()
 
 
+def data_symbol_masks(stream, pattern):
+    # one wrong payload bit in every data symbol of a frame without stuffing at UHBR, and at HBR
+    # another data byte of the same column and ending disparity with the fewest wrong bits
+    rate = stream.rate
+    frame = model.ExpectedFrame(model.Configuration(rate, 1, pattern), False)
+    masks = {}
+    if rate == UHBR:
+        for symbol in range(2 * model.RATES[UHBR].codeword):
+            bits = [i for i in range(10) if frame.payload_mask[10 * symbol + i]]
+            if bits:
+                masks[symbol] = 1 << bits[0]
+        return masks
+    symbols = stream.transmitter.frame_symbols(False)
+    negative = True
+    for symbol, group in enumerate(symbols[:2 * model.RATES[HBR].codeword - 2 * model.PARITY_COUNT]):
+        after = dprx_8b10b.received_disparity(group, negative)
+        if frame.data_symbol[symbol]:
+            column = model.CODE_COLUMNS[negative]
+            choices = [group ^ other for other, (_, control) in column.items()
+                       if not control and other != group and dprx_8b10b.received_disparity(other, negative) == after]
+            masks[symbol] = min(choices, key=lambda mask: (bin(mask).count("1"), mask))
+        negative = after
+    return masks
+
+
+def end_words(run, rate, end, maps=(0, 1)):
+    # map words of lane 0 around the last compared symbols, both interleaves
+    symbols = model.RATES[rate].symbols
+    frame_words = FRAME_WORDS[rate]
+    last = ((end - 1) % frame_words) * symbols + symbols - 1
+    positions = range(last // 2 - 3, last // 2 + 3)
+    return [(index, position % 128) for index in maps for position in positions]
+
+
+def case_lock_end_counts(run, depth):
+    # lane 0 alone, every data symbol wrong in the frames of each play, RUN cleared in mid-frame
+    plays = {UHBR: (8, 10, 97, 9, 100), HBR: (7, 9, 253, 8, 260)}
+    for rate in (UHBR, HBR):
+        first_error, end_frame, end_word, snapshot_frame, snapshot_word = plays[rate]
+        frame_words = FRAME_WORDS[rate]
+        stream = CaseStream(rate, transmitter.Source(rate, "prbs7", False),
+                            lanes_at((0, 0), (1, 4), (0, 9), (1, 2)), stuffed(end_frame + 4, set()))
+        masks = data_symbol_masks(stream, "prbs7")
+        for frame in range(first_error, end_frame + 1):
+            for symbol, mask in masks.items():
+                stream.flip(frame, 0, symbol, mask)
+        run.add_stream(stream)
+        if rate == HBR:
+            run.switch_rate(HBR)
+        fields = dict(lanes=1, pattern="prbs7", trigger_mask=0)
+
+        # a lock ended by a RUN clear in mid-frame, every count and the map words at its end
+        run.write_control(map_enable=True, **dict(fields, pattern="prbs31"))
+        run.clear_maps()
+        run.write_control(run=True, map_enable=True, **fields)
+        end = end_frame * frame_words + end_word
+        run.aimed_stream(rate, end)
+        run.check_lock(first_error)
+        run.aimed_wait(end)
+        run.timed_stop(end)
+        run.check_counters()
+        run.check_maps(end_words(run, rate, end))
+
+        # a snapshot while locked in mid-frame holds the payload errors of every word whose symbol
+        # errors it holds, each wrong symbol carrying one payload error (and at UHBR one bit)
+        run.write_control(pattern="prbs31")
+        run.write_control(run=True, pattern="prbs7")
+        target = snapshot_frame * frame_words + snapshot_word
+        run.aimed_stream(rate, target)
+        run.check_lock(first_error)
+        run.aimed_wait(target)
+        run.write(COMMAND, SNAPSHOT)
+        run.op(WAIT_LOCK, 1)
+        symbols = model.RATES[rate].symbols
+        before = run.block.counters.symbol_errors[0]
+        low = before + sum(1 for frame, lane, symbol, _ in stream.transmitter.errors
+                           if frame * frame_words + symbol // symbols < target - CHECKED_MARGIN)
+        high = before + sum(1 for frame, lane, symbol, _ in stream.transmitter.errors
+                            if frame * frame_words + symbol // symbols < target + CHECKED_MARGIN)
+        run.read_range(counter_address("symbol_errors0"), low, high)
+        run.read_difference(counter_address("symbol_errors0"), counter_address("payload_errors0"), 0)
+        if rate == UHBR:
+            run.read_difference(counter_address("bit_errors0"), counter_address("payload_errors0"), 0)
+        run.discard_lock()
+        run.write_control(run=False)
+        run.clear_counters()
+        run.clear_maps()
+    run.end()
+
+
+def case_lanes_hold(run, depth):
+    # word 0 of every frame takes a miscorrected verdict (lane 0, interleave 0), a corrected one
+    # (lane 0, interleave 1) and at UHBR an uncorrectable one (lane 1, interleave 0). A CONTROL
+    # write that changes only LANES keeps from the compare the second word before word 0 of the
+    # verdict frame and every word after it. Wrong bits on lane 0 in the four words before that
+    # word 0, 1, 2, 4 and 8 of them, show the first word not compared in BIT_ERRORS0.
+    rng = random.Random(112)
+    plays = {UHBR: (8, 14, 2, 4, 0), HBR: (7, 12, 1, 2, 4)}
+    for rate in (UHBR, HBR):
+        first_error, verdict_frame, lanes, new_lanes, hbr_shift = plays[rate]
+        frame_words = FRAME_WORDS[rate]
+        symbols = model.RATES[rate].symbols
+        stream = CaseStream(rate, transmitter.Source(rate, "prbs7", False),
+                            lanes_at((0, 0), (1, 6), (0, 3), (1, 0)), stuffed(verdict_frame + 3, set()))
+        positions = data_positions(rate)
+        for frame in range(first_error, verdict_frame):
+            stream.codeword(frame, 0, 0, find_pattern(stream, frame, 0, rng.sample(positions, 3), rng, "two roots"))
+            stream.codeword(frame, 0, 1, find_pattern(stream, frame, 1, rng.sample(positions, 1), rng, "corrected"))
+            if lanes == 2:
+                stream.codeword(frame, 1, 0, find_pattern(stream, frame, 0, rng.sample(positions, 3), rng, "no root"))
+        verdict = verdict_frame * frame_words
+        for before, mask in ((4, 0x001), (3, 0x003), (2, 0x00F), (1, 0x0FF)):
+            word = verdict - before
+            symbol = (word % frame_words) * symbols + symbols - 1
+            stream.flip(verdict_frame - 1, 0, symbol, mask)
+        run.add_stream(stream)
+        if rate == HBR:
+            run.switch_rate(HBR)
+
+        run.write_control(run=True, lanes=lanes, pattern="prbs7", trigger_mask=0)
+        end = verdict - 2
+        run.aimed_stream(rate, end, hbr_shift)
+        run.check_lock(first_error)
+        run.aimed_wait(end)
+        run.timed_lanes(end, new_lanes)
+        run.write_control(run=False)
+        run.check_counters(first=("miscorrected",))
+    run.end()
+
+
+def case_false_lock(run, depth):
+    # The table puts the alignment word at payload bits 1880 to 1899, frame bits 2000 to 2019 of
+    # a frame without stuffing, word 100 at offset 0. A RUN clear that restarts the search between
+    # word 0 and word 100 of a frame meets word 100 first.
+    rng = random.Random(113)
+    rate = model.RATES[UHBR]
+    frame_words = rate.frame_words
+    table = [rng.getrandbits(128) for _ in range(29)]
+    table[14] = (table[14] & ~(0xFFFFF << 88)) | (model.alignment_pattern(rate) << 88)
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "table", False, table),
+                        lanes_at((0, 0), (1, 5), (0, 8), (1, 1)), stuffed(4, set()))
+    run.add_stream(stream)
+    lines = stream.lines * 40
+    found = model.pattern_positions(model.lane_bits(lines[:3 * frame_words], 0, rate), 3 * rate.frame_bits, rate)
+    assert {position % rate.frame_bits for position in found} == {0, 2000}, "table gives other patterns"
+    true_phase = 0
+    false_phase = 100
+
+    # a lock on word 100 has four misaligned frames, one on word 0 none
+    config = model.Configuration(UHBR, 1, "table", False, table)
+    false_lock = model.Block().receive(config, lines, 0, 6 * frame_words, alignment={0: 2000})
+    assert false_lock.misaligned_end == model.MISALIGNED_FRAMES - 1, false_lock.bad_words
+    assert min(false_lock.bad_words.values()) >= model.MISALIGNED_WORDS, false_lock.bad_words
+    true_lock = model.Block().receive(config, lines, 0, 6 * frame_words, alignment={0: 0})
+    assert true_lock.misaligned_end is None and not any(true_lock.bad_words.values())
+    assert not any(true_lock.wrong_symbols)
+
+    run.write_table(table)
+    fields = dict(lanes=1, pattern="table", trigger_mask=0)
+
+    # restarts at random places of the frame, away from word 0 and word 100 by the timing margin
+    margin = 16
+    places = []
+    while len(places) < 5 or sum(place < false_phase for place in places) < 3:
+        place = rng.randrange(frame_words)
+        if all(abs(place - mark) >= margin for mark in (0, false_phase, frame_words)):
+            places.append(place)
+    places = places[:5]
+    assert sum(place < false_phase for place in places) >= 2
+
+    for place in places:
+        run.write_control(**dict(fields, pattern="prbs7"))
+        run.write_control(run=True, **fields)
+        run.stream(UHBR)
+        run.wait_words(6 * frame_words)
+        run.op(WAIT_LOCK, 1)
+        start = 8 * frame_words + place
+        run.wait_until_word(start - HOLD_WORDS)
+        run.write_control(run=False)
+        run.write_control(run=True)
+
+        # the search restarts a few words after the first word not compared
+        position = model.search_alignment(lines, 0, rate, (start + 4) * rate.bits)
+        phase = (position // rate.bits) % frame_words
+        if phase == false_phase:
+            run.op(WAIT_LOCK_PHASE, 4 * frame_words, false_phase, LOCK_SEEN)
+            run.wait_words(model.MISALIGNED_FRAMES * frame_words - LOCK_SEEN)
+            run.op(WAIT_LOCK, 1)
+            run.op(WAIT_UNLOCK, 2 * frame_words + 2 * LOCK_SEEN)
+            run.op(WAIT_LOCK_PHASE, 5 * frame_words, true_phase, LOCK_SEEN)
+        else:
+            assert phase == true_phase
+            run.op(WAIT_LOCK_PHASE, 4 * frame_words, true_phase, LOCK_SEEN)
+
+    # locked on the transmitter's frames, and clean counts over the frames that follow
+    run.read(LINK_STATUS, 0x63, 0xFF, link=False)
+    run.write(COMMAND, CLEAR_COUNTERS)
+    run.op(WAIT_WORDS, 6 * frame_words)
+    run.write(COMMAND, SNAPSHOT)
+    for name in ("bit_errors0", "symbol_errors0", "payload_errors0", "oos_words"):
+        run.read(counter_address(name), 0)
+    span = APB_ARRIVAL[1] - APB_ARRIVAL[0]
+    run.read_range(CHECKED_LO, 6 * frame_words - int(span) - 1, 6 * frame_words + int(APB_LINK[1]) + 1)
+    run.write_control(run=False)
+    run.end()
+
+
+def case_reset_trigger(run, depth):
+    # lane 0 alone with a wrong bit in every other word, mask bit 0, and a link reset that falls
+    # after an err_trigger pulse while locked, at a random word
+    rng = random.Random(114)
+    plays = {UHBR: 8, HBR: 7}
+    for rate in (UHBR, HBR):
+        first_error = plays[rate]
+        frame_words = FRAME_WORDS[rate]
+        symbols = model.RATES[rate].symbols
+        frames = first_error + 6
+        stream = CaseStream(rate, transmitter.Source(rate, "prbs7", False),
+                            lanes_at((0, 0), (1, 2), (0, 5), (1, 0)), stuffed(frames, set()))
+        for frame in range(first_error, frames - 2):
+            for word in range(1, frame_words, 2):
+                stream.flip(frame, 0, word * symbols, 1 << rng.randrange(10))
+        run.add_stream(stream)
+        if rate == HBR:
+            run.switch_rate(HBR)
+
+        run.write_control(run=True, lanes=1, pattern="prbs7", trigger_mask=1)
+        run.stream(rate)
+        run.check_lock(first_error)
+        run.wait_words(rng.randrange(frame_words))
+        run.quiet_link_reset(rng.randint(3, 10), 8, 64)
+        run.read(CONTROL, CONTROL_RESET, CONTROL_MASK)
+        run.check_counters()
+    run.end()
+
+
 CASES = [
     ("workload", case_workload),
     ("workload_hbr", case_workload_hbr),
@@ -1343,6 +1656,10 @@ CASES = [
     ("maps", case_maps),
     ("link_down", case_link_down),
     ("lane_gating", case_lane_gating),
+    ("lock_end_counts", case_lock_end_counts),
+    ("lanes_hold", case_lanes_hold),
+    ("false_lock", case_false_lock),
+    ("reset_trigger", case_reset_trigger),
 ]
 
 
