@@ -201,8 +201,8 @@ Resets
 
    The link datapath stays in reset while presetn is asserted. While
    link_rst_n is low clk_link is stopped, so err_trigger and the status
-   outputs keep their last values until two clk_link edges after the leg opens
-   again. PHY data is ignored until the link reset has ended and the lanes
+   outputs keep their last values until the first clk_link edge after the leg
+   opens again. PHY data is ignored until the link reset has ended and the lanes
    have aligned.
 
 Rate switch

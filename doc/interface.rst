@@ -382,8 +382,8 @@ Link domain in reset or clk_link stopped
    Link-domain registers time out after 256 pclk cycles with apb_pslverr.
    APB-domain registers answer as usual. While link_rst_n is low both legs
    are closed and clk_link stops, so the link registers and the status
-   outputs keep their values until two clk_link edges after the leg opens
-   again, when the link reset clears them. LINK_STATUS shows LINK_RESET
+   outputs keep their values until the first clk_link edge after the leg
+   opens again, when the link reset clears them. LINK_STATUS shows LINK_RESET
    while no leg is open.
 
 APB reset

@@ -578,7 +578,8 @@ A link reset alone clears every link-domain register when its release
 reaches clk_link (clk_link stops while link_rst_n is low): configuration (to its
 reset values), counters, snapshots, alignment, deskew and lock. It does not
 clear the maps or the pattern table, whose contents are kept, or are unknown
-after power-up. It does not touch the APB domain. APB accesses that need the
+after power-up. Map updates still in flight when clk_link stops are dropped.
+It does not touch the APB domain. APB accesses that need the
 link domain complete with pslverr while it is held (see the interface
 document).
 
@@ -589,8 +590,8 @@ reset exactly as during a rate switch. Link configuration, counters, maps and
 the table are kept.
 
 While link_rst_n is low, clk_link is stopped, so err_trigger and the status
-outputs keep the values they had when the clock stopped. They clear two
-clk_link edges after the leg opens again.
+outputs keep the values they had when the clock stopped. They clear at the
+first clk_link edge after the leg opens again.
 
 PHY data is ignored until the link reset has ended and alignment is found
 again.

@@ -42,7 +42,9 @@ inverter for the select). Each wrapper instance of a kit cell is named
 synchronized hold as a level), and drives ``datapath_rst``. That reset is
 high while link_rst_n_sync is low, while the hold is seen, and for four
 cycles after either ends, and also for four cycles after a config_restart
-pulse. ``rate_uhbr`` is uhbr_on sampled on clk_link.
+pulse. The datapath takes ``pipeline_rst``, which is datapath_rst or the link
+reset itself, so that it is also in reset at the first clk_link edge after a
+link reset. ``rate_uhbr`` is uhbr_on sampled on clk_link.
 
 APB and link registers
 ----------------------
@@ -191,7 +193,8 @@ Map engine and counters
 -----------------------
 
 ``dprx_map_engine`` wraps one map macro (``dprx_map_ram``) and performs the
-read-modify-write, the held corrections and the APB read and clear.
+read-modify-write, the held corrections and the APB read and clear. A
+datapath hold lets the updates in flight finish, and a link reset drops them.
 ``dprx_counters`` holds every count, the snapshot registers and the read
 port. ``dprx_status`` registers the status outputs.
 

@@ -104,6 +104,7 @@ module cerredo_dprx
   // link reset and rate
   logic config_restart;
   logic rate_uhbr;
+  logic pipeline_rst;
 
   dprx_link_reset u_link_reset (
     .clk            (clk_link),
@@ -113,6 +114,7 @@ module cerredo_dprx
     .uhbr_on        (uhbr_on),
     .hold_ack       (hold_ack),
     .datapath_rst   (datapath_rst),
+    .pipeline_rst   (pipeline_rst),
     .rate_uhbr      (rate_uhbr)
   );
 
@@ -200,7 +202,7 @@ module cerredo_dprx
 
     dprx_lane_frontend u_frontend (
       .clk         (lane_clk[lane]),
-      .rst         (datapath_rst),
+      .rst         (pipeline_rst),
       .rate_uhbr   (rate_uhbr),
       .phy_word    (phy_rx_data[20*lane +: 20]),
       .word        (aligned_word[lane]),
@@ -211,7 +213,7 @@ module cerredo_dprx
 
   dprx_deskew u_deskew (
     .clk              (clk_link),
-    .rst              (datapath_rst),
+    .rst              (pipeline_rst),
     .lane_active      (lane_active),
     .lane_aligned     (lane_aligned),
     .in_word          (aligned_word),
@@ -223,7 +225,7 @@ module cerredo_dprx
 
   dprx_frame_timing u_frame_timing (
     .clk          (clk_link),
-    .rst          (datapath_rst),
+    .rst          (pipeline_rst),
     .rate_uhbr    (rate_uhbr),
     .lane_active  (lane_active),
     .deskewed     (deskewed),
@@ -243,7 +245,7 @@ module cerredo_dprx
 
   dprx_regenerator u_regenerator (
     .clk              (clk_link),
-    .rst              (datapath_rst),
+    .rst              (pipeline_rst),
     .rate_uhbr        (rate_uhbr),
     .run              (run),
     .pattern          (pattern),
@@ -277,7 +279,7 @@ module cerredo_dprx
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_decode
     dprx_symbol_decode u_symbol_decode (
       .clk             (lane_clk[lane]),
-      .rst             (datapath_rst),
+      .rst             (pipeline_rst),
       .rate_uhbr       (rate_uhbr),
       .word            (deskew_word[lane]),
       .frame_start     (deskew_frame_start),
@@ -290,7 +292,7 @@ module cerredo_dprx
 
     dprx_rs_decoder u_rs_decoder (
       .clk          (lane_clk[lane]),
-      .rst          (datapath_rst),
+      .rst          (pipeline_rst),
       .rate_uhbr    (rate_uhbr),
       .word         (deskew_word[lane]),
       .frame_start  (deskew_frame_start),
@@ -328,7 +330,7 @@ module cerredo_dprx
 
   dprx_comparator u_comparator (
     .clk                  (clk_link),
-    .rst                  (datapath_rst),
+    .rst                  (pipeline_rst),
     .rate_uhbr            (rate_uhbr),
     .run                  (run),
     .lane_active          (lane_active),
@@ -387,7 +389,8 @@ module cerredo_dprx
   for (genvar map = 0; map < 8; map++) begin : gen_map
     dprx_map_engine u_map_engine (
       .clk                  (map_clk),
-      .rst                  (datapath_rst),
+      .rst                  (pipeline_rst),
+      .link_rst             (~link_rst_n_sync),
       .locked               (locked),
       .stream               (map_stream),
       .update               (map_update[map]),

@@ -495,8 +495,6 @@ module dprx_comparator
   end
 
   // error counts per lane
-  logic [7:0][3:0] payload_ones;
-
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_counts
     logic [19:0] payload_difference;
     logic        byte_wrong;
@@ -512,23 +510,11 @@ module dprx_comparator
 
     always_ff @(posedge clk) begin
       if (!compared) begin
-        payload_ones[2 * lane] <= 4'd0;
-        payload_ones[2 * lane + 1] <= 4'd0;
-      end else if (rate_uhbr) begin
-        payload_ones[2 * lane] <= ones10(payload_difference[9:0]);
-        payload_ones[2 * lane + 1] <= ones10(payload_difference[19:10]);
-      end else begin
-        payload_ones[2 * lane] <= {3'b0, byte_wrong};
-        payload_ones[2 * lane + 1] <= 4'd0;
-      end
-    end
-
-    // cleared as the codeword counts
-    always_ff @(posedge clk) begin
-      if (rst && !run) begin
         payload_error_count[lane] <= 5'd0;
+      end else if (rate_uhbr) begin
+        payload_error_count[lane] <= {1'b0, ones10(payload_difference[9:0])} + {1'b0, ones10(payload_difference[19:10])};
       end else begin
-        payload_error_count[lane] <= {1'b0, payload_ones[2 * lane]} + {1'b0, payload_ones[2 * lane + 1]};
+        payload_error_count[lane] <= {4'd0, byte_wrong};
       end
     end
   end

@@ -6,6 +6,7 @@ module dprx_link_reset (
   input  logic uhbr_on,
   output logic hold_ack,
   output logic datapath_rst,
+  output logic pipeline_rst,
   output logic rate_uhbr
 );
 
@@ -34,6 +35,12 @@ module dprx_link_reset (
       datapath_rst <= 1'b0;
     end
   end
+
+  // clk_link stops while link_rst_n is low, so datapath_rst is still low at
+  // the first edge after the release. The datapath takes the link reset
+  // itself as well, so that this edge cannot evaluate the words left in the
+  // pipeline from before the reset.
+  assign pipeline_rst = datapath_rst || !rst_n;
 
   // uhbr_on comes from the uhbr leg without a synchronizer. In uhbr mode it
   // is launched by the clock that clk_link carries, and in hbr mode it is

@@ -1,6 +1,7 @@
 module dprx_map_engine (
   input  logic        clk,
   input  logic        rst,
+  input  logic        link_rst,
   input  logic        locked,
   input  logic        stream,
   input  logic        update,
@@ -101,7 +102,7 @@ module dprx_map_engine (
 
   assign ram_read = update || direct_read;
   assign ram_read_address = update ? position[6:0] : address;
-  assign ram_write = write_valid || sweep;
+  assign ram_write = !link_rst && (write_valid || sweep);
   assign ram_write_address = write_valid ? write_address : next_word[6:0];
   assign ram_write_data = write_valid ? write_data : 64'd0;
 
@@ -138,8 +139,10 @@ module dprx_map_engine (
 
   assign merged = add_half ? {corrections, errors, base[31:0]} : {base[63:32], corrections, errors};
 
+  // a datapath hold lets the updates in flight finish, but a link reset
+  // drops them, and the write gate above covers the first edge after it
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_rst) begin
       add_valid <= 1'b0;
       write_valid <= 1'b0;
       write_last <= 1'b0;
