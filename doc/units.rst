@@ -62,8 +62,10 @@ waits until ack is low.
      - Meaning
    * - run, pattern, scramble, map_enable, trigger_mask, table_length
      - CONTROL and TABLE_LENGTH fields
-   * - lane_count, lane_active
-     - number of active lanes (1, 2 or 4) and their mask
+   * - lane_active
+     - mask of the active lanes, a flop output that changes one edge after
+       the CONTROL write, together with the datapath reset that the write
+       starts
    * - config_restart
      - pulse when a CONTROL write changes LANES, PATTERN or SCRAMBLE or
        clears RUN
@@ -79,8 +81,9 @@ waits until ack is low.
    * - map_done[m], map_rdata[m]
      - pulse when engine m has finished, with the word read
    * - lane_clock_enable, map_clock_enable
-     - gate enables, flop outputs: lane_active or datapath_rst; map_enable,
-       a pending map command, or datapath_rst
+     - gate enables, flop outputs: the LANES field's mask from the edge of
+       the write, or datapath_rst; map_enable, a pending map command, or
+       datapath_rst
 
 Lane front end
 --------------

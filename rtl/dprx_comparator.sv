@@ -111,14 +111,9 @@ module dprx_comparator
   localparam logic [9:0] K28_3_POSITIVE = 10'h0C3;
   localparam logic [9:0] CONTROL_CHANGE = K28_0_NEGATIVE ^ K28_3_NEGATIVE;
 
-  // a change of LANES arrives one cycle ahead of the datapath reset that it
-  // starts. The comparator works from a registered copy so that it never
-  // compares a newly opened lane before the reset ends the lock
   logic [3:0] active;
 
-  always_ff @(posedge clk) begin
-    active <= lane_active;
-  end
+  assign active = lane_active;
 
   // compared bits of each lane
   logic [3:0][19:0] lane_mask;

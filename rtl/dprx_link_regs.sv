@@ -105,7 +105,16 @@ module dprx_link_regs (
     end
   end
 
-  assign lane_active = {{2{lanes[1]}}, lanes != 2'd0, 1'b1};
+  // the lane gates follow the write, so that the datapath reset it starts reaches a newly opened
+  // lane. The datapath takes the mask one edge later, with that reset, so that no unit acts on the
+  // new lanes while the lock of the old ones still runs
+  logic [3:0] selected_lanes;
+
+  assign selected_lanes = {{2{lanes[1]}}, lanes != 2'd0, 1'b1};
+
+  always_ff @(posedge clk) begin
+    lane_active <= selected_lanes;
+  end
 
   // pulses
   always_ff @(posedge clk) begin
@@ -362,7 +371,7 @@ module dprx_link_regs (
       lane_clock_enable <= 3'b111;
       map_clock_enable <= 1'b1;
     end else begin
-      lane_clock_enable <= lane_active[3:1] | {3{datapath_rst}};
+      lane_clock_enable <= selected_lanes[3:1] | {3{datapath_rst}};
       map_clock_enable <= map_enable || map_busy || datapath_rst;
     end
   end

@@ -47,7 +47,7 @@ reason = "the registers are 32-bit words on word addresses, so the two low addre
 # synthesis re-encodes these enumerated state registers (Yosys fsm) and folds the registered 8b/10b
 # table lookup into registers ahead of the table, so they have no partner of the same name
 [[retimed]]
-registers = ["gen_decode*.u_rs_decoder.u_solver.target_q*", "gen_map*.u_map_engine.operation*", "u_comparator.active*", "u_link_regs.state*", "gen_decode*.u_symbol_decode.value*"]
+registers = ["gen_decode*.u_rs_decoder.u_solver.target_q*", "gen_map*.u_map_engine.operation*", "u_link_regs.lane_active*", "u_link_regs.state*", "gen_decode*.u_symbol_decode.value*"]
 reason = "state machines re-encoded and a registered table lookup moved by synthesis"
 
 [[allow]]
