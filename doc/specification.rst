@@ -212,7 +212,12 @@ sequence at every bit offset (0 to 19 at UHBR, 0 to 9 at HBR) in a window of
 of positive disparity. A lane becomes aligned when the pattern has been found
 at the same offset twice, one frame period apart. From then on the lane marks
 the first word of each frame. It loses alignment after four frames in a row
-without the pattern at the expected word, and then searches again.
+without the pattern at the expected word, and then searches again. It also
+drops its alignment at its next expected pattern word after the lock has
+compared four misaligned frames in a row (see Lock and sync), and then searches
+again from the word after that one. This covers a payload that holds the
+pattern at a fixed frame position, which recurs in every frame and is never
+missed.
 
 Deskew
 ------
@@ -248,6 +253,13 @@ is out of sync for the rest of that frame: those words are counted as
 out-of-sync words, not compared, and the codewords of that frame get no
 verdict. The sixteen bad words that mark the loss were compared and counted.
 Sync returns at the next frame start, where the payload source restarts.
+
+A locked frame in which at least 32 compared words are bad is misaligned. The
+count runs from word 0 to the last word of each frame and restarts with every
+new lock. At the start of the frame that follows the fourth misaligned frame in
+a row, every active lane is told to drop its alignment, and it does so at its
+next expected pattern word, which is in the frame after. That frame is still
+compared, and the lock then ends as on a lost alignment.
 
 Comparison and counts
 ---------------------
@@ -449,10 +461,15 @@ within two words of word 0:
      - word before word 0, or earlier
      - no, the count register is cleared with RUN
      - no
-   * - lock lost through the deskew (a lane that loses its alignment)
-     - word 0, or earlier
-     - no, word 0 carries no frame start
-     - no
+   * - lock lost through the deskew (a lane that loses its alignment after
+       four missed patterns, or every active lane after four misaligned
+       frames)
+     - word p + 1 - d, where p is the pattern word (0 at UHBR, 1 at HBR) and
+       d is the number of words by which the earliest lane that loses its
+       alignment leads the latest active lane
+     - counts when that word comes after word 0, else no, since word 0 then
+       carries no frame start
+     - as MISCORRECTED
 
 A lock that ends after word 0 has compared it, so count and trigger agree
 there. A link reset clears the counts in any case. CLEAR_COUNTERS and a

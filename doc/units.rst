@@ -91,7 +91,9 @@ Lane front end
 ``dprx_lane_frontend`` registers ``phy_word`` at edge 0 with no logic in
 front of the register. At stage 1 it gives ``word`` (20 bits at UHBR; at HBR
 bits 9:0, with bits 19:10 zero) and ``frame_start``, high on word 0 of a
-frame while ``aligned`` is high.
+frame while ``aligned`` is high. A ``realign`` pulse from the comparator
+makes an aligned front end drop its alignment at its next expected pattern
+word.
 
 Deskew and frame timing
 -----------------------
@@ -171,6 +173,9 @@ stage 4 miscorrected count, nonzero under the word's compare.
      - Meaning
    * - locked, in_sync
      - status, as in the specification
+   * - realign
+     - pulse, a flop output, in the cycle after word 0 at stage 4 ends the
+       fourth misaligned frame in a row
    * - err_trigger
      - the output register, stage 5
    * - map_stream

@@ -183,6 +183,7 @@ module cerredo_dprx
   logic [8:0]       word_index;
   logic             frame_valid;
   logic             stuff;
+  logic             realign;
 
   // lane 0 is active in every configuration, so it runs on the free tree
   assign lane_clk[0] = clk_link;
@@ -203,6 +204,7 @@ module cerredo_dprx
       .rst         (datapath_rst),
       .rate_uhbr   (rate_uhbr),
       .phy_word    (phy_rx_data[20*lane +: 20]),
+      .realign     (realign),
       .word        (aligned_word[lane]),
       .frame_start (aligned_frame_start[lane]),
       .aligned     (lane_aligned[lane])
@@ -353,6 +355,7 @@ module cerredo_dprx
     .rs_value1            (rs_value1),
     .locked               (locked),
     .in_sync              (in_sync),
+    .realign              (realign),
     .err_trigger          (err_trigger),
     .map_stream           (map_stream),
     .map_update           (map_update),

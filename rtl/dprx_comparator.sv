@@ -27,6 +27,7 @@ module dprx_comparator
   input  logic [3:0][1:0][9:0] rs_value1,
   output logic                 locked,
   output logic                 in_sync,
+  output logic                 realign,
   output logic                 err_trigger,
   output logic                 map_stream,
   output logic [7:0]           map_update,
@@ -329,6 +330,31 @@ module dprx_comparator
   end
 
   assign in_sync = checked_word;
+
+  // misaligned frames
+  // a lock on a copy of the pattern that the payload holds at a fixed frame position never misses
+  // it, so the fourth frame in a row with 32 or more bad words sends the front ends searching again
+  logic [5:0] frame_bad_words;
+  logic [1:0] misaligned_frames;
+  logic       frame_misaligned;
+
+  assign frame_misaligned = frame_bad_words[5] || (frame_bad_words == 6'd31 && last_bad);
+
+  always_ff @(posedge clk) begin
+    if (rst || !locked) begin
+      frame_bad_words <= 6'd0;
+      misaligned_frames <= 2'd0;
+      realign <= 1'b0;
+    end else begin
+      realign <= start && frame_misaligned && misaligned_frames == 2'd3;
+      if (start) begin
+        frame_bad_words <= 6'd0;
+        misaligned_frames <= frame_misaligned ? misaligned_frames + 2'd1 : 2'd0;
+      end else if (last_bad && !frame_bad_words[5]) begin
+        frame_bad_words <= frame_bad_words + 6'd1;
+      end
+    end
+  end
 
   // wrong bit counts
   logic [3:0][4:0] lane_ones;

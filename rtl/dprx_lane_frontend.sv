@@ -5,6 +5,7 @@ module dprx_lane_frontend
   input  logic        rst,
   input  logic        rate_uhbr,
   input  logic [19:0] phy_word,
+  input  logic        realign,
   output logic [19:0] word,
   output logic        frame_start,
   output logic        aligned
@@ -34,6 +35,7 @@ module dprx_lane_frontend
   logic [8:0]  check_position;
   logic        at_check;
   logic [1:0]  misses;
+  logic        realign_pending;
 
   // phy input register
   always_ff @(posedge clk) begin
@@ -114,9 +116,18 @@ module dprx_lane_frontend
       end else if (confirming && at_check) begin
         confirming <= 1'b0;
         aligned <= hit;
-      end else if (aligned && at_check && !hit && misses == LAST_MISS) begin
+      end else if (aligned && at_check && (realign_pending || (!hit && misses == LAST_MISS))) begin
         aligned <= 1'b0;
       end
+    end
+  end
+
+  // a realign request waits for the next pattern word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      realign_pending <= 1'b0;
+    end else begin
+      realign_pending <= aligned && (realign || (realign_pending && !at_check));
     end
   end
 
