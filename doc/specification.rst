@@ -213,7 +213,12 @@ sequence at every bit offset (0 to 19 at UHBR, 0 to 9 at HBR) in a window of
 of positive disparity. A lane becomes aligned when the pattern has been found
 at the same offset twice, one frame period apart. From then on the lane marks
 the first word of each frame. It loses alignment after four frames in a row
-without the pattern at the expected word, and then searches again.
+without the pattern at the expected word, and then searches again. It also
+drops its alignment at its next expected pattern word after the lock has
+compared four misaligned frames in a row (see Lock and sync), and then searches
+again from the word after that one. This covers a payload that holds the
+pattern at a fixed frame position, which recurs in every frame and is never
+missed.
 
 Deskew
 ------
@@ -253,6 +258,13 @@ Sync returns at the next frame start, where the payload source restarts.
 
 A run whose sixteenth bad word is the last word of a frame loses no word to
 sync, and the frame keeps its verdicts.
+
+A locked frame in which at least 32 compared words are bad is misaligned. The
+count runs from word 0 to the last word of each frame and restarts with every
+new lock. At the start of the frame that follows the fourth misaligned frame in
+a row, every active lane is told to drop its alignment, and it does so at its
+next expected pattern word, which is in the frame after. That frame is still
+compared, and the lock then ends as on a lost alignment.
 
 Comparison and counts
 ---------------------
@@ -451,9 +463,12 @@ within two words of word 0:
      - word before word 0, or earlier
      - no, the count register is cleared with RUN
      - no
-   * - lock lost through the deskew (a lane that loses its alignment)
+   * - lock lost through the deskew (a lane that loses its alignment after
+       four missed patterns, or every active lane after four misaligned
+       frames)
      - word 1 at UHBR and word 2 at HBR for the latest lane, and one word
-       earlier for each word by which the lane leads the latest lane
+       earlier for each word by which the lane leads the latest lane (where
+       several lanes lose it, the earliest of them)
      - counts when word 0 is compared
      - rises when word 0 is compared
 

@@ -64,8 +64,10 @@ waits until ack is low.
      - Meaning
    * - run, pattern, scramble, map_enable, trigger_mask, table_length
      - CONTROL and TABLE_LENGTH fields
-   * - lane_count, lane_active
-     - number of active lanes (1, 2 or 4) and their mask
+   * - lane_active
+     - mask of the active lanes, a flop output that changes one edge after
+       the CONTROL write, together with the datapath reset that the write
+       starts
    * - config_restart
      - pulse when a CONTROL write changes LANES, PATTERN or SCRAMBLE or
        clears RUN
@@ -81,8 +83,9 @@ waits until ack is low.
    * - map_done[m], map_rdata[m]
      - pulse when engine m has finished, with the word read
    * - lane_clock_enable, map_clock_enable
-     - gate enables, flop outputs: lane_active or datapath_rst; map_enable,
-       a pending map command, or datapath_rst
+     - gate enables, flop outputs: the LANES field's mask from the edge of
+       the write, or datapath_rst; map_enable, a pending map command, or
+       datapath_rst
 
 Lane front end
 --------------
@@ -90,7 +93,9 @@ Lane front end
 ``dprx_lane_frontend`` registers ``phy_word`` at edge 0 with no logic in
 front of the register. At stage 1 it gives ``word`` (20 bits at UHBR; at HBR
 bits 9:0, with bits 19:10 zero) and ``frame_start``, high on word 0 of a
-frame while ``aligned`` is high.
+frame while ``aligned`` is high. A ``realign`` pulse from the comparator
+makes an aligned front end drop its alignment at its next expected pattern
+word.
 
 Deskew and frame timing
 -----------------------
@@ -170,6 +175,9 @@ nonzero under the word's compare.
      - Meaning
    * - locked, in_sync
      - status, as in the specification
+   * - realign
+     - pulse, a flop output, in the cycle after word 0 at stage 4 ends the
+       fourth misaligned frame in a row
    * - err_trigger
      - the output register, stage 5
    * - map_stream

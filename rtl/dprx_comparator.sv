@@ -27,6 +27,7 @@ module dprx_comparator
   input  logic [3:0][1:0][9:0] rs_value1,
   output logic                 locked,
   output logic                 in_sync,
+  output logic                 realign,
   output logic                 err_trigger,
   output logic                 map_stream,
   output logic [7:0]           map_update,
@@ -111,14 +112,9 @@ module dprx_comparator
   localparam logic [9:0] K28_3_POSITIVE = 10'h0C3;
   localparam logic [9:0] CONTROL_CHANGE = K28_0_NEGATIVE ^ K28_3_NEGATIVE;
 
-  // a change of LANES arrives one cycle ahead of the datapath reset that it
-  // starts. The comparator works from a registered copy so that it never
-  // compares a newly opened lane before the reset ends the lock
   logic [3:0] active;
 
-  always_ff @(posedge clk) begin
-    active <= lane_active;
-  end
+  assign active = lane_active;
 
   // compared bits of each lane
   logic [3:0][19:0] lane_mask;
@@ -334,6 +330,31 @@ module dprx_comparator
   end
 
   assign in_sync = checked_word;
+
+  // misaligned frames
+  // a lock on a copy of the pattern that the payload holds at a fixed frame position never misses
+  // it, so the fourth frame in a row with 32 or more bad words sends the front ends searching again
+  logic [5:0] frame_bad_words;
+  logic [1:0] misaligned_frames;
+  logic       frame_misaligned;
+
+  assign frame_misaligned = frame_bad_words[5] || (frame_bad_words == 6'd31 && last_bad);
+
+  always_ff @(posedge clk) begin
+    if (rst || !locked) begin
+      frame_bad_words <= 6'd0;
+      misaligned_frames <= 2'd0;
+      realign <= 1'b0;
+    end else begin
+      realign <= start && frame_misaligned && misaligned_frames == 2'd3;
+      if (start) begin
+        frame_bad_words <= 6'd0;
+        misaligned_frames <= frame_misaligned ? misaligned_frames + 2'd1 : 2'd0;
+      end else if (last_bad && !frame_bad_words[5]) begin
+        frame_bad_words <= frame_bad_words + 6'd1;
+      end
+    end
+  end
 
   // wrong bit counts
   logic [3:0][4:0] lane_ones;
