@@ -743,9 +743,9 @@ clock edge and APB writes reach the link domain through synchronizers. A
 datapath reset one or two edges shorter still lasts two edges or more, and it
 only moves the start of the alignment search by those edges.
 
-Three mutants of the sign-off's mutant run survive the benches (29 of 30
-caught in all, 18 of 20 in control). Mutants 94 and 98 change no port, and
-mutant 24 changes only what the paragraph above leaves unchecked.
+Two mutants of the sign-off's mutant run survive the benches, both in the
+control draw (30 of 30 caught in all, with mutant 14 proved equivalent, and
+18 of 20 in control). Neither changes a port.
 
 .. list-table::
    :header-rows: 1
@@ -754,11 +754,6 @@ mutant 24 changes only what the paragraph above leaves unchecked.
      - Place
      - Change
      - Why no run fails
-   * - 24 (all)
-     - ``rtl/dprx_link_reset.sv`` line 32
-     - bit 1 of ``release_count - 2'd1`` inverted
-     - The datapath hold lasts two edges instead of four, which the
-       paragraph above leaves unchecked.
    * - 94 (control)
      - ``rtl/dprx_rs_decoder.sv`` line 96
      - the datapath reset stuck at 0 in the logic of decoder 0's
@@ -767,7 +762,7 @@ mutant 24 changes only what the paragraph above leaves unchecked.
        N-4 of every frame sets them again. A verdict needs two loads after
        the reset, so nothing stepped during the reset reaches one.
    * - 98 (control)
-     - ``rtl/dprx_map_engine.sv`` line 166
+     - ``rtl/dprx_map_engine.sv`` line 169
      - the same reset stuck at 0 in the logic of map 4's ``address``
      - A command during the reset loads ``address`` but leaves the engine
        idle, and every later read loads ``address`` again before it uses it.
