@@ -213,12 +213,12 @@ sequence at every bit offset (0 to 19 at UHBR, 0 to 9 at HBR) in a window of
 of positive disparity. A lane becomes aligned when the pattern has been found
 at the same offset twice, one frame period apart. From then on the lane marks
 the first word of each frame. It loses alignment after four frames in a row
-without the pattern at the expected word, and then searches again. It also
-drops its alignment at its next expected pattern word after the lock has
-compared four misaligned frames in a row (see Lock and sync), and then searches
-again from the word after that one. This covers a payload that holds the
-pattern at a fixed frame position, which recurs in every frame and is never
-missed.
+without the pattern at the expected word, and then searches again. A payload
+that holds the pattern at a fixed frame position gives a second position that
+recurs in every frame and is never missed. A lane aligned there leaves it after
+four misaligned frames of its own (see Lock and sync), and lanes aligned on
+positions that cannot be deskewed leave them through the search timeout (see
+Deskew).
 
 Deskew
 ------
@@ -240,6 +240,21 @@ lane-to-lane skew is ``DESKEW_DEPTH`` words of time between the frame starts
 of the earliest and the latest lane, bit offsets included: 8 ns at UHBR and
 9.88 ns at HBR.
 
+While every active lane is aligned and the lanes are not deskewed, the deskew
+counts the frame starts of lane 0. The search restart is asserted 22, 38, 54
+or 70 cycles after the fourth of them, and every active lane then drops its
+alignment at once and searches again from the next word, as after a restart.
+The first restart after a datapath reset takes 22 cycles, and each later one
+takes the next value of the list, after 70 the first again. A link whose skew
+is within the tolerance deskews in the first frame in which every active lane
+marks its frame start, so at most two frame starts of lane 0 are counted and
+the timeout is never reached.
+
+The delay exceeds the tolerated skew, so every lane has passed the pattern
+position of lane 0 when the search starts. It changes at every restart because
+a search that starts between the lanes' arrival times of another pattern
+position splits the lanes again, and the same delay would repeat that split.
+
 Lock and sync
 -------------
 
@@ -259,12 +274,16 @@ Sync returns at the next frame start, where the payload source restarts.
 A run whose sixteenth bad word is the last word of a frame loses no word to
 sync, and the frame keeps its verdicts.
 
-A locked frame in which at least 32 compared words are bad is misaligned. The
-count runs from word 0 to the last word of each frame and restarts with every
-new lock. At the start of the frame that follows the fourth misaligned frame in
-a row, every active lane is told to drop its alignment, and it does so at its
-next expected pattern word, which is in the frame after. That frame is still
-compared, and the lock then ends as on a lost alignment.
+A word is bad for a lane when more than half of that lane's compared bits are
+wrong (more than 10 at UHBR, more than 5 at HBR). A locked frame in which at
+least 32 compared words are bad for an active lane is a misaligned frame of
+that lane. Each lane's count runs from word 0 to the last word of each frame
+and restarts with every new lock. At the start of the frame that follows the
+fourth misaligned frame of a lane in a row, that lane is told to drop its
+alignment. It does so at its next expected pattern word, which is in the frame
+after, and then searches again from the word after that one. That frame is
+still compared, and the lock then ends as on a lost alignment. Lanes whose
+frames are not misaligned keep their alignment.
 
 Comparison and counts
 ---------------------
@@ -464,8 +483,7 @@ within two words of word 0:
      - no, the count register is cleared with RUN
      - no
    * - lock lost through the deskew (a lane that loses its alignment after
-       four missed patterns, or every active lane after four misaligned
-       frames)
+       four missed patterns or after four misaligned frames of its own)
      - word 1 at UHBR and word 2 at HBR for the latest lane, and one word
        earlier for each word by which the lane leads the latest lane (where
        several lanes lose it, the earliest of them)

@@ -93,16 +93,20 @@ Lane front end
 ``dprx_lane_frontend`` registers ``phy_word`` at edge 0 with no logic in
 front of the register. At stage 1 it gives ``word`` (20 bits at UHBR; at HBR
 bits 9:0, with bits 19:10 zero) and ``frame_start``, high on word 0 of a
-frame while ``aligned`` is high. A ``realign`` pulse from the comparator
-makes an aligned front end drop its alignment at its next expected pattern
-word.
+frame while ``aligned`` is high. A pulse on its own bit of the comparator's
+``realign`` makes an aligned front end drop its alignment at its next
+expected pattern word. A ``search_restart`` pulse from the deskew makes it
+drop its alignment at the next edge and search from the next word, as after
+a reset.
 
 Deskew and frame timing
 -----------------------
 
 ``dprx_deskew`` takes stage 1 and gives ``out_word`` and
 ``out_frame_start`` at stage 2. out_frame_start is high when word 0 of a
-frame is at the output of every active lane.
+frame is at the output of every active lane. ``search_restart`` is a pulse,
+a flop output, to every front end at the search timeout of the
+specification.
 
 ``dprx_frame_timing`` gives, at stage 2, ``word_index`` (the position of the
 word at the deskew output in its frame), ``frame_valid`` (deskewed and the
@@ -175,9 +179,9 @@ nonzero under the word's compare.
      - Meaning
    * - locked, in_sync
      - status, as in the specification
-   * - realign
+   * - realign[n]
      - pulse, a flop output, in the cycle after word 0 at stage 4 ends the
-       fourth misaligned frame in a row
+       fourth misaligned frame of lane n in a row
    * - err_trigger
      - the output register, stage 5
    * - map_stream

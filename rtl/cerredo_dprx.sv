@@ -185,7 +185,8 @@ module cerredo_dprx
   logic [8:0]       word_index;
   logic             frame_valid;
   logic             stuff;
-  logic             realign;
+  logic [3:0]       realign;
+  logic             search_restart;
 
   // lane 0 is active in every configuration, so it runs on the free tree
   assign lane_clk[0] = clk_link;
@@ -202,14 +203,15 @@ module cerredo_dprx
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
 
     dprx_lane_frontend u_frontend (
-      .clk         (lane_clk[lane]),
-      .rst         (pipeline_rst),
-      .rate_uhbr   (rate_uhbr),
-      .phy_word    (phy_rx_data[20*lane +: 20]),
-      .realign     (realign),
-      .word        (aligned_word[lane]),
-      .frame_start (aligned_frame_start[lane]),
-      .aligned     (lane_aligned[lane])
+      .clk            (lane_clk[lane]),
+      .rst            (pipeline_rst),
+      .rate_uhbr      (rate_uhbr),
+      .phy_word       (phy_rx_data[20*lane +: 20]),
+      .realign        (realign[lane]),
+      .search_restart (search_restart),
+      .word           (aligned_word[lane]),
+      .frame_start    (aligned_frame_start[lane]),
+      .aligned        (lane_aligned[lane])
     );
   end
 
@@ -222,7 +224,8 @@ module cerredo_dprx
     .in_frame_start   (aligned_frame_start),
     .out_word         (deskew_word),
     .out_frame_start  (deskew_frame_start),
-    .deskewed         (deskewed)
+    .deskewed         (deskewed),
+    .search_restart   (search_restart)
   );
 
   dprx_frame_timing u_frame_timing (

@@ -27,7 +27,7 @@ module dprx_comparator
   input  logic [3:0][1:0][9:0] rs_value1,
   output logic                 locked,
   output logic                 in_sync,
-  output logic                 realign,
+  output logic [3:0]           realign,
   output logic                 err_trigger,
   output logic                 map_stream,
   output logic [7:0]           map_update,
@@ -331,27 +331,33 @@ module dprx_comparator
 
   assign in_sync = checked_word;
 
-  // misaligned frames
-  // a lock on a copy of the pattern that the payload holds at a fixed frame position never misses
-  // it, so the fourth frame in a row with 32 or more bad words sends the front ends searching again
-  logic [5:0] frame_bad_words;
-  logic [1:0] misaligned_frames;
-  logic       frame_misaligned;
+  // misaligned frames of each lane
+  // a lane locked on a copy of the pattern that the payload holds at a fixed frame position never
+  // misses it, so the fourth frame in a row with 32 or more bad words of that lane sends that lane
+  // alone searching again
+  logic [3:0]      lane_bad;
+  logic [3:0]      lane_last_bad;
+  logic [3:0][5:0] lane_bad_words;
+  logic [3:0][1:0] lane_misaligned_frames;
+  logic [3:0]      lane_misaligned;
 
-  assign frame_misaligned = frame_bad_words[5] || (frame_bad_words == 6'd31 && last_bad);
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_misaligned
+    assign lane_last_bad[lane] = lane_bad[lane] && checked_word;
+    assign lane_misaligned[lane] = lane_bad_words[lane][5] || (lane_bad_words[lane] == 6'd31 && lane_last_bad[lane]);
 
-  always_ff @(posedge clk) begin
-    if (rst || !locked) begin
-      frame_bad_words <= 6'd0;
-      misaligned_frames <= 2'd0;
-      realign <= 1'b0;
-    end else begin
-      realign <= start && frame_misaligned && misaligned_frames == 2'd3;
-      if (start) begin
-        frame_bad_words <= 6'd0;
-        misaligned_frames <= frame_misaligned ? misaligned_frames + 2'd1 : 2'd0;
-      end else if (last_bad && !frame_bad_words[5]) begin
-        frame_bad_words <= frame_bad_words + 6'd1;
+    always_ff @(posedge clk) begin
+      if (rst || !locked) begin
+        lane_bad_words[lane] <= 6'd0;
+        lane_misaligned_frames[lane] <= 2'd0;
+        realign[lane] <= 1'b0;
+      end else begin
+        realign[lane] <= start && lane_misaligned[lane] && lane_misaligned_frames[lane] == 2'd3;
+        if (start) begin
+          lane_bad_words[lane] <= 6'd0;
+          lane_misaligned_frames[lane] <= lane_misaligned[lane] ? lane_misaligned_frames[lane] + 2'd1 : 2'd0;
+        end else if (lane_last_bad[lane] && !lane_bad_words[lane][5]) begin
+          lane_bad_words[lane] <= lane_bad_words[lane] + 6'd1;
+        end
       end
     end
   end
@@ -372,6 +378,12 @@ module dprx_comparator
 
   always_ff @(posedge clk) begin
     bad <= word_ones > {1'b0, bad_limit};
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_bad
+    always_ff @(posedge clk) begin
+      lane_bad[lane] <= lane_ones[lane] > (rate_uhbr ? 5'd10 : 5'd5);
+    end
   end
 
   // codeword symbols in this word

@@ -9,7 +9,8 @@ module dprx_deskew
   input  logic [LANES-1:0]       in_frame_start,
   output logic [LANES-1:0][19:0] out_word,
   output logic                   out_frame_start,
-  output logic                   deskewed
+  output logic                   deskewed,
+  output logic                   search_restart
 );
 
   logic [LANES-1:0] head_start;
@@ -40,6 +41,43 @@ module dprx_deskew
         deskewed <= 1'b1;
       end else if (flush) begin
         deskewed <= 1'b0;
+      end
+    end
+  end
+
+  // search timeout
+  // lanes aligned on pattern positions further apart than the fifo never deskew, so every lane
+  // searches again after four frames of lane 0. The restart word steps by 16 at every restart, so
+  // that a restart which splits the lanes across two positions does not recur at the same place
+  logic       stalled;
+  logic [1:0] stalled_frames;
+  logic       stalled_long;
+  logic [6:0] stalled_words;
+  logic [6:0] restart_word;
+
+  assign stalled = !deskewed && &(~lane_active | lane_aligned);
+
+  always_ff @(posedge clk) begin
+    if (rst || !stalled || search_restart) begin
+      stalled_frames <= 2'd0;
+      stalled_long <= 1'b0;
+      stalled_words <= 7'd0;
+    end else if (stalled_long) begin
+      stalled_words <= stalled_words + 7'd1;
+    end else if (in_frame_start[0]) begin
+      stalled_frames <= stalled_frames + 2'd1;
+      stalled_long <= stalled_frames == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_restart <= 1'b0;
+      restart_word <= 7'd20;
+    end else begin
+      search_restart <= stalled && stalled_long && stalled_words == restart_word;
+      if (search_restart) begin
+        restart_word <= restart_word == 7'd68 ? 7'd20 : restart_word + 7'd16;
       end
     end
   end

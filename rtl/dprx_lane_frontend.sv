@@ -6,6 +6,7 @@ module dprx_lane_frontend
   input  logic        rate_uhbr,
   input  logic [19:0] phy_word,
   input  logic        realign,
+  input  logic        search_restart,
   output logic [19:0] word,
   output logic        frame_start,
   output logic        aligned
@@ -105,7 +106,7 @@ module dprx_lane_frontend
 
   // alignment state
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || search_restart) begin
       confirming <= 1'b0;
       aligned <= 1'b0;
       frame_start <= 1'b0;
@@ -124,7 +125,7 @@ module dprx_lane_frontend
 
   // a realign request waits for the next pattern word
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || search_restart) begin
       realign_pending <= 1'b0;
     end else begin
       realign_pending <= aligned && (realign || (realign_pending && !at_check));
