@@ -94,7 +94,7 @@
       "+test=maps,link_down",
       "+test=lock_end_counts",
       "+test=lanes_hold",
-      "+test=false_lock",
+      "+test=false_lock,false_lock_lanes,false_lock_near",
       "+test=reset_trigger"
     ],
     "timescale": "1ns/1ps"

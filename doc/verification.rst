@@ -29,9 +29,15 @@ disparity, descrambles at both rates, keeps the per-codeword record of actual
 errors, and applies the verdict rules, the sync rules and the map rules
 (corrections held until frame c+3, clears over one codeword). It also takes a
 given alignment in place of the first pattern, finds the alignment that a
-search started at a given bit takes, and marks the misaligned frames of a
-lock (32 or more bad words) and the frame that completes four in a row, after
-which every active lane drops its alignment at its next expected pattern word.
+search started at a given bit takes, and marks for each lane the misaligned
+frames of a lock (32 or more words with more than half of that lane's bits
+wrong) and the frame that completes four in a row, after which that lane
+alone drops its alignment at its next expected pattern word. From a search
+started on every lane at one line it follows the alignments to a lock that
+keeps every lane: lanes whose frame starts lie beyond ``DESKEW_DEPTH`` are
+never deskewed and search again after four frames of lane 0, and a lane that
+completes four misaligned frames searches again from the word after its next
+pattern word.
 
 Transmitter
 -----------
@@ -338,6 +344,34 @@ that each run shows.
        more and the block locks again on word 0; then LINK_STATUS 0x63 and no
        error over six frames
      - lock on the transmitter's frames
+   * - false_lock_lanes
+     - UHBR
+     - 4
+     - 7 words, bit offsets
+     - the table of false_lock
+     - none
+     - three RUN restarts timed so that the lane searches begin at stream
+       line 50, 103 and 4. After the first every lane locks on word 100
+       (status_lock rises 0 to 15 words after frame phase 107). After the
+       others some lanes align on word 0 and the rest on word 100, beyond
+       D, and LINK_STATUS reads 0x1E three frames later. 24 frames after
+       each restart LINK_STATUS reads 0x7F and no lane counts an error over
+       six frames
+     - lock on the transmitter's frames with lanes split beyond D
+   * - false_lock_near
+     - UHBR
+     - 4
+     - 7 words, bit offsets
+     - table of 29 entries holding the alignment word at frame word 192,
+       unscrambled, no stuffing
+     - none
+     - a RUN restart timed so that the lane searches begin at stream line
+       196, which aligns lanes 0 and 2 on word 0 and lanes 1 and 3 on word
+       192, within D. Two frames into the lock BIT_ERRORS0 reads 0 and
+       BIT_ERRORS1 and BIT_ERRORS3 at least 1,980. 24 frames after the
+       restart LINK_STATUS reads 0x7F and no lane counts an error over six
+       frames
+     - lock on the transmitter's frames with lanes split within D
    * - reset_trigger
      - UHBR, HBR
      - 1

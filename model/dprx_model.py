@@ -5,6 +5,7 @@ LANES = 4
 BAD_RUN = 16
 MISALIGNED_WORDS = 32
 MISALIGNED_FRAMES = 4
+DESKEW_TIMEOUT_FRAMES = 4
 COUNT_LIMIT = (1 << 32) - 1
 CHECKED_LIMIT = (1 << 48) - 1
 MAP_LIMIT = 0xFFFF
@@ -351,6 +352,66 @@ def search_alignment(lines, lane, rate, start_bit):
     return None
 
 
+def frame_starts(starts, rate):
+    # each lane's frame start within one frame period, the lanes put as close together as they go
+    period = rate.frame_bits
+    base = starts[min(starts)] % period
+    placed = {}
+    for lane, start in starts.items():
+        offset = (start - base) % period
+        placed[lane] = base + (offset - period if offset > period // 2 else offset)
+    low = min(placed.values())
+    if low < 0:
+        placed = {lane: start + period for lane, start in placed.items()}
+    return placed
+
+
+def deskewable(starts, rate):
+    arrival = [(start + rate.bits - 1) // rate.bits for start in frame_starts(starts, rate).values()]
+    return max(arrival) - min(arrival) <= DESKEW_DEPTH
+
+
+def settle(config, lines, search_line, rounds=8):
+    # Alignment from a search that every active lane starts at search_line, and the searches that
+    # follow it, until a lock keeps every lane. A lane takes the first pattern from its search on
+    # that recurs a frame later. Lanes whose frame starts lie beyond the deskew depth are never
+    # deskewed, so at the DESKEW_TIMEOUT_FRAMES-th frame start of lane 0 after the last lane aligns
+    # every lane searches again from the next word. A lock in which a lane completes MISALIGNED_FRAMES misaligned frames
+    # sends that lane searching from the word after its next pattern word, and the others keep
+    # theirs. Returns the steps, each ("split", starts), ("lock", starts, misaligned lanes) or
+    # ("kept", starts) for the final lock. The times of the searches that follow the first are
+    # those of the rule, not of the pipeline.
+    rate = config.rate
+    width = rate.bits
+    period = rate.frame_bits
+    lanes = list(range(config.lanes))
+    lines = list(lines)
+    while len(lines) < search_line + (rounds * (DESKEW_TIMEOUT_FRAMES + MISALIGNED_FRAMES + 4) + 4) * rate.frame_words:
+        lines.extend(lines[-rate.frame_words:])
+    starts = {lane: search_alignment(lines, lane, rate, search_line * width) for lane in lanes}
+    steps = []
+    for _ in range(rounds):
+        assert all(start is not None for start in starts.values()), "no alignment in reach"
+        if not deskewable(starts, rate):
+            steps.append(("split", dict(starts)))
+            aligned = max(starts.values()) + period
+            first = starts[0] + -(-(aligned - starts[0]) // period) * period
+            restart = first + (DESKEW_TIMEOUT_FRAMES - 1) * period + width
+            starts = {lane: search_alignment(lines, lane, rate, restart) for lane in lanes}
+            continue
+        placed = frame_starts(starts, rate)
+        check = Block().receive(config, lines, 0, (MISALIGNED_FRAMES + 2) * rate.frame_words, alignment=placed)
+        leaving = sorted(check.misaligned_end)
+        if not leaving:
+            steps.append(("kept", dict(starts)))
+            return steps
+        steps.append(("lock", dict(starts), leaving))
+        for lane in leaving:
+            after = starts[lane] + (MISALIGNED_FRAMES + 2) * period + width
+            starts[lane] = search_alignment(lines, lane, rate, after)
+    raise RuntimeError("no lock that keeps every lane after %d rounds: %r" % (rounds, steps))
+
+
 def _decode_map():
     columns = dprx_8b10b.code_columns()
     data = {}
@@ -445,7 +506,7 @@ class Reception:
         self.wrong_symbols = set()
         self.uncompared_verdicts = 0
         self.bad_words = {}
-        self.misaligned_end = None
+        self.misaligned_end = {}
 
 
 class Block:
@@ -477,8 +538,9 @@ class Block:
         # before word 0 of a frame the comparison may end and still count the verdict that the word
         # takes (2 for a datapath hold with RUN set, 0 when RUN is cleared, -1 for a lost deskew).
         # alignment gives each lane's first frame bit where the lanes did not align on their first
-        # pattern. Frames with MISALIGNED_WORDS bad words or more are misaligned, and the frame that
-        # completes MISALIGNED_FRAMES of them in a row is kept in misaligned_end.
+        # pattern. bad_words holds each lane's count of its own bad words in every whole frame. A
+        # frame with MISALIGNED_WORDS of them or more is misaligned for that lane, and the frame that
+        # completes MISALIGNED_FRAMES of them in a row is kept in misaligned_end under the lane.
         rate = config.rate
         width = rate.bits
         frame_words = rate.frame_words
@@ -546,7 +608,7 @@ class Block:
             clear_word = max(clear_word, first_word)
         cleared = set()
         parity_words = 2 * PARITY_COUNT // rate.symbols
-        misaligned_run = 0
+        misaligned_run = {lane: 0 for lane in active}
 
         for f in range(first_word // frame_words, (end_word - 1) // frame_words + 1):
             stuff, frame = expected_frame(f)
@@ -562,7 +624,7 @@ class Block:
 
             in_sync = True
             bad_run = 0
-            bad_words = 0
+            bad_words = {lane: 0 for lane in active}
             negative = {lane: True for lane in active}
             for k in range(frame_words):
                 j = f * frame_words + k
@@ -593,6 +655,7 @@ class Block:
                     difference = words[lane] ^ expected
                     wrong = bin(difference).count("1")
                     wrong_total += wrong
+                    bad_words[lane] += 2 * wrong > width
                     fire_bit = fire_bit or wrong > 0
                     self.counters.add("bit_errors", wrong, lane)
                     self.counters.add("code_errors", code_error[lane], lane)
@@ -625,7 +688,6 @@ class Block:
 
                 # sync
                 bad = 2 * wrong_total > width * len(active)
-                bad_words += bad
                 bad_run = bad_run + 1 if bad else 0
                 if bad_run == BAD_RUN:
                     in_sync = False
@@ -634,9 +696,11 @@ class Block:
             whole = in_sync and (f + 1) * frame_words <= end_word
             if (f + 1) * frame_words <= end_word:
                 result.bad_words[f] = bad_words
-                misaligned_run = misaligned_run + 1 if bad_words >= MISALIGNED_WORDS else 0
-                if misaligned_run == MISALIGNED_FRAMES and result.misaligned_end is None:
-                    result.misaligned_end = f
+                for lane in active:
+                    misaligned = bad_words[lane] >= MISALIGNED_WORDS
+                    misaligned_run[lane] = misaligned_run[lane] + 1 if misaligned else 0
+                    if misaligned_run[lane] == MISALIGNED_FRAMES and lane not in result.misaligned_end:
+                        result.misaligned_end[lane] = f
             for lane in active:
                 for interleave in range(2):
                     records[(f, lane, interleave)].whole = whole

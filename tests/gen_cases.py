@@ -1558,10 +1558,10 @@ def case_false_lock(run, depth):
     # a lock on word 100 has four misaligned frames, one on word 0 none
     config = model.Configuration(UHBR, 1, "table", False, table)
     false_lock = model.Block().receive(config, lines, 0, 6 * frame_words, alignment={0: 2000})
-    assert false_lock.misaligned_end == model.MISALIGNED_FRAMES - 1, false_lock.bad_words
-    assert min(false_lock.bad_words.values()) >= model.MISALIGNED_WORDS, false_lock.bad_words
+    assert false_lock.misaligned_end == {0: model.MISALIGNED_FRAMES - 1}, false_lock.bad_words
+    assert min(words[0] for words in false_lock.bad_words.values()) >= model.MISALIGNED_WORDS, false_lock.bad_words
     true_lock = model.Block().receive(config, lines, 0, 6 * frame_words, alignment={0: 0})
-    assert true_lock.misaligned_end is None and not any(true_lock.bad_words.values())
+    assert not true_lock.misaligned_end and not any(words[0] for words in true_lock.bad_words.values())
     assert not any(true_lock.wrong_symbols)
 
     run.write_table(table)
@@ -1614,6 +1614,147 @@ def case_false_lock(run, depth):
     run.end()
 
 
+# four lanes with up to 6.35 words of skew, lane 0 the earliest
+SKEWED_LANES = ((0, 0), (6, 7), (3, 13), (6, 3))
+# the lane front ends search again from this many words after the last line of the first word
+# not compared of a RUN clear, as measured with the bench's clock phases
+SEARCH_DELAY = 7
+
+
+def table_with_pattern(seed, length, frame_word):
+    # random entries with the alignment word put at this frame word of a frame without stuffing
+    rng = random.Random(seed)
+    rate = model.RATES[UHBR]
+    table = [rng.getrandbits(128) for _ in range(length)]
+    frame = model.ExpectedFrame(model.Configuration(UHBR, 1, "table", False, table), False)
+    first = frame_word * rate.bits
+    assert all(frame.payload_mask[first:first + rate.bits])
+    payload_bit = sum(frame.payload_mask[:first])
+    entry, low = divmod(payload_bit, 128)
+    assert low + rate.bits <= 128
+    table[entry] = (table[entry] & ~(0xFFFFF << low)) | (model.alignment_pattern(rate) << low)
+    return table
+
+
+def restart_search(run, stream, config, lines, end):
+    # lane alignments of a RUN restart whose first word not compared is end, and the lanes that
+    # align on the transmitter's frame starts
+    rate = model.RATES[UHBR]
+    search = end + run.active_arrival() + SEARCH_DELAY
+    starts = {lane: model.search_alignment(lines, lane, rate, search * rate.bits) for lane in range(config.lanes)}
+    true = set()
+    for lane, start in starts.items():
+        delay = stream.transmitter.lanes[lane]
+        if (start - delay.delay_words * rate.bits - delay.offset_bits) % rate.frame_bits == 0:
+            true.add(lane)
+    return starts, true
+
+
+def aimed_restart(run, fields, end, frame_words):
+    # a fresh play that locks on the transmitter's frames, then a RUN clear timed to end
+    run.write_control(**dict(fields, pattern="prbs7"))
+    run.write_control(run=True, **fields)
+    run.aimed_stream(UHBR, end)
+    run.wait_words(6 * frame_words)
+    run.op(WAIT_LOCK, 1)
+    run.aimed_wait(end)
+    run.write_control(run=False)
+    run.write_control(run=True)
+
+
+def final_lock_check(run, frame_words, settle_frames):
+    # locked on the transmitter's frames on every lane, and clean counts over six frames
+    run.op(WAIT_WORDS, settle_frames * frame_words)
+    run.read(LINK_STATUS, 0x7F, 0xFF, link=False)
+    run.write(COMMAND, CLEAR_COUNTERS)
+    run.op(WAIT_WORDS, 6 * frame_words)
+    run.write(COMMAND, SNAPSHOT)
+    for lane in range(4):
+        for name in ("bit_errors", "symbol_errors", "payload_errors"):
+            run.read(counter_address("%s%d" % (name, lane)), 0)
+    run.read(OOS_WORDS, 0)
+    span = APB_ARRIVAL[1] - APB_ARRIVAL[0]
+    run.read_range(CHECKED_LO, 6 * frame_words - int(span) - 1, 6 * frame_words + int(APB_LINK[1]) + 1)
+
+
+def case_false_lock_lanes(run, depth):
+    # The false_lock table on four skewed lanes. A restart whose search begins between the lanes'
+    # arrivals of one pattern position aligns some lanes on word 0 and the others on word 100,
+    # which lie beyond the deskew depth, so the lanes are never deskewed.
+    rng = random.Random(113)
+    rate = model.RATES[UHBR]
+    frame_words = rate.frame_words
+    table = [rng.getrandbits(128) for _ in range(29)]
+    table[14] = (table[14] & ~(0xFFFFF << 88)) | (model.alignment_pattern(rate) << 88)
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "table", False, table), lanes_at(*SKEWED_LANES),
+                        stuffed(4, set()))
+    run.add_stream(stream)
+    lines = stream.lines * 12
+    config = model.Configuration(UHBR, 4, "table", False, table)
+    run.write_table(table)
+    fields = dict(lanes=4, pattern="table", trigger_mask=0)
+
+    # restarts whose search begins at stream line 50 (every lane on word 100), 103 (lane 0 alone
+    # on word 0) and 4 (lanes 1 and 3 on word 0)
+    run.control = dict(run.control, **fields)
+    arrival = run.active_arrival() + SEARCH_DELAY
+    for end in (8 * frame_words + 50 - arrival, 8 * frame_words + 103 - arrival, 8 * frame_words + 4 - arrival):
+        starts, true = restart_search(run, stream, config, lines, end)
+        aimed_restart(run, fields, end, frame_words)
+        if not true:
+            steps = model.settle(config, lines, end + arrival)
+            assert steps[0][0] == "lock" and steps[-1][0] == "kept", steps
+            run.op(WAIT_LOCK_PHASE, 4 * frame_words, 100 + run.active_arrival(), LOCK_SEEN)
+        else:
+            # the split is seen with every lane aligned and none deskewed
+            assert not model.deskewable(starts, rate), true
+            run.op(WAIT_WORDS, 3 * frame_words)
+            run.read(LINK_STATUS, 0x1E, 0xFF, link=False)
+        final_lock_check(run, frame_words, 24)
+    run.write_control(run=False)
+    run.end()
+
+
+def case_false_lock_near(run, depth):
+    # The alignment word at frame word 192, six words before the next frame start, on four
+    # skewed lanes. A restart between the lanes' arrivals of word 192 aligns lane 0 on word 0
+    # and lanes 1 and 3 on word 192, within the deskew depth, so the block locks with those lanes
+    # out of step.
+    rate = model.RATES[UHBR]
+    frame_words = rate.frame_words
+    table = table_with_pattern(115, 29, 192)
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "table", False, table), lanes_at(*SKEWED_LANES),
+                        stuffed(4, set()))
+    run.add_stream(stream)
+    lines = stream.lines * 12
+    found = model.pattern_positions(model.lane_bits(lines[:3 * frame_words], 0, rate), 3 * rate.frame_bits, rate)
+    assert {position % rate.frame_bits for position in found} == {0, 192 * rate.bits}, "table gives other patterns"
+    config = model.Configuration(UHBR, 4, "table", False, table)
+    run.write_table(table)
+    fields = dict(lanes=4, pattern="table", trigger_mask=0)
+
+    # a restart whose search begins at stream line 196
+    run.control = dict(run.control, **fields)
+    arrival = run.active_arrival() + SEARCH_DELAY
+    end = 8 * frame_words + 196 - arrival
+    starts, true = restart_search(run, stream, config, lines, end)
+    assert 0 in true and not true & {1, 3} and model.deskewable(starts, rate), true
+    steps = model.settle(config, lines, end + arrival)
+    assert steps[0][0] == "lock" and 0 not in steps[0][2] and steps[-1][0] == "kept", steps
+    aimed_restart(run, fields, end, frame_words)
+
+    # the lock with lanes out of step, two frames in: lane 0 clean, lanes 1 and 3 about half wrong
+    run.op(WAIT_LOCK, 4 * frame_words)
+    run.op(WAIT_WORDS, 2 * frame_words)
+    run.write(COMMAND, SNAPSHOT)
+    run.read(counter_address("bit_errors0"), 0)
+    for lane in (1, 3):
+        run.read_range(counter_address("bit_errors%d" % lane), 10 * frame_words, 0xFFFFFFFF)
+    final_lock_check(run, frame_words, 24)
+    run.write_control(run=False)
+    run.end()
+
+
 def case_reset_trigger(run, depth):
     # lane 0 alone with a wrong bit in every other word, mask bit 0, and a link reset that falls
     # after an err_trigger pulse while locked, at a random word
@@ -1660,6 +1801,8 @@ CASES = [
     ("lanes_hold", case_lanes_hold),
     ("false_lock", case_false_lock),
     ("reset_trigger", case_reset_trigger),
+    ("false_lock_lanes", case_false_lock_lanes),
+    ("false_lock_near", case_false_lock_near),
 ]
 
 
