@@ -306,6 +306,19 @@ that each run shows.
      - gated lanes not counted, lanes working after a link reset and after an
        APB reset that found them gated, SNAPSHOT with CLEAR_COUNTERS
      - S6
+   * - alignment_loss
+     - UHBR
+     - 2
+     - 2 words, lane 1 latest at offset 13 bits
+     - PRBS7
+     - frame bit 10 of lane 1's alignment word (``phy_rx_data[23]`` in the
+       frame's second line) wrong in frames 9 to 12, corrected codewords on
+       both lanes, wrong bits on lane 0 in the last four words of frame 11
+       and in words 1 and 3 of frame 12
+     - lock lost at lane 1's fourth missed pattern, LINK_STATUS with lane 0
+       aligned and lane 1 not, counts with word 0 of frame 12 compared and
+       word 1 not, so the verdict of frame 9 counts
+     - alignment rule
    * - lock_end_counts
      - UHBR, HBR
      - 1
@@ -501,8 +514,16 @@ miscorrected and uncorrectable codewords.
      - 2, 0, 0 then 8, 0, 0 then 20, 0, 0
      - 0
      - 4, 10, 26
+   * - alignment_loss
+     - 2,970 UHBR
+     - 12
+     - 0
+     - 4
+     - 3, 0, 0
+     - 0
+     - 10
 
-The twelve runs play 112,170 words in all. Counts of the skew run add up over
+The twelve runs play 147,254 words in all. Counts of the skew run add up over
 its plays. Across the four hold plays MISCORRECTED moves by 3, 4, 4 and 4 (the
 verdict of frame 22 is counted from the hold in the verdict's cycle on) and
 TRIGGERS by 41, 42, 43 and 44 (one more compared word of lane 0 each time,
@@ -778,8 +799,9 @@ datapath reset one or two edges shorter still lasts two edges or more, and it
 only moves the start of the alignment search by those edges.
 
 Two mutants of the sign-off's mutant run survive the benches, both in the
-control draw (30 of 30 caught in all, with mutant 14 proved equivalent, and
-18 of 20 in control). Neither changes a port.
+control draw (30 of 30 caught in all, with the disparity reset constant of
+the symbol decoder proved equivalent, and 18 of 20 in control). Neither
+changes a port.
 
 .. list-table::
    :header-rows: 1
@@ -801,7 +823,8 @@ control draw (30 of 30 caught in all, with mutant 14 proved equivalent, and
      - A command during the reset loads ``address`` but leaves the engine
        idle, and every later read loads ``address`` again before it uses it.
 
-Three survivors of run 13 are caught by the runs that were extended for them.
+Three survivors of run 13, and mutant 6 of the present draw, are caught by
+the runs that were extended for them.
 
 .. list-table::
    :header-rows: 1
@@ -827,6 +850,12 @@ Three survivors of run 13 are caught by the runs that were extended for them.
      - link_down
      - the regenerator keeps tracking through the lost deskew and locks in
        frame 32 (``READ 0x0100 returned 0x00000007, expected 0x00000005``)
+   * - 6 (all)
+     - ``slice[10]`` stuck at 1 in the pattern compare of lane 1, so lane 1
+       takes its pattern with frame bit 10 wrong as a hit
+     - alignment_loss
+     - lane 1 keeps its alignment through four missed patterns and the lock
+       stays (``status_lock=1, not 0, after 2176 words``)
 
 Hand-applied mutants of the miscorrection trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1784,6 +1784,36 @@ def case_reset_trigger(run, depth):
     run.end()
 
 
+def case_alignment_loss(run, depth):
+    # Lane 1, the latest of two, gets its alignment word with frame bit 10 wrong in frames 9 to 12.
+    # At offset 13 that bit is phy_rx_data[23] in the second line of the frame. The lane misses its
+    # fourth pattern in word 0 of frame 12, which is still compared and takes the corrected verdict
+    # of frame 9, and word 1 is the first word not compared.
+    frames = 15
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
+                        lanes_at((0, 0), (1, 13), (0, 7), (1, 2)), stuffed(frames, {10}))
+    for frame in (9, 10, 11, 12):
+        stream.flip(frame, 1, 1, 0x001)
+    stream.codeword(8, 0, 1, [(40, 0x021)])
+    stream.codeword(9, 1, 0, [(100, 0x300)])
+
+    # wrong bits on lane 0 around word 1 of frame 12 show the last compared word
+    for word in (194, 195, 196, 197):
+        stream.flip(11, 0, 2 * word, 0x040)
+    for word in (1, 3):
+        stream.flip(12, 0, 2 * word + 1, 0x002)
+    run.add_stream(stream)
+
+    run.write_control(run=True, lanes=2, pattern="prbs7", trigger_mask=1)
+    run.stream(UHBR)
+    run.wait_lock(8)
+    run.lost_lock(12 * 198 + 1, 13 * 198 - int(run.elapsed[0]))
+    run.read(LINK_STATUS, 0x02, 0x27, link=False)
+    run.write_control(run=False)
+    run.check_counters()
+    run.end()
+
+
 CASES = [
     ("workload", case_workload),
     ("workload_hbr", case_workload_hbr),
@@ -1803,6 +1833,7 @@ CASES = [
     ("reset_trigger", case_reset_trigger),
     ("false_lock_lanes", case_false_lock_lanes),
     ("false_lock_near", case_false_lock_near),
+    ("alignment_loss", case_alignment_loss),
 ]
 
 
