@@ -213,33 +213,33 @@ The check passes on this database.
 ==========================================  =============  =====  =============  ============  =============  ============
 Gate                                        Kind           Mode   Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 ==========================================  =============  =====  =============  ============  =============  ============
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   545.1          522.7         858.3          280.3
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    538.1          522.7         851.3          280.3
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   683.3          407.8         928.6          220.0
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    676.3          407.8         921.6          220.0
 ``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   shift  no register    no register   no register    no register
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   222.8          585.9         580.0          315.1
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    215.8          585.9         573.0          315.1
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   324.9          508.0         631.1          275.7
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    317.9          508.0         624.1          275.7
 ``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   shift  no register    no register   no register    no register
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   654.1          227.4         777.7          133.5
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    881.6          227.4         1005.2         133.5
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9384.1         227.4         9507.7         133.5
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   666.7          218.1         788.7          126.3
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    894.2          218.1         1016.2         126.3
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9396.7         218.1         9518.7         126.3
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   670.0          215.0         792.4          123.6
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    897.5          215.0         1019.9         123.6
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9400.0         215.0         9522.4         123.6
-``u_map_gate.u_cell``                       map gate       uhbr   633.7          232.4         761.8          130.2
-``u_map_gate.u_cell``                       map gate       hbr    861.2          232.4         989.3          130.2
-``u_map_gate.u_cell``                       map gate       shift  9363.7         232.4         9491.8         130.2
-``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   616.7          252.2         750.6          143.5
-``lane1_u_map_gate.u_cell``                 map gate copy  hbr    844.2          252.2         978.1          143.5
-``lane1_u_map_gate.u_cell``                 map gate copy  shift  9346.7         252.2         9480.6         143.5
-``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   625.8          244.3         759.5          137.3
-``lane2_u_map_gate.u_cell``                 map gate copy  hbr    853.3          244.3         987.0          137.3
-``lane2_u_map_gate.u_cell``                 map gate copy  shift  9355.8         244.3         9489.5         137.3
-``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   633.6          237.3         768.4          131.1
-``lane3_u_map_gate.u_cell``                 map gate copy  hbr    861.1          237.3         995.9          131.1
-``lane3_u_map_gate.u_cell``                 map gate copy  shift  9363.6         237.3         9498.4         131.1
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   639.1          238.5         762.6          136.4
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    866.6          238.5         990.1          136.4
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9369.1         238.5         9492.6         136.4
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   677.6          207.7         795.9          118.2
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    905.1          207.7         1023.4         118.2
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9407.6         207.7         9525.9         118.2
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   681.5          204.1         800.3          115.0
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    909.0          204.1         1027.8         115.0
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9411.5         204.1         9530.3         115.0
+``u_map_gate.u_cell``                       map gate       uhbr   664.4          206.4         783.0          112.4
+``u_map_gate.u_cell``                       map gate       hbr    891.9          206.4         1010.5         112.4
+``u_map_gate.u_cell``                       map gate       shift  9394.4         206.4         9513.0         112.4
+``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   648.2          225.6         772.2          125.9
+``lane1_u_map_gate.u_cell``                 map gate copy  hbr    875.7          225.6         999.7          125.9
+``lane1_u_map_gate.u_cell``                 map gate copy  shift  9378.1         225.6         9502.2         125.9
+``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   656.1          218.6         779.7          120.8
+``lane2_u_map_gate.u_cell``                 map gate copy  hbr    883.6          218.6         1007.2         120.8
+``lane2_u_map_gate.u_cell``                 map gate copy  shift  9386.1         218.6         9509.8         120.8
+``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   664.7          211.0         789.1          113.7
+``lane3_u_map_gate.u_cell``                 map gate copy  hbr    892.2          211.0         1016.6         113.7
+``lane3_u_map_gate.u_cell``                 map gate copy  shift  9394.7         211.0         9519.1         113.7
 ==========================================  =============  =====  =============  ============  =============  ============
 
 A cell marked no register belongs to a gate whose output reaches no clocked pin in that mode, because the case analysis stops it at ``u_clocks.u_link_mux.u_cell/A1``.

@@ -206,6 +206,25 @@ included.
      - 0 in detailed routing; deck clean in both releases
      - cell area 7,966.5 (1.0), 7,967.8 (1.1)
      - this page, :doc:`eco_trigger`, :doc:`signoff`
+   * - 20 (``base``)
+     - detailed route of ``base_eco``, stopped when the RTL changed again
+     - +10.3 at placement (hbr +182.6, shift +855.6)
+     - 0 at placement
+     - +1.4 at placement (hbr and shift -4.7)
+     - 0
+     - 0 in detailed routing of ``base``
+     - not measured
+     - this page
+   * - 21 (``base_eco``)
+     - sign-off passed; two own checks failed (rate-switch netlist
+       simulation, port-register window at FF)
+     - +120.8 (hbr +150.0, shift +437.3)
+     - 0
+     - +9.2 (FF), every mode
+     - 0
+     - 0 in detailed routing; deck clean
+     - cell area 8,010.6
+     - this page, :doc:`signoff`
 
 Run 10 was the first to route clean: with every SRAM pin on an M4 track,
 detailed routing ended with no violation after five passes (8,109, 803, 345,
@@ -328,3 +347,53 @@ at the end), about 2 minutes a round. Its sign-off run ended at SIGNOFF PASS
 (8,972 flops, chain 2 one longer), rate switch with SDF at SS and FF (43 minutes) and the timing
 checks with the figures of 1.0. The gating table of 1.0 came out identical to the committed one. The whole run took 2 hours 35 minutes and ended with exit status 0.
 :doc:`eco_trigger` has the ECO's rounds and :doc:`signoff` the excerpts.
+
+Run 20 is ``make signoff`` on a clean checkout of commit 01fd0e8, the first
+sources with the RTL repairs of release 1.2, at 12 flow threads, with bench,
+mutant and probe simulations of up to 6 threads beside it. Synthesis gave
+51,024 cells, placement timing read +10.3 ps of setup in uhbr, and ``base``
+reached its GDS in 37 minutes (detailed routing at 15,180, 1,439, 628, 4 and
+0 violations). A probe of the false-lock repair with two and four skewed lanes
+then found two ways in which the block still stayed on a false frame timing
+(lanes split across the true and the false position, either never deskewed or
+deskewed and locked out of step), so the RTL changed again and run 20 was
+stopped by hand during the whole detailed route of ``base_eco``. It has no
+sign-off.
+
+Run 21 is ``make signoff`` on a clean checkout of commit d24fe84, the sources
+with every RTL repair of release 1.2, at 12 flow threads, with short bench and
+mutant runs of the next commits beside it for its first 30 minutes.
+Synthesis gave 51,240 cells (51,231 in sign-off's count), placement timing
+read +121.6 ps in uhbr, and ``base`` reached its GDS in 34 minutes (detailed
+routing at 8,007, 866, 421, 1 and 0 violations, no global route overflow).
+The ECO rounds buffered 7 input ports, found nothing to repair in hbr setup,
+repaired hold in uhbr (475 nets touched), hbr and shift, and put 8 balance
+buffers after the apb test mux (the apb tree 85.2 ps before the link tree at
+FF with none, 2.5 ps with eight). The route on their guides ended at 0
+violations (8,067, 880, 474, 1 and 0), and the closing rounds found nothing to
+repair (setup +120.77 ps uhbr and +149.96 ps hbr, hold +9.23 ps, no pin over
+its slew or capacitance limit). ``base_eco`` was complete 1 hour 12 minutes in
+and the views 1 hour 27 minutes in, with every model within 3.3 ps of the
+database.
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --record`` ended at
+SIGNOFF PASS (28 checks passed) and wrote the figures in
+``runs/signoff.csv``. Three own checks passed: reset (12 runs, none unknown),
+scan (8 chains of 1,125 flops and 3 lockup latches shift exactly) and the
+gating table (every margin positive, written to the clock checks document).
+Two failed, and the whole run ended with exit status 2 after 95 minutes:
+
+- The rate-switch simulation of the final netlist stopped at 380 ns at SS and
+  at FF: ``BENCH FAIL apb_pready=x apb_pslverr=x after presetn release``. The
+  same netlist fails in the same way without SDF, and the RTL simulation of
+  the case passes. The unknown was traced back through the netlist: the link
+  registers' map handshake goes unknown from the map engines, where
+  ``next_word`` (a register without a reset, loaded by a map command) stays X
+  at the first map clear, at 220.5 ns, and feeds the clear's end.
+- The port-register window at FF is 28.9 ps in uhbr and hbr against 25 ps
+  (21.8 ps at SS). ``status_uhbr`` and ``status_aligned[1]`` to ``[3]`` are
+  clocked 27 to 29 ps after the mean of the 87 port registers (199.9 ps at FF,
+  uhbr). Insertion (316.9 / 320.9 ps at SS), skew (46.5 / 48.8 ps) and the SLVT
+  share (7.08%) passed.
+
+Both stand in ``signoff/pending``.

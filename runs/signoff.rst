@@ -274,3 +274,33 @@ that run 19 wrote (11 minutes)::
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS cerredo_dprx-trigger: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 21, release 1.2 sources
+---------------------------
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --record -j 8`` on
+run 21's database, from ``make signoff`` on a clean checkout of commit
+d24fe84::
+
+   PASS  lock, placement, size, grid, structure, design, lvs, crossings, equiv,
+         parasitics, electrical, corners, macros, power, coverage, bench,
+         routing, ir, constrained, clocks, exceptions, sdc, drc, gatesim, rtl,
+         mutants, goals
+   PASS  slack        72 of 72 items passed, 392 s
+   N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels,
+         faults, record (15 figures written, not compared)
+   figures: bench_checked_mbps=80000 bench_checked_mbps_hbr=32401 synth_cells=51231
+            die_area_um2=22754 core_area_um2=21464 cell_area_um2=8010.6
+            wire_length_um=2.89e+05 power_mw=93.909 period_ns=1
+            setup_slack_ns=0.12077 hold_slack_ns=0.009234 timed_endpoints=65588
+   SIGNOFF PASS cerredo_dprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack by mode at SS: setup +120.8 ps (uhbr), +150.0 ps (hbr) and +437.3
+ps (shift); hold +9.2 ps at FF in every mode, on
+``u_counters.held[490]`` to ``u_counters.count[487]`` (scan input). IR drop
+VDD 2.26% and VSS 1.80%. The mutant run caught 29 of 30 and 18 of 20, with
+survivor 6 (lane 1's pattern compare, bit 10 stuck at 1) beside 94 and 98;
+the alignment_loss case at commit 69e48d4 catches mutant 6 (mutant run of the
+sign-off configuration on that commit: 30 of 30 with one proved equivalent,
+18 of 20). The deck ran on 48 of the 238 windows. The own checks' results are
+in :doc:`runs`.
