@@ -9,18 +9,11 @@ pins are on the west, north and east edges, and the supplies are straps on M8
 and M9. Every view is written from one database, so the abstract, the
 netlists, the parasitics and the timing models describe the same layout.
 
-Figures come from run 13 unless another run is named. Run 13 is the database
-``base_eco`` built from a clean checkout of commit 2575e23, and it was signed
-off by the whole sign-off run. Its netlist has no trigger source for mask bit
-2 (TRIGGER_MASK bit 2, CONTROL bit 10). Run 19, ``make signoff`` on a clean
-checkout of commit a259860, rebuilt that database with the figures of run 13,
-added the source to it in ten cells in free sites with no cell moved and the
-outline, pins, supplies and keep-out unchanged (flow run ``trigger``), and
-signed both off. Against run 13, no port register's clock arrival moved by
-more than 0.1 ps at SS or FF in uhbr or hbr
-(``runs/eco_trigger_port_arrivals.csv``), and the port-register window stayed
-at 24.6 ps (SS) and 23.3 ps (FF). No layout built by ``make`` from the present
-sources has been measured yet.
+Figures come from run 21 unless another run is named. Run 21 is the database
+``base_eco`` built by ``make signoff`` on a clean checkout of commit d24fe84.
+It passed the sign-off run (SIGNOFF PASS), while two of the project's own
+checks failed on it: the rate-switch netlist simulation and the port-register
+window at FF (see the README).
 
 Placement
 ---------
@@ -72,8 +65,9 @@ corner, kept for the PHY's LC-PLL. It has no rows, no cells and no M1 to M5
 metal, and its M1 to M5 obstruction reaches out to the die corner, 35.64 um on
 each side. The block's own metal inside it is on M6 to M9 only. Its signals
 may cross on M6 and M7, and its supply straps cross on M8 and M9 with the V8
-cuts where they meet. On run 13 the keep-out holds no signal wire, six
-M8 straps and thirteen M9 straps, the easternmost of which lies only partly
+cuts where they meet. On run 21 five signal nets cross the keep-out, each
+with one M6 wire, one M7 wire and the via between them. It also holds six M8
+straps and thirteen M9 straps, the easternmost of which lies only partly
 inside.
 
 The top keeps its own cells and M1 to M5 wiring out of the PLL's area, both
@@ -102,12 +96,15 @@ obstructions:
        own out.
    * - M8
      - every M8 pad of the supply via stacks, each about 0.19 x 0.04 um
-       (11,230 rectangles on run 13)
+       (11,230 rectangles on run 21)
      - These are the block's only M8 shapes outside the straps. The top may
        route M8 between them.
    * - M9
-     - none on run 13
+     - none on run 21
      - Every M9 shape of the block lies within a strap.
+   * - LVTN, LVTP, SLVTN, SLVTP
+     - the whole outline
+     - The block's cells carry these threshold-voltage implant layers.
 
 The VDD and VSS pins are the M8 and M9 straps themselves, and no obstruction
 covers them. Each signal pin lies inside the obstruction of its own layer, so
@@ -160,11 +157,11 @@ The top must hold its own drop, up to those straps, to the remainder.
    :header-rows: 1
 
    * - Rail
-     - Block (run 13)
+     - Block (run 21)
      - Left to the top
    * - VDD
-     - 2.04% (14.2 mV)
-     - 0.96%
+     - 2.26% (15.8 mV)
+     - 0.74%
    * - VSS
      - 1.80% (12.6 mV)
      - 1.20%
@@ -304,6 +301,12 @@ insertion delay later, and the models' arcs include it. Every input is
 constrained with a BUFx2_ASAP7_75t_L driver and every output with a 10 fF
 load.
 
+The specification's clock tree budget keeps the registers on port paths (the
+PHY input registers and the trigger and status registers) within 25 ps of
+their mean clock arrival at SS and FF. On run 21 the port-register window is
+21.8 ps at SS, but at FF it is 28.9 ps against the 25 ps that the budget
+asks.
+
 Test mode and scan
 ------------------
 
@@ -326,53 +329,53 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
    :header-rows: 1
 
    * - Chain
-     - Flops (run 19)
+     - Flops (run 21)
      - Clock trees, in shift order (flops)
      - Lockup latches
      - scan_out
    * - 0
-     - 1,121
+     - 1,125
      - HBR rate mux control (4), UHBR rate mux control (4), APB (119), link
-       (994)
+       (998)
      - 3
      - inverted
    * - 1
-     - 1,121
+     - 1,125
      - link
      - 0
      - inverted
    * - 2
-     - 1,123
+     - 1,125
      - link
      - 0
      - inverted
    * - 3
-     - 1,121
+     - 1,125
      - link
      - 0
      - inverted
    * - 4
-     - 1,121
+     - 1,125
      - link
      - 0
      - inverted
    * - 5
-     - 1,122
+     - 1,125
      - link
      - 0
-     - as entered
+     - inverted
    * - 6
-     - 1,121
+     - 1,125
      - link
      - 0
      - inverted
    * - 7
-     - 1,122
+     - 1,125
      - link
      - 0
-     - as entered
+     - inverted
 
-The chains hold 8,972 flops in all (run 19). Twelve registers stay off them,
+The chains hold 9,000 flops in all (run 21). Twelve registers stay off them,
 because they have an asynchronous reset and ASAP7 has no scan flop with one:
 both stages of the APB, link and leg reset synchronizers, the two leg
 enable flops of the rate mux, and both stages of the hold acknowledge
@@ -446,25 +449,17 @@ where its clock-to-trigger arc must be faster at FF than at SS.
    :header-rows: 1
 
    * - Clock to err_trigger, rising
-     - SS (run 13)
-     - FF (run 13)
-     - SS (run 19)
-     - FF (run 19)
+     - SS (run 21)
+     - FF (run 21)
    * - uhbr, from clk_uhbr
-     - 463.5 ps
-     - 283.2 ps
-     - 463.6 ps
-     - 283.2 ps
+     - 443.6 ps
+     - 282.0 ps
    * - hbr, from clk_hbr
-     - 467.6 ps
-     - 285.1 ps
-     - 467.7 ps
-     - 285.2 ps
+     - 447.4 ps
+     - 283.8 ps
    * - shift, from scan_clk
-     - 452.8 ps
-     - 281.6 ps
-     - 452.9 ps
-     - 281.6 ps
+     - 432.3 ps
+     - 280.0 ps
 
 Each model is written in an OpenROAD session of its own, with only its
 corner's libraries loaded, from its mode's constraints without
@@ -522,7 +517,7 @@ exceeds 5 ps.
 .. list-table::
    :header-rows: 1
 
-   * - Port figure in ps (run 13)
+   * - Port figure in ps (run 21)
      - SS database
      - SS model
      - SS difference
@@ -530,146 +525,147 @@ exceeds 5 ps.
      - FF model
      - FF difference
    * - uhbr, err_trigger from clk_uhbr
-     - 493.0
-     - 489.1
-     - -3.9
-     - 298.0
-     - 294.9
-     - -3.1
+     - 472.6
+     - 469.4
+     - -3.3
+     - 296.4
+     - 293.8
+     - -2.6
    * - uhbr, status_lock from clk_uhbr
-     - 508.0
-     - 506.9
-     - -1.1
-     - 312.9
-     - 311.9
-     - -1.0
+     - 487.0
+     - 486.5
+     - -0.5
+     - 300.2
+     - 299.7
+     - -0.4
    * - uhbr, apb_psel setup at pclk
-     - 287.9
-     - 287.9
+     - 332.1
+     - 332.1
      - 0.0
-     - 115.2
-     - 115.2
+     - 134.2
+     - 134.2
      - 0.0
    * - uhbr, apb_psel hold at pclk
-     - 105.1
-     - 105.1
+     - 51.8
+     - 51.8
      - 0.0
-     - 97.6
-     - 97.6
+     - 59.9
+     - 59.9
      - 0.0
    * - uhbr, phy_rx_data[0] setup at clk_uhbr
-     - 282.2
-     - 282.2
+     - 300.8
+     - 300.8
      - 0.0
-     - 93.1
-     - 93.1
+     - 106.9
+     - 106.9
      - 0.0
    * - uhbr, phy_rx_data[0] hold at clk_uhbr
-     - -116.6
-     - -116.6
+     - -137.0
+     - -137.0
      - 0.0
-     - -30.0
-     - -30.0
+     - -44.9
+     - -44.9
      - 0.0
    * - hbr, err_trigger from clk_hbr
-     - 497.1
-     - 493.2
-     - -3.9
-     - 299.9
-     - 296.8
-     - -3.1
+     - 476.4
+     - 473.1
+     - -3.3
+     - 298.2
+     - 295.6
+     - -2.6
    * - hbr, status_lock from clk_hbr
-     - 512.1
-     - 511.0
-     - -1.1
-     - 314.9
-     - 313.9
-     - -1.0
+     - 490.7
+     - 490.3
+     - -0.5
+     - 302.0
+     - 301.5
+     - -0.4
    * - hbr, apb_psel setup at pclk
-     - 287.9
-     - 287.9
+     - 332.1
+     - 332.1
      - 0.0
-     - 115.2
-     - 115.2
+     - 134.2
+     - 134.2
      - 0.0
    * - hbr, apb_psel hold at pclk
-     - 105.1
-     - 105.1
+     - 51.8
+     - 51.8
      - 0.0
-     - 97.6
-     - 97.6
+     - 59.9
+     - 59.9
      - 0.0
    * - hbr, phy_rx_data[0] setup at clk_hbr
-     - 278.6
-     - 278.6
+     - 297.5
+     - 297.5
      - 0.0
-     - 91.5
-     - 91.5
+     - 105.4
+     - 105.4
      - 0.0
    * - hbr, phy_rx_data[0] hold at clk_hbr
-     - -112.4
-     - -112.4
+     - -133.2
+     - -133.2
      - 0.0
-     - -28.1
-     - -28.1
+     - -43.1
+     - -43.1
      - 0.0
    * - shift, err_trigger from scan_clk
-     - 482.3
-     - 478.4
-     - -3.9
-     - 296.4
-     - 293.2
-     - -3.1
+     - 461.3
+     - 458.1
+     - -3.3
+     - 294.4
+     - 291.8
+     - -2.6
    * - shift, status_lock from scan_clk
-     - 497.3
-     - 496.2
-     - -1.1
-     - 311.3
-     - 310.3
-     - -1.0
+     - 475.7
+     - 475.2
+     - -0.5
+     - 298.1
+     - 297.7
+     - -0.4
    * - shift, apb_psel setup at scan_clk
-     - 274.2
-     - 274.2
+     - 316.3
+     - 316.3
      - 0.0
-     - 102.6
-     - 102.6
+     - 120.0
+     - 120.0
      - 0.0
    * - shift, apb_psel hold at scan_clk
-     - 119.5
-     - 119.5
+     - 68.2
+     - 68.2
      - 0.0
-     - 110.7
-     - 110.7
+     - 74.6
+     - 74.6
      - 0.0
    * - shift, phy_rx_data[0] setup at scan_clk
-     - 292.0
-     - 292.0
+     - 311.1
+     - 311.1
      - 0.0
-     - 94.4
-     - 94.4
+     - 108.5
+     - 108.5
      - 0.0
    * - shift, phy_rx_data[0] hold at scan_clk
-     - -127.2
-     - -127.2
+     - -148.3
+     - -148.3
      - 0.0
-     - -31.7
-     - -31.7
+     - -46.9
+     - -46.9
      - 0.0
 
-Setup and hold agree to 0.1 ps. The model gives clock-to-output up to 3.9 ps
+Setup and hold agree to 0.1 ps. The model gives clock-to-output up to 3.3 ps
 early, because it puts the external load on its output driver and leaves out
-the wire between that driver and the pin. With no external load, the two
-agree to 0.1 ps at uhbr and SS.
+the wire between that driver and the pin. On run 13, with no external load,
+the two agreed to 0.1 ps at uhbr and SS.
 
 The top must time the model with propagated clocks. With ideal clocks OpenSTA
 adds the model's clock tree path arcs to each setup and hold check, whose
 value already contains the insertion delay.
 
 The netlists leave out fill, tap and decap cells. Where the database gives a net
-the name of an instance, as the scan stitch does for the output of each
-lockup latch, Verilog does not allow it. Such a net is written with the
-suffix ``_net``, in the netlists and in the SPEF alike, so the two agree with
-each other but not with the database on these names.
+the name of an instance, which Verilog does not allow, the net is written with
+the suffix ``_net``, in the netlists and in the SPEF alike, so the two agree
+with each other but not with the database on these names. Run 21 has no such
+net, because the scan stitch names the output net of each lockup latch apart
+from the latch (``scan_lockup_q_0_0`` beside ``scan_lockup_0_0``).
 
 The constraint files take ``at_mean_arrival`` from the sign-off command's
 ``/opt/signoff/sdc.tcl``, and they find the test muxes and clock gates by query on
