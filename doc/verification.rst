@@ -594,7 +594,7 @@ Rate switch on the routed netlist
 ---------------------------------
 
 The rate_switch run is also played on the netlist of the routed database with
-that database's delays annotated, twice at SS and twice at FF, with both word
+that database's delays annotated, once at SS and once at FF, with both word
 clocks running throughout. It locks at UHBR, switches to HBR while the UHBR
 stream is still playing and RUN is set, locks again, switches back in the same
 way and locks a third time. Its counters and maps must then match the
@@ -638,27 +638,18 @@ The check takes these steps:
    cells and connections of the hand-off netlist.
 3. A copy of each SDF is written that Icarus can read (see below).
 4. ``scripts/cell_models.py`` writes the kit's cell models with their path
-   delays kept, their timing checks removed and every plain flop starting at
-   a random value (``--style timed-random``), and Icarus compiles them with
+   delays kept and their timing checks removed, and Icarus compiles them with
    the netlist, copies of the SRAM models, the testbench and
    ``tb/netlist_timing.sv`` (``-gspecify -ginterconnect``, ``-Tmax`` for SS
    and ``-Tmin`` for FF).
-5. ``$sdf_annotate`` loads the copy at time zero and the run is played at
-   each corner once with ``+start_seed=1`` and once with ``+start_seed=2``.
+5. ``$sdf_annotate`` loads the copy at time zero and the run is played.
 
 Icarus is used because Verilator has no SDF annotation and ignores specify
-blocks. The flops start at random values because four-state cell models
-cannot resolve a signal that reaches a gate along two paths of opposite
-sense. The map engines' ``next_word`` has no reset and is loaded by every map
-command, and in run 21's netlist its bit 0 is ``(QN | a) & !(QN & b)``, which
-is 0 for either value of QN under a command but stays X from an unknown
-start. With the flops starting unknown the run stopped at 380 ns on an unknown
-APB response. A register that the resets fail to clear is no longer seen as X
-here. The four-state reset check starts every flop unknown, but it only
-watches the outputs for about 2 us after each reset with the inputs idle.
+blocks. The flops start unknown in these models, so the resets must clear
+every state that the run depends on.
 
-A run passes when the testbench prints BENCH PASS, the models report their
-random start, the annotation gives no error or warning, and a rising edge of clk_uhbr reaches the rate mux output
+A run passes when the testbench prints BENCH PASS, the annotation gives no
+error or warning, and a rising edge of clk_uhbr reaches the rate mux output
 later than it left the port, which shows that the delays were applied. A
 missing file, a tool error or a time-out (90 minutes for each tool run unless
 ``CHECK_TIMEOUT`` gives another figure in seconds) fails the check.
@@ -718,7 +709,7 @@ only through wrong function, never as a timing check message.
 Fault run
 ~~~~~~~~~
 
-``make check-rate-switch RATE_SWITCH_FAULT=5000`` plays the SS run once (seed 1) with
+``make check-rate-switch RATE_SWITCH_FAULT=5000`` plays the SS run once with
 the enable of the UHBR leg's clock gate forced high for 5,000 ns from the
 moment it falls in the first switch, so clk_link carries both word clocks
 ORed while HBR is expected. This run must fail.

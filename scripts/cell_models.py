@@ -57,38 +57,6 @@ def timed(text):
     return text[:section.start()] + "\n".join(lines) + text[section.end():]
 
 
-# A plain flop of the timed models can start at a seeded random value instead of X. Four-state gate
-# models cannot resolve a value that reaches a gate output along two paths of opposite sense (x and
-# not x), so a register without a reset stays X in simulation where every binary start gives a known
-# result. The stored value is the kit's internal one, so the start is random, not zero.
-CELL_START = """module cell_start;
-  integer seed;
-  reg ready = 1'b0;
-
-  function pick(input integer unused);
-    if (!ready) begin
-      ready = 1'b1;
-      if (!$value$plusargs("start_seed=%d", seed))
-        $fatal(1, "cell_start: no +start_seed=N given");
-      $display("cell_start: flops start at random values, seed %0d", seed);
-    end
-    pick = $random(seed);
-  endfunction
-endmodule
-"""
-
-
-def random_start(text, name):
-    text, count = FLOP.subn(lambda match: (
-        f"{match.group(1)}reg int_state;\n"
-        f"{match.group(1)}initial int_state = cell_start.pick(0);\n"
-        f"{match.group(1)}always @(posedge {match.group(3)}) int_state <= {match.group(4)};\n"
-        f"{match.group(1)}assign {match.group(2)} = int_state;"), text)
-    if count > 1:
-        raise SystemExit(f"cell_models: more than one flop in {name}")
-    return text
-
-
 def four_state(text, name):
     text, count = FLOP_OUTPUT.subn(lambda match: f"{match.group(1)}buf {FLOP_DELAY} ({match.group(2)}, {match.group(3)});", text)
     if count != 1:
@@ -147,8 +115,6 @@ def model(cell, modules, style):
     text = re.sub(r"^module\s+" + kit_name + r"\b", "module " + cell, modules[kit_name], count=1, flags=re.M)
     if style == "timed":
         return timed(text)
-    if style == "timed-random":
-        return random_start(timed(text), kit_name)
     text = without_timing(text)
     if "altos_dff" in text:
         text = four_state(text, kit_name) if style == "four-state" else two_state(text, kit_name)
@@ -159,7 +125,7 @@ def main():
     parser = argparse.ArgumentParser(description="write simulation models of the ASAP7 cells that the given files instantiate")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--kit", type=pathlib.Path)
-    parser.add_argument("--style", choices=["four-state", "two-state", "timed", "timed-random"], default="four-state")
+    parser.add_argument("--style", choices=["four-state", "two-state", "timed"], default="four-state")
     parser.add_argument("sources", nargs="+")
     options = parser.parse_args()
 
@@ -193,13 +159,11 @@ def main():
     needed = [name for name in primitives if any(re.search(r"\b" + name + r"\s*\(", text) for text in texts)]
     options.out.parent.mkdir(parents=True, exist_ok=True)
     with options.out.open("w") as out:
-        out.write("`timescale 1ns/1ps\n\n" if options.style.startswith("timed") else "`timescale 1ns/10ps\n\n")
+        out.write("`timescale 1ns/1ps\n\n" if options.style == "timed" else "`timescale 1ns/10ps\n\n")
         for name in needed:
             out.write(primitives[name] + "\n\n")
         for text in texts:
             out.write("`celldefine\n" + text + "\n`endcelldefine\n\n")
-        if options.style == "timed-random":
-            out.write(CELL_START)
     print(f"cell_models: {len(texts)} cells and {len(needed)} primitives from {kit} in {options.out}")
 
 

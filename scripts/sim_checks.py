@@ -146,7 +146,6 @@ def check_reset(options):
 
 # Icarus takes the late figure of each SDF triple at SS and the early one at FF.
 SDF_CORNERS = {"ss": "max", "ff": "min"}
-START_SEEDS = (1, 2)
 
 # Icarus 13 finds each end of an SDF INTERCONNECT by a linear search of the flat top scope, about
 # 60 entries a second on this netlist, so wires below this delay are left out.
@@ -324,16 +323,13 @@ def check_rate_switch(options):
               f"{counts['port interconnect']} wires into output ports, "
               f"{counts['sram iopath']} SRAM arcs, {counts['sram interconnect']} wires into SRAM pins")
 
-    # every flop starts at a random value, once with each seed, since four-state gate models keep
-    # some registers without a reset at X where every binary start resolves (see cell_models.py);
-    # the four-state reset check covers the start from X
-    runs = {f"{corner}_seed{seed}": (corner, [f"+start_seed={seed}"]) for corner in SDF_CORNERS for seed in START_SEEDS}
+    runs = {corner: [] for corner in SDF_CORNERS}
     if options.leg_fault_ns:
-        runs = {"ss_leg_fault": ("ss", [f"+start_seed={START_SEEDS[0]}", f"+leg_fault_ns={options.leg_fault_ns}"])}
+        runs = {"ss": [f"+leg_fault_ns={options.leg_fault_ns}"]}
 
-    cells = cell_models([netlist], folder / "cells.v", "timed-random", options.timeout)
+    cells = cell_models([netlist], folder / "cells.v", "timed", options.timeout)
     images = {}
-    for corner in sorted({corner for corner, _ in runs.values()}):
+    for corner in runs:
         pick = SDF_CORNERS[corner]
         (folder / corner).mkdir()
         models, access = delayed_macro_models(written[corner][0], pick, folder / corner)
@@ -342,7 +338,8 @@ def check_rate_switch(options):
                           cells, netlist, *models, testbench, timing], folder / f"compile_{corner}.log", options.timeout)
         print(f"{corner}: SRAM read data after {access * 1000:.0f} ps, compiled in {seconds:.0f} s")
 
-    def simulate(name, corner, plusargs):
+    def simulate(corner, plusargs):
+        name = f"{corner}_leg_fault" if plusargs else corner
         log = folder / f"{name}.log"
         sdf = folder / f"{corner}_icarus.sdf"
         try:
@@ -357,8 +354,6 @@ def check_rate_switch(options):
         simulated = f"{int(finish.group(1)) / 1e6:.1f} us" if finish else "?"
         if errors:
             return name, f"{len(errors)} annotation errors, first: {errors[0]}", seconds, simulated
-        if not re.search(r"^cell_start: flops start at random values, seed \d+$", text, re.M):
-            return name, f"no random start of the flops, see {relative(log)}", seconds, simulated
         if not re.search(r"^sdf \S+ annotated$", text, re.M) or not delay or not 0.0 < float(delay.group(1)) < 1000.0:
             return name, f"no delay seen through the rate mux, see {relative(log)}", seconds, simulated
         if failure:
@@ -367,8 +362,8 @@ def check_rate_switch(options):
             return name, f"no BENCH PASS, see {relative(log)}", seconds, simulated
         return name, None, seconds, f"{simulated}, rate mux delay {delay.group(1)} ps"
 
-    results = parallel([lambda name=name, corner=corner, plusargs=plusargs: simulate(name, corner, plusargs)
-                        for name, (corner, plusargs) in runs.items()])
+    results = parallel([lambda corner=corner, plusargs=plusargs: simulate(corner, plusargs)
+                        for corner, plusargs in runs.items()])
     failures = []
     for name, error, seconds, simulated in results:
         print(f"rate_switch {name}: {'FAIL ' + error if error else 'BENCH PASS'} ({simulated}, {seconds:.0f} s)")
@@ -376,7 +371,7 @@ def check_rate_switch(options):
             failures.append(name)
     if failures:
         raise CheckFailed("rate_switch failed at " + ", ".join(failures))
-    return f"BENCH PASS with SDF in {', '.join(runs)}"
+    return f"BENCH PASS with SDF at {' and '.join(corner.upper() for corner in runs)}"
 
 
 # scan
