@@ -389,7 +389,17 @@ Two failed, and the whole run ended with exit status 2 after 95 minutes:
   the case passes. The unknown was traced back through the netlist: the link
   registers' map handshake goes unknown from the map engines, where
   ``next_word`` (a register without a reset, loaded by a map command) stays X
-  at the first map clear, at 220.5 ns, and feeds the clear's end.
+  at the first map clear, at 220.5 ns, and feeds the clear's end. Under a
+  map command the logic of bit 0 is ``(QN | a) & !(QN & b)`` with ``a`` 0 and
+  ``b`` 1, which is 0 for either value of ``QN`` but X for an unknown one; all
+  2^25 inputs of the cones of the eight bits give 0 under a command, so this
+  register alone is an artifact of the four-state cell models. A trial of the
+  check with every plain flop started at a seeded random value still stopped
+  at SS (seed 1: ``err_trigger`` unknown at 2,654 ns; seed 2: the APB
+  response unknown at 380 ns), so other unknowns remain, and the trial was
+  withdrawn. A synthesis of the RTL with ``next_word`` reset ran on past
+  380 ns and stopped at 1,662 ns on ``err_trigger``, unknown through the
+  comparator's miscorrected-verdict records.
 - The port-register window at FF is 28.9 ps in uhbr and hbr against 25 ps
   (21.8 ps at SS). ``status_uhbr`` and ``status_aligned[1]`` to ``[3]`` are
   clocked 27 to 29 ps after the mean of the 87 port registers (199.9 ps at FF,

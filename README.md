@@ -40,7 +40,7 @@ review or a failing test.
 | Checked throughput, UHBR workload | 80,000 bits/us | 80,000 | sign-off bench |
 | Checked throughput, HBR workload | 32,400 bits/us | 32,401 | sign-off bench |
 | Bench runs on the RTL | all pass | 12 of 12 (18 of 18 bench items) | sign-off bench |
-| Line and branch coverage | 90% | passed (3 of 3 items) | sign-off |
+| Line and branch coverage | 90% | 99.37% lines, 98.90% branches | sign-off |
 | Mutants caught | 85% of all, 70% of control | 29 of 30 and 18 of 20 in run 21; 30 of 30 (one more proved equivalent) and 18 of 20 at commit 69e48d4, whose alignment_loss case catches mutant 6 | sign-off |
 | Cells | about 50,000 | 51,231 at synthesis | sign-off |
 | Trigger latency | 8 link cycles | 5 for every source (bench assertion at the largest skew) | bench run `skew` |
@@ -86,10 +86,11 @@ the `lanes` run.
 These limits of the evidence stand:
 
 - The two own checks above failed on run 21, so the release is not signed off.
-  The rate-switch failure is an unknown value in the gate-level simulation;
-  whether it is only the pessimism of the cell models about the unreset
-  `next_word` register or a real difference from the RTL has not been settled
-  (the equivalence check passed).
+  The rate-switch failure is an unknown value in the gate-level simulation.
+  Its first source, the map engines' unreset `next_word`, is an artifact of
+  the four-state cell models (every binary start gives the RTL's value), but
+  a trial with every flop started at a random value still stopped on other
+  unknowns, which were not traced to their end (see the run record).
 - The deck checks 48 of the die's 238 windows in a run, and the windows that
   no draw reached are unchecked.
 - ASAP7 has no LVS deck, so LVS traces the metal and vias to the cells' pins
