@@ -718,9 +718,10 @@ Runs
 ~~~~
 
 The first two runs below were made on the first full pass's ``base_eco``
-(6_final.odb and 6_final.spef), and the last two on run 13's database, the
+(6_final.odb and 6_final.spef), the next two on run 13's database, the
 check itself inside that run's ``make signoff`` and the fault run beside it,
-both against the views netlist. Each runs with one core, three or four at a
+both against the views netlist, and the last inside run 21's ``make
+signoff``. Each runs with one core, three or four at a
 time on one machine. Writing the SDF
 and netlist takes 30 to 35 s per corner and compiling 10 to 13 s. Loading the
 annotation takes about 20 minutes of each run, and the 26.3 us of the case
@@ -751,6 +752,11 @@ about 30 minutes more.
      - CHECK FAIL: ``BENCH FAIL status_lock=0, not 1, after 3557 words``
        (script line 12, 8,006 ns)
      - 37 min
+   * - ``make check-rate-switch``, run 21
+     - CHECK FAIL at SS and FF: ``BENCH FAIL apb_pready=x apb_pslverr=x
+       after presetn release`` (script line 1, 380 ns); the check reports no
+       delay through the rate mux, since the run ended before the first lock
+     - 15 min
 
 Two earlier attempts failed and led to the present check. In the first, every
 run stopped at 20 ns with ``apb_pready=x while presetn is asserted``. Icarus
