@@ -817,7 +817,7 @@ changes a port.
      - Change
      - Why no run fails
    * - 94 (control)
-     - ``rtl/dprx_rs_decoder.sv`` line 96
+     - ``rtl/dprx_rs_decoder.sv`` line 97
      - the datapath reset stuck at 0 in the logic of decoder 0's
        ``evaluate``
      - ``evaluate`` only steps the search registers, and the load at word

@@ -133,7 +133,7 @@ picture:
 # final report, the GDS and sign-off read.
 ECO_RUN = $(FLOW_RUN)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/cerredo_dprx/$(ECO_RUN)
-ECO_ROUNDS = uhbr:ports hbr:setup uhbr:hold hbr:hold shift:balance shift:hold
+ECO_ROUNDS = uhbr:window uhbr:ports hbr:setup uhbr:hold hbr:hold shift:balance shift:hold
 ECO_CLOSE = uhbr:setup hbr:setup uhbr:hold hbr:hold shift:hold
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_RUN) NUM_CORES=$(FLOW_THREADS) \

@@ -169,6 +169,7 @@ module dprx_map_engine (
     if (rst) begin
       operation <= IDLE;
       clear_done <= 1'b0;
+      next_word <= 8'd0;
     end else begin
       clear_done <= 1'b0;
       if (command) begin

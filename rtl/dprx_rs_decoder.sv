@@ -47,6 +47,7 @@ module dprx_rs_decoder
   for (genvar i = 0; i < 2; i++) begin : gen_syndromes
     dprx_rs_syndromes u_syndromes (
       .clk         (clk),
+      .rst         (rst),
       .frame_start (frame_start),
       .enable      (symbol_enable[i]),
       .symbol      (symbol[i]),

@@ -1,5 +1,6 @@
 module dprx_rs_syndromes (
   input  logic            clk,
+  input  logic            rst,
   input  logic            frame_start,
   input  logic            enable,
   input  logic [9:0]      symbol,
@@ -21,9 +22,13 @@ module dprx_rs_syndromes (
     );
   end
 
+  // The sums start from the reset, so that a codeword's first symbol never meets
+  // an unknown sum in a gate-level simulation (the first sum is not published).
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (frame_start) begin
+      if (rst) begin
+        sum[i] <= 10'h000;
+      end else if (frame_start) begin
         sum[i] <= enable ? symbol : 10'h000;
       end else if (enable) begin
         sum[i] <= scaled[i] ^ symbol;

@@ -50,10 +50,8 @@ if {[llength $untimed]} {
   exit 1
 }
 
-proc is_repeater {master_name} {
-  set cell [sta::find_liberty_cell $master_name]
-  return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
-}
+# is_repeater and port_registers
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # parasitics, read again after the constraints because a later set_load is timed wrongly until then
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -354,85 +352,12 @@ if {$pin_arrival eq ""} {
   set pin_arrival 0
 }
 
-# phy input registers, whose D is reached from phy_rx_data through buffers, delay cells or inverters
+# phy input registers and the registers of err_trigger and the status outputs
+lassign [port_registers $block $flops] names found
+lappend problems {*}$found
 set port_registers {}
-set inputs 0
-foreach bterm [$block getBTerms] {
-  if {![string match {phy_rx_data*} [$bterm getName]]} {
-    continue
-  }
-  incr inputs
-  set nets [list [$bterm getNet]]
-  set registers {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_repeater [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "D" && [dict exists $flops [$inst getName]]} {
-        lappend registers [$inst getName]
-      }
-    }
-  }
-  if {![llength $registers]} {
-    lappend problems "[$bterm getName] reaches no input register"
-  }
-  foreach register $registers {
-    dict set port_registers $register [dict get $flops $register]
-  }
-}
-if {!$inputs} {
-  lappend problems "no phy_rx_data port"
-}
-
-# trigger and status registers, found back from the port through buffers and inverters
-set outputs 0
-foreach bterm [$block getBTerms] {
-  if {![string match {status_*} [$bterm getName]] && [$bterm getName] ne "err_trigger"} {
-    continue
-  }
-  incr outputs
-  set net [$bterm getNet]
-  set register ""
-  while {$register eq ""} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[dict exists $flops [$inst getName]]} {
-      set register [$inst getName]
-    } elseif {[is_repeater [[$inst getMaster] getName]]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set net [$input getNet]
-        }
-      }
-    } else {
-      break
-    }
-  }
-  if {$register eq ""} {
-    lappend problems "[$bterm getName] is not driven by a register"
-  } else {
-    dict set port_registers $register [dict get $flops $register]
-  }
-}
-if {!$outputs} {
-  lappend problems "no err_trigger or status port"
+foreach register $names {
+  dict set port_registers $register [dict get $flops $register]
 }
 
 # figures, all from late arrivals

@@ -164,6 +164,125 @@ if {$repair eq "hold"} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name apb_balance_$count -net_name apb_balance_net_$count
   }
+} elseif {$repair eq "window"} {
+  # The port registers (phy input, trigger and status registers) stay within 25 ps of their mean
+  # arrival at SS and FF, with the trigger and status registers on a branch matched to the input
+  # registers (architecture plan, Clock tree). Nothing in the tree builder aims at that: in run 21
+  # four status registers shared a leaf that came 17 ps after the other output registers, 29 ps
+  # after the mean at FF. Each port register more than WINDOW_AIM from the mean of the others
+  # (FF, on the routed and extracted database) moves its clock pin to the leaf of its own tree (the
+  # nets below the same gate or mux, through buffers only) that suits it best: the leaf whose
+  # registers arrive nearest that mean, one picosecond of mismatch weighing as much as 3 um from
+  # the leaf's driver, since the new wire adds delay that the leaf's registers do not show. The aim
+  # is half the window, so that the routed result keeps a margin: at 10 ps, a trial on run 21 moved
+  # the lane 0 input registers, 10.6 ps early, to leaves 40 to 68 um away.
+  source [file join [file dirname [info script]] .. .. scripts port_registers.tcl]
+  set aim 12.5
+  # latency of each register's active edge at FF, midway between early and late, in ps
+  set arrival {}
+  lassign [::clock_arrival::measure clk_link] name pins means
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      dict set arrival [$inst getName] [expr {[dict get $corners fast] * 1e12}]
+    }
+  }
+  lassign [port_registers $block $arrival] ports problems
+  if {[llength $problems]} {
+    error "eco: port registers: [join $problems {; }]"
+  }
+  proc mean_of {arrival names} {
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [dict get $arrival $name]}]
+    }
+    return [expr {$sum / [llength $names]}]
+  }
+  proc window_of {arrival names} {
+    set mean [mean_of $arrival $names]
+    set window 0.0
+    foreach name $names {
+      set window [expr {max($window, abs([dict get $arrival $name] - $mean))}]
+    }
+    return $window
+  }
+  puts [format "eco: %d port registers, mean %.1f ps, window %.1f ps at FF" [llength $ports] \
+    [mean_of $arrival $ports] [window_of $arrival $ports]]
+  # the root of a clock net: up through buffers to the first net driven by anything else
+  proc clock_root {net} {
+    while 1 {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return $net
+      }
+      set input [[$driver getInst] findITerm A]
+      if {[$input getNet] eq "NULL"} {
+        return $net
+      }
+      set net [$input getNet]
+    }
+  }
+  proc buffer_tree {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets {*}[buffer_tree [$output getNet]]
+        }
+      }
+    }
+    return $nets
+  }
+  set moved 0
+  foreach name $ports {
+    set others [lsearch -all -inline -exact -not $ports $name]
+    set target [mean_of $arrival $others]
+    set late [dict get $arrival $name]
+    if {abs($late - $target) <= $aim} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_cost -1
+    foreach net [buffer_tree [clock_root $leaf]] {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        set sink [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && $sink ne $name && [dict exists $arrival $sink]} {
+          lappend sinks $sink
+        }
+      }
+      if {![llength $sinks]} {
+        continue
+      }
+      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+      set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+      set expected [mean_of $arrival $sinks]
+      set cost [expr {abs($expected - $target) + $distance / 3.0}]
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_expected $expected
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best eq $leaf || abs($best_expected - $target) >= abs($late - $target)} {
+      puts [format "eco: %s at %.1f ps against %.1f ps, no better leaf" $name $late $target]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "eco: %s at %.1f ps against %.1f ps, from %s to %s (registers there at %.1f ps, driver %.1f um away)" \
+      $name $late $target [$leaf getName] [$best getName] $best_expected $best_distance]
+    dict set arrival $name $best_expected
+    incr moved
+  }
+  puts [format "eco: %d port registers moved, window %.1f ps at FF expected" $moved [window_of $arrival $ports]]
 } else {
   error "eco: unknown repair $repair"
 }
