@@ -646,7 +646,14 @@ The check takes these steps:
 
 Icarus is used because Verilator has no SDF annotation and ignores specify
 blocks. The flops start unknown in these models, so the resets must clear
-every state that the run depends on.
+every state that the run depends on. Two registers have a reset for this
+reason alone. The decoders' syndrome sums are loaded with a codeword's first
+symbol at every frame start, and the map engines' ``next_word`` is set by a
+map clear before it is read, so neither start value reaches an output. In the
+synthesized gates, though, both loads keep an unknown old value, which
+four-state cell models cannot resolve: the sums of one interleave stayed
+unknown from the start through the Chien search to ``err_trigger``, and
+``next_word`` held the APB response unknown after the first map clear.
 
 A run passes when the testbench prints BENCH PASS, the annotation gives no
 error or warning, and a rising edge of clk_uhbr reaches the rate mux output

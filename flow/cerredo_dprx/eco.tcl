@@ -12,8 +12,8 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(FLOW_ECO_IN)
-# a net named as an instance (each scan lockup latch's output) is renamed in the database, since the
-# netlist that sign-off writes from it must be legal Verilog
+# a net named as an instance is renamed in the database, since the netlist that sign-off writes from
+# it must be legal Verilog
 source [file join [file dirname [info script]] views_names.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
