@@ -9,11 +9,9 @@ pins are on the west, north and east edges, and the supplies are straps on M8
 and M9. Every view is written from one database, so the abstract, the
 netlists, the parasitics and the timing models describe the same layout.
 
-Figures come from run 21 unless another run is named. Run 21 is the database
-``base_eco`` built by ``make signoff`` on a clean checkout of commit d24fe84.
-It passed the sign-off run (SIGNOFF PASS), while two of the project's own
-checks failed on it: the rate-switch netlist simulation and the port-register
-window at FF (see the README).
+Figures come from run 22 unless another run is named. Run 22 is the database
+``base_eco`` built by ``make signoff`` on a clean checkout of commit 420e351,
+and it passed the sign-off run (SIGNOFF PASS, 28 checks).
 
 Placement
 ---------
@@ -65,8 +63,7 @@ corner, kept for the PHY's LC-PLL. It has no rows, no cells and no M1 to M5
 metal, and its M1 to M5 obstruction reaches out to the die corner, 35.64 um on
 each side. The block's own metal inside it is on M6 to M9 only. Its signals
 may cross on M6 and M7, and its supply straps cross on M8 and M9 with the V8
-cuts where they meet. On run 21 five signal nets cross the keep-out, each
-with one M6 wire, one M7 wire and the via between them. It also holds six M8
+cuts where they meet. On run 22 the keep-out holds no signal wire, six M8
 straps and thirteen M9 straps, the easternmost of which lies only partly
 inside.
 
@@ -96,11 +93,11 @@ obstructions:
        own out.
    * - M8
      - every M8 pad of the supply via stacks, each about 0.19 x 0.04 um
-       (11,230 rectangles on run 21)
+       (11,230 rectangles on run 22)
      - These are the block's only M8 shapes outside the straps. The top may
        route M8 between them.
    * - M9
-     - none on run 21
+     - none on run 22
      - Every M9 shape of the block lies within a strap.
    * - LVTN, LVTP, SLVTN, SLVTP
      - the whole outline
@@ -157,11 +154,11 @@ The top must hold its own drop, up to those straps, to the remainder.
    :header-rows: 1
 
    * - Rail
-     - Block (run 21)
+     - Block (run 22)
      - Left to the top
    * - VDD
-     - 2.26% (15.8 mV)
-     - 0.74%
+     - 2.09% (14.6 mV)
+     - 0.91%
    * - VSS
      - 1.80% (12.6 mV)
      - 1.20%
@@ -303,9 +300,9 @@ load.
 
 The specification's clock tree budget keeps the registers on port paths (the
 PHY input registers and the trigger and status registers) within 25 ps of
-their mean clock arrival at SS and FF. On run 21 the port-register window is
-21.8 ps at SS, but at FF it is 28.9 ps against the 25 ps that the budget
-asks.
+their mean clock arrival at SS and FF. On run 22 the port-register window is
+13.9 ps at SS and 10.1 ps at FF in both uhbr and hbr, and the budget is met at
+both corners.
 
 Test mode and scan
 ------------------
@@ -329,7 +326,7 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
    :header-rows: 1
 
    * - Chain
-     - Flops (run 21)
+     - Flops (run 22)
      - Clock trees, in shift order (flops)
      - Lockup latches
      - scan_out
@@ -375,7 +372,7 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
      - 0
      - inverted
 
-The chains hold 9,000 flops in all (run 21). Twelve registers stay off them,
+The chains hold 9,000 flops in all (run 22). Twelve registers stay off them,
 because they have an asynchronous reset and ASAP7 has no scan flop with one:
 both stages of the APB, link and leg reset synchronizers, the two leg
 enable flops of the rate mux, and both stages of the hold acknowledge
@@ -449,17 +446,17 @@ where its clock-to-trigger arc must be faster at FF than at SS.
    :header-rows: 1
 
    * - Clock to err_trigger, rising
-     - SS (run 21)
-     - FF (run 21)
+     - SS (run 22)
+     - FF (run 22)
    * - uhbr, from clk_uhbr
-     - 443.6 ps
-     - 282.0 ps
+     - 435.7 ps
+     - 275.0 ps
    * - hbr, from clk_hbr
-     - 447.4 ps
-     - 283.8 ps
+     - 439.5 ps
+     - 276.8 ps
    * - shift, from scan_clk
-     - 432.3 ps
-     - 280.0 ps
+     - 423.4 ps
+     - 272.3 ps
 
 Each model is written in an OpenROAD session of its own, with only its
 corner's libraries loaded, from its mode's constraints without
@@ -517,7 +514,7 @@ exceeds 5 ps.
 .. list-table::
    :header-rows: 1
 
-   * - Port figure in ps (run 21)
+   * - Port figure in ps (run 22)
      - SS database
      - SS model
      - SS difference
@@ -525,133 +522,133 @@ exceeds 5 ps.
      - FF model
      - FF difference
    * - uhbr, err_trigger from clk_uhbr
-     - 472.6
-     - 469.4
-     - -3.3
-     - 296.4
-     - 293.8
-     - -2.6
+     - 464.8
+     - 461.4
+     - -3.4
+     - 289.4
+     - 286.7
+     - -2.8
    * - uhbr, status_lock from clk_uhbr
-     - 487.0
-     - 486.5
+     - 487.6
+     - 487.1
      - -0.5
-     - 300.2
-     - 299.7
-     - -0.4
+     - 299.2
+     - 298.8
+     - -0.5
    * - uhbr, apb_psel setup at pclk
-     - 332.1
-     - 332.1
+     - 305.2
+     - 305.2
      - 0.0
-     - 134.2
-     - 134.2
+     - 124.0
+     - 124.0
      - 0.0
    * - uhbr, apb_psel hold at pclk
-     - 51.8
-     - 51.8
+     - 72.4
+     - 72.4
      - 0.0
-     - 59.9
-     - 59.9
+     - 76.4
+     - 76.4
      - 0.0
    * - uhbr, phy_rx_data[0] setup at clk_uhbr
-     - 300.8
-     - 300.8
+     - 294.0
+     - 294.0
      - 0.0
-     - 106.9
-     - 106.9
+     - 100.4
+     - 100.4
      - 0.0
    * - uhbr, phy_rx_data[0] hold at clk_uhbr
-     - -137.0
-     - -137.0
+     - -128.6
+     - -128.6
      - 0.0
-     - -44.9
-     - -44.9
+     - -37.7
+     - -37.7
      - 0.0
    * - hbr, err_trigger from clk_hbr
-     - 476.4
-     - 473.1
-     - -3.3
-     - 298.2
-     - 295.6
-     - -2.6
+     - 468.6
+     - 465.2
+     - -3.4
+     - 291.2
+     - 288.5
+     - -2.8
    * - hbr, status_lock from clk_hbr
-     - 490.7
-     - 490.3
+     - 491.4
+     - 490.9
      - -0.5
-     - 302.0
-     - 301.5
-     - -0.4
+     - 301.0
+     - 300.5
+     - -0.5
    * - hbr, apb_psel setup at pclk
-     - 332.1
-     - 332.1
+     - 305.2
+     - 305.2
      - 0.0
-     - 134.2
-     - 134.2
+     - 124.0
+     - 124.0
      - 0.0
    * - hbr, apb_psel hold at pclk
-     - 51.8
-     - 51.8
+     - 72.4
+     - 72.4
      - 0.0
-     - 59.9
-     - 59.9
+     - 76.4
+     - 76.4
      - 0.0
    * - hbr, phy_rx_data[0] setup at clk_hbr
-     - 297.5
-     - 297.5
+     - 290.7
+     - 290.7
      - 0.0
-     - 105.4
-     - 105.4
+     - 98.9
+     - 98.9
      - 0.0
    * - hbr, phy_rx_data[0] hold at clk_hbr
-     - -133.2
-     - -133.2
+     - -124.8
+     - -124.8
      - 0.0
-     - -43.1
-     - -43.1
+     - -35.9
+     - -35.9
      - 0.0
    * - shift, err_trigger from scan_clk
-     - 461.3
-     - 458.1
-     - -3.3
-     - 294.4
-     - 291.8
-     - -2.6
+     - 452.5
+     - 449.0
+     - -3.4
+     - 286.7
+     - 284.0
+     - -2.8
    * - shift, status_lock from scan_clk
-     - 475.7
      - 475.2
+     - 474.7
      - -0.5
-     - 298.1
-     - 297.7
-     - -0.4
+     - 296.5
+     - 296.1
+     - -0.5
    * - shift, apb_psel setup at scan_clk
-     - 316.3
-     - 316.3
+     - 288.7
+     - 288.7
      - 0.0
-     - 120.0
-     - 120.0
+     - 109.5
+     - 109.5
      - 0.0
    * - shift, apb_psel hold at scan_clk
-     - 68.2
-     - 68.2
+     - 89.7
+     - 89.7
      - 0.0
-     - 74.6
-     - 74.6
+     - 91.4
+     - 91.4
      - 0.0
    * - shift, phy_rx_data[0] setup at scan_clk
-     - 311.1
-     - 311.1
+     - 305.4
+     - 305.4
      - 0.0
-     - 108.5
-     - 108.5
+     - 102.7
+     - 102.7
      - 0.0
    * - shift, phy_rx_data[0] hold at scan_clk
-     - -148.3
-     - -148.3
+     - -141.0
+     - -141.0
      - 0.0
-     - -46.9
-     - -46.9
+     - -40.4
+     - -40.4
      - 0.0
 
-Setup and hold agree to 0.1 ps. The model gives clock-to-output up to 3.3 ps
+Setup and hold agree to 0.1 ps. The model gives clock-to-output up to 3.4 ps
 early, because it puts the external load on its output driver and leaves out
 the wire between that driver and the pin. On run 13, with no external load,
 the two agreed to 0.1 ps at uhbr and SS.
@@ -663,7 +660,7 @@ value already contains the insertion delay.
 The netlists leave out fill, tap and decap cells. Where the database gives a net
 the name of an instance, which Verilog does not allow, the net is written with
 the suffix ``_net``, in the netlists and in the SPEF alike, so the two agree
-with each other but not with the database on these names. Run 21 has no such
+with each other but not with the database on these names. Run 22 has no such
 net, because the scan stitch names the output net of each lockup latch apart
 from the latch (``scan_lockup_q_0_0`` beside ``scan_lockup_0_0``).
 
