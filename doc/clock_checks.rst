@@ -203,7 +203,8 @@ timing. The legs (``u_clocks.u_rate_mux.u_uhbr_gate.u_cell`` and
 number of clocked pins behind the gate with the pins where the trace stopped,
 and the arrival of the clock at the gate for each check. ``GATING_DOC`` names
 the document that receives the table, so a trial database can be checked
-without rewriting this one.
+without rewriting this one. The table below is that of run 22, the database
+that release 1.2 signs off.
 
 .. gating table begins
 
@@ -213,33 +214,33 @@ The check passes on this database.
 ==========================================  =============  =====  =============  ============  =============  ============
 Gate                                        Kind           Mode   Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 ==========================================  =============  =====  =============  ============  =============  ============
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   683.3          407.8         928.6          220.0
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    676.3          407.8         921.6          220.0
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   572.0          494.7         872.1          264.8
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    565.0          494.7         865.1          264.8
 ``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   shift  no register    no register   no register    no register
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   324.9          508.0         631.1          275.7
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    317.9          508.0         624.1          275.7
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   320.5          513.8         628.5          276.5
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    313.5          513.8         621.5          276.5
 ``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   shift  no register    no register   no register    no register
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   639.1          238.5         762.6          136.4
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    866.6          238.5         990.1          136.4
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9369.1         238.5         9492.6         136.4
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   677.6          207.7         795.9          118.2
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    905.1          207.7         1023.4         118.2
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9407.6         207.7         9525.9         118.2
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   681.5          204.1         800.3          115.0
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    909.0          204.1         1027.8         115.0
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9411.5         204.1         9530.3         115.0
-``u_map_gate.u_cell``                       map gate       uhbr   664.4          206.4         783.0          112.4
-``u_map_gate.u_cell``                       map gate       hbr    891.9          206.4         1010.5         112.4
-``u_map_gate.u_cell``                       map gate       shift  9394.4         206.4         9513.0         112.4
-``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   648.2          225.6         772.2          125.9
-``lane1_u_map_gate.u_cell``                 map gate copy  hbr    875.7          225.6         999.7          125.9
-``lane1_u_map_gate.u_cell``                 map gate copy  shift  9378.1         225.6         9502.2         125.9
-``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   656.1          218.6         779.7          120.8
-``lane2_u_map_gate.u_cell``                 map gate copy  hbr    883.6          218.6         1007.2         120.8
-``lane2_u_map_gate.u_cell``                 map gate copy  shift  9386.1         218.6         9509.8         120.8
-``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   664.7          211.0         789.1          113.7
-``lane3_u_map_gate.u_cell``                 map gate copy  hbr    892.2          211.0         1016.6         113.7
-``lane3_u_map_gate.u_cell``                 map gate copy  shift  9394.7         211.0         9519.1         113.7
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   661.5          217.6         782.3          124.8
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    889.0          217.6         1009.8         124.8
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9391.5         217.6         9512.3         124.8
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   656.3          220.8         778.3          128.0
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    883.8          220.8         1005.8         128.0
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9386.3         220.8         9508.3         128.0
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   661.5          216.1         784.5          123.7
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    889.0          216.1         1012.0         123.7
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9391.5         216.1         9514.5         123.7
+``u_map_gate.u_cell``                       map gate       uhbr   625.5          239.2         758.3          132.7
+``u_map_gate.u_cell``                       map gate       hbr    853.0          239.2         985.8          132.7
+``u_map_gate.u_cell``                       map gate       shift  9355.5         239.2         9488.3         132.7
+``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   627.3          237.9         760.4          131.5
+``lane1_u_map_gate.u_cell``                 map gate copy  hbr    854.8          237.9         987.9          131.5
+``lane1_u_map_gate.u_cell``                 map gate copy  shift  9357.3         237.9         9490.4         131.5
+``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   622.3          246.2         759.0          136.6
+``lane2_u_map_gate.u_cell``                 map gate copy  hbr    849.8          246.2         986.5          136.6
+``lane2_u_map_gate.u_cell``                 map gate copy  shift  9352.3         246.2         9489.0         136.6
+``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   630.1          239.6         767.0          130.5
+``lane3_u_map_gate.u_cell``                 map gate copy  hbr    857.6          239.6         994.5          130.5
+``lane3_u_map_gate.u_cell``                 map gate copy  shift  9360.1         239.6         9497.0         130.5
 ==========================================  =============  =====  =============  ============  =============  ============
 
 A cell marked no register belongs to a gate whose output reaches no clocked pin in that mode, because the case analysis stops it at ``u_clocks.u_link_mux.u_cell/A1``.

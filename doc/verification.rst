@@ -727,8 +727,8 @@ Runs
 The first two runs below were made on the first full pass's ``base_eco``
 (6_final.odb and 6_final.spef), the next two on run 13's database, the
 check itself inside that run's ``make signoff`` and the fault run beside it,
-both against the views netlist, and the last inside run 21's ``make
-signoff``. Each runs with one core, three or four at a
+both against the views netlist, and the last two inside the ``make signoff``
+of runs 21 and 22. Each runs with one core, three or four at a
 time on one machine. Writing the SDF
 and netlist takes 30 to 35 s per corner and compiling 10 to 13 s. Loading the
 annotation takes about 20 minutes of each run, and the 26.3 us of the case
@@ -764,6 +764,10 @@ about 30 minutes more.
        after presetn release`` (script line 1, 380 ns); the check reports no
        delay through the rate mux, since the run ended before the first lock
      - 15 min
+   * - ``make check-rate-switch``, run 22
+     - CHECK PASS: BENCH PASS at SS and FF (rate mux delay 55.0 ps at SS,
+       32.0 ps at FF), locks at 2,050, 7,805 and 12,610 ns
+     - 33 min
 
 Two earlier attempts failed and led to the present check. In the first, every
 run stopped at 20 ns with ``apb_pready=x while presetn is asserted``. Icarus

@@ -225,6 +225,15 @@ included.
      - 0 in detailed routing; deck clean
      - cell area 8,010.6
      - this page, :doc:`signoff`
+   * - 22 (``base_eco``)
+     - sign-off passed; every own check passed
+     - +109.7 (hbr +146.2, shift +433.9)
+     - 0
+     - +12.4 (FF), every mode
+     - 0
+     - 0 in detailed routing; deck clean
+     - cell area 8,027.1
+     - this page, :doc:`signoff`
 
 Run 10 was the first to route clean: with every SRAM pin on an M4 track,
 detailed routing ended with no violation after five passes (8,109, 803, 345,
@@ -407,3 +416,86 @@ Two failed, and the whole run ended with exit status 2 after 95 minutes:
   share (7.08%) passed.
 
 Both stand in ``signoff/pending``.
+
+Both failures of run 21 were traced to their causes before run 22.
+
+- The unknowns of the rate-switch simulation came from two registers without
+  a reset whose load the synthesized gates cannot resolve from an unknown old
+  value. Beside the map engines' ``next_word``, the decoders' syndrome sums are
+  loaded with a codeword's first symbol at each frame start, but the gates of
+  that load in lane 2's second interleave kept an unknown sum (traced in the
+  simulation of a synthesized netlist without SDF, every flop started unknown:
+  the sums of syndromes 1 and 3 stayed unknown across each frame start from
+  868.5 ns, and the Chien search of that interleave never left X). Commit
+  420e351 clears both on the datapath reset. The same simulation of a netlist
+  synthesized from that commit passed the whole case (BENCH PASS at 26,076 ns,
+  every flop started unknown), where run 21's stopped at 380 ns. Neither value
+  reaches a port in the RTL, and the bench and mutant runs of that commit
+  passed as before (18 of 18 bench items, mutants 30 of 30 and 18 of 20).
+- Four status registers shared leaves that came about 17 ps after the other
+  output registers. A first ECO round (``uhbr:window``) now measures the port
+  registers at FF on the routed and extracted database and moves the clock pin
+  of each one more than 12.5 ps from the others' mean to a better leaf of its
+  own tree. On run 21's database it moved ``status_uhbr`` and
+  ``status_aligned[1]`` to ``[3]`` to a leaf 7 to 13 um away, and after the
+  route on the guides the clock report read a window of 14.4 ps at SS and
+  14.8 ps at FF (uhbr, SPEF extracted in the trial), against 21.8 and 28.9 ps.
+  A first trial, with a 10 ps aim and distance weighed at 10 um a picosecond,
+  moved the lane 0 input registers to leaves 40 to 68 um away and was dropped.
+
+Run 22 is ``make signoff`` on a clean checkout of commit 420e351, at 12 flow
+threads, with the routing trial above beside it for its first 55 minutes.
+Synthesis gave 51,421 cells in sign-off's count, placement timing read
++124.5 ps in uhbr, and ``base`` reached its GDS in 36 minutes (detailed
+routing at 15,328, 1,115, 583, 4 and 0 violations, no global route overflow).
+The window round found the port registers 28.1 ps wide at FF and moved six
+status registers (``status_lock``, ``status_uhbr`` and ``status_aligned[0]``
+to ``[3]``, from leaves at about 221 ps) to one leaf at 196.0 ps, 10 to 21 um
+away. The other rounds buffered 7 input ports, found nothing to repair in hbr
+setup, repaired hold in uhbr (226 buffers), hbr (5) and shift (134), and put
+8 balance buffers after the apb test mux (86.9 ps before the link tree at FF
+with none, 4.4 ps with eight). The route on their guides ended at 0
+violations (15,373, 1,203, 683, 15, 1, 1 and 0), and the closing rounds found
+nothing to repair (setup +109.68 ps uhbr and +146.23 ps hbr, hold +12.40 ps,
+no pin over its slew or capacitance limit). ``base_eco`` was complete 1 hour
+14 minutes in and the views 1 hour 20 minutes in.
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --record`` ended at
+SIGNOFF PASS (28 checks passed) and wrote the figures in
+``runs/signoff.csv``. Every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 21
+     - Run 22
+   * - four-state reset simulation
+     - 12 runs, none unknown
+     - 12 runs, none unknown
+   * - scan shift
+     - 8 chains of 1,125 flops, 3 lockup latches
+     - 8 chains of 1,125 flops, 3 lockup latches
+   * - rate switch with SDF
+     - fails at SS and FF at 380 ns
+     - BENCH PASS at SS and FF, three locks (rate mux delay 55.0 / 32.0 ps)
+   * - insertion at SS, uhbr / hbr
+     - 316.9 / 320.9 ps
+     - 325.2 / 329.2 ps
+   * - skew at SS / FF
+     - 46.5 / 48.8 ps
+     - 46.8 / 50.8 ps
+   * - port-register window at SS / FF
+     - 21.8 / 28.9 ps (missed at FF)
+     - 13.9 / 10.1 ps
+   * - SLVT share
+     - 7.08%
+     - 6.99%
+   * - gating table
+     - every margin positive
+     - every margin positive
+
+The own checks started once the views were written, and the rate-switch
+simulation, the longest of them, took 33 minutes. The whole run took 1 hour
+53 minutes and ended with exit status 0. The gating table of the clock checks
+document is that of run 22.

@@ -304,3 +304,31 @@ the alignment_loss case at commit 69e48d4 catches mutant 6 (mutant run of the
 sign-off configuration on that commit: 30 of 30 with one proved equivalent,
 18 of 20). The deck ran on 48 of the 238 windows. The own checks' results are
 in :doc:`runs`.
+
+Run 22, release 1.2
+-------------------
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --record -j 8`` on
+run 22's database, from ``make signoff`` on a clean checkout of commit
+420e351::
+
+   PASS  lock, placement, size, structure, grid, design, lvs,
+         crossings, parasitics, electrical, corners, coverage, bench, macros,
+         power, routing, equiv, ir, constrained, clocks, exceptions, sdc, drc,
+         gatesim, rtl, mutants, goals
+   PASS  slack        72 of 72 items passed, 218 s
+   N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels,
+         faults, record (15 figures written, not compared)
+   figures: bench_checked_mbps=80000 bench_checked_mbps_hbr=32401 synth_cells=51421
+            die_area_um2=22754 core_area_um2=21464 cell_area_um2=8027
+            wire_length_um=2.8799e+05 power_mw=93.977 period_ns=1
+            setup_slack_ns=0.10968 hold_slack_ns=0.012403 timed_endpoints=65588
+   SIGNOFF PASS cerredo_dprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack by mode at SS: setup +109.7 ps (uhbr), +146.2 ps (hbr) and +433.9
+ps (shift); hold +12.4 ps at FF in every mode, on ``u_counters.count[541]``
+to ``u_counters.held[541]``. IR drop VDD 2.09% and VSS 1.80%. The mutant run
+caught 30 of 30 (one more proved equivalent) and 18 of 20, with survivors 94
+and 98. Equivalence rests on random simulation for 8 of 28,542 compare points
+(the Chien search's ``root_value[3]`` of several decoders). The deck ran on 48
+of the 238 windows. The own checks' results are in :doc:`runs`.

@@ -12,57 +12,56 @@ is hardened flat on ASAP7 as `cerredo_dprx`, with three modes on one layout
 
 ![block layout](runs/layout.png)
 
-**Status: release 1.2 is not signed off.** Release 1.2 is the block built
-from the sources as they stand: the miscorrection trigger source (TRIGGER_MASK
-bit 2) is part of the RTL, and four RTL repairs are in (see Release 1.2). Run
-21, one `make signoff` on a clean checkout of commit d24fe84, built the layout
-from an empty build folder, ran the ECO rounds, the route on their guides and
-the closing rounds, and wrote the views. `signoff run signoff/cerredo_dprx.toml
--D run=base_eco --record` ended at SIGNOFF PASS (28 checks passed, 6 not
-applicable) in all three modes, and the reset, scan and gating checks passed,
-but two of the project's own checks failed: the rate-switch simulation of the
-final netlist, which stops at 380 ns with the APB response unknown, and the
-port-register window at FF, 28.9 ps against 25 ps. Both stand in
-[signoff/pending](signoff/pending) with their causes as far as they are known.
-The runs are recorded in [runs/](runs/runs.rst), the closure work of each class
-in [runs/closure.rst](runs/closure.rst) and the sign-off excerpts in
+**Status: release 1.2 is signed off.** Release 1.2 is the block built from
+the sources as they stand: the miscorrection trigger source (TRIGGER_MASK bit
+2) is part of the RTL, and four RTL repairs are in (see Release 1.2). Run 22,
+one `make signoff` on a clean checkout of commit 420e351, built the layout from
+an empty build folder, ran the ECO rounds, the route on their guides and the
+closing rounds, and wrote the views. `signoff run signoff/cerredo_dprx.toml -D
+run=base_eco --record` ended at SIGNOFF PASS (28 checks passed, 6 not
+applicable) in all three modes, and every own check of the project passed on
+the same database: the four-state reset simulation, the scan shift, the
+rate-switch simulation of the final netlist with SDF at SS and FF, and the
+clock checks. The runs are recorded in
+[runs/](runs/runs.rst), the closure work of each class in
+[runs/closure.rst](runs/closure.rst) and the sign-off excerpts in
 [runs/signoff.rst](runs/signoff.rst). The picture shows the routed block of run
-21, drawn by `make picture`.
+22, drawn by `make picture`.
 
-**RTL freeze.** The RTL last changed at commit 4a7cb49, merged as d24fe84,
-with the repairs of release 1.2. An RTL change needs a reason from a report, a
-review or a failing test.
+**RTL freeze.** The RTL last changed at commit 420e351, with the resets that
+the four-state netlist simulation needs. An RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-| Target | Limit | Release 1.2 (run 21) | Source |
+| Target | Limit | Release 1.2 (run 22) | Source |
 |---|---|---|---|
 | Checked throughput, UHBR workload | 80,000 bits/us | 80,000 | sign-off bench |
 | Checked throughput, HBR workload | 32,400 bits/us | 32,401 | sign-off bench |
 | Bench runs on the RTL | all pass | 12 of 12 (18 of 18 bench items) | sign-off bench |
 | Line and branch coverage | 90% | 99.37% lines, 98.90% branches | sign-off |
-| Mutants caught | 85% of all, 70% of control | 29 of 30 and 18 of 20 in run 21; 30 of 30 (one more proved equivalent) and 18 of 20 at commit 69e48d4, whose alignment_loss case catches mutant 6 | sign-off |
-| Cells | about 50,000 | 51,231 at synthesis | sign-off |
+| Mutants caught | 85% of all, 70% of control | 30 of 30 (one more proved equivalent) and 18 of 20 | sign-off |
+| Cells | about 50,000 | 51,421 at synthesis | sign-off |
 | Trigger latency | 8 link cycles | 5 for every source (bench assertion at the largest skew) | bench run `skew` |
-| Setup slack at SS, uhbr / hbr / shift | 0 ps | +120.8 / +150.0 / +437.3 ps | sign-off |
-| Hold slack, worst of SS, TT and FF, every mode | 0 ps | +9.2 ps (FF) | sign-off |
-| Clock insertion at SS, uhbr / hbr | 350 ps | 316.9 / 320.9 ps | `make timing-checks` |
-| Clock skew at SS / FF | 80 ps | 46.5 / 48.8 ps | `make timing-checks` |
-| Port-register window at SS / FF | 25 ps | 21.8 / **28.9 ps (missed at FF)** | `make timing-checks` |
-| SLVT share of cells | 35% | 7.08% | `make timing-checks` |
+| Setup slack at SS, uhbr / hbr / shift | 0 ps | +109.7 / +146.2 / +433.9 ps | sign-off |
+| Hold slack, worst of SS, TT and FF, every mode | 0 ps | +12.4 ps (FF) | sign-off |
+| Clock insertion at SS, uhbr / hbr | 350 ps | 325.2 / 329.2 ps | `make timing-checks` |
+| Clock skew at SS / FF | 80 ps | 46.8 / 50.8 ps | `make timing-checks` |
+| Port-register window at SS / FF | 25 ps | 13.9 / 10.1 ps | `make timing-checks` |
+| SLVT share of cells | 35% | 6.99% | `make timing-checks` |
 | Die | 1.2 times as tall as wide, at most 22,760 um2 | 137.70 x 165.24 um, 22,753.5 um2 | sign-off goals |
-| Static IR drop, VDD / VSS | 3% | 2.26% / 1.80% | sign-off |
-| Power at 1.0 GHz, workload | none set | 93.91 mW | sign-off |
+| Static IR drop, VDD / VSS | 3% | 2.09% / 1.80% | sign-off |
+| Power at 1.0 GHz, workload | none set | 93.98 mW | sign-off |
 | Global route overflow | 0 | 0 (`base`) | flow |
 | DRC | clean | clean (48 of the die's 238 windows) | sign-off |
 | LVS | clean | clean | sign-off |
 | Antennas | clean | no rules in the kit (not applicable) | sign-off |
 | Scan shift, 8 chains on the final database | exact | 9,000 flops in 8 chains of 1,125 and 3 lockup latches shift exactly | `make check-scan` |
 | Four-state reset simulation of the final netlist | no unknown output | 12 runs, none unknown | `make check-reset` |
-| Rate switch on the final netlist | passes | **fails** at SS and FF: stops at 380 ns with apb_pready and apb_pslverr unknown | `make check-rate-switch` |
-| Liberty models against the database | within 5 ps | setup and hold 0.0 ps, clock-to-output at most 3.3 ps early | views read-back |
+| Rate switch on the final netlist | passes | BENCH PASS at SS and FF, three locks at the expected rates, every counter and map word as the reference model gives |  `make check-rate-switch` |
+| Liberty models against the database | within 5 ps | setup and hold 0.0 ps, clock-to-output at most 3.4 ps early | views read-back |
 
-The figures come from run 21 with extracted parasitics where the layout is
+The figures come from run 22 with extracted parasitics where the layout is
 timed, unless another source is named.
 
 ## Release 1.2
@@ -80,17 +79,26 @@ bench case for each that fails on the RTL of 1.1 and passes now.
 
 The sign-off allows twelve bench runs, so eight earlier cases are played in
 pairs and the new cases join existing runs (for example `+test=false_lock,false_lock_lanes,false_lock_near`).
-The case alignment_loss was added for mutant 6 after run 21 and is part of
-the `lanes` run.
+The case alignment_loss is part of the `lanes` run and catches mutant 6.
+
+Two further RTL changes alter no value at a port. The decoders' syndrome sums
+and the map engines' `next_word` are cleared by the datapath reset, because
+the synthesized gates that load them keep an unknown old value in four-state
+simulation, which stopped the rate-switch simulation of the netlist (see the
+verification plan, Rate switch on the routed netlist). The flow's first ECO
+round (`uhbr:window`) moves the clock pins of port registers that lie more
+than 12.5 ps from the others' mean at FF to a better leaf of their own tree,
+since the tree builder does not aim at the port-register window.
 
 These limits of the evidence stand:
 
-- The two own checks above failed on run 21, so the release is not signed off.
-  The rate-switch failure is an unknown value in the gate-level simulation.
-  Its first source, the map engines' unreset `next_word`, is an artifact of
-  the four-state cell models (every binary start gives the RTL's value), but
-  a trial with every flop started at a random value still stopped on other
-  unknowns, which were not traced to their end (see the run record).
+- The rate-switch simulation starts every flop unknown and passes because
+  the resets above clear the two registers whose loads the gates cannot
+  resolve. That no other register without a reset keeps an unknown is shown
+  by this case and the reset runs only, not proved.
+- Equivalence of the netlist rests on 20,000 random cycles for 8 of its
+  28,542 compare points (the Chien search's `root_value[3]` in several
+  decoders), not on a proof.
 - The deck checks 48 of the die's 238 windows in a run, and the windows that
   no draw reached are unchecked.
 - ASAP7 has no LVS deck, so LVS traces the metal and vias to the cells' pins
@@ -113,7 +121,7 @@ These limits of the evidence stand:
   its alignment even on the transmitter's timing, and a lane that drops after
   four misaligned frames has a fifth frame compared first.
 - The review findings G2 (nine buffers after the apb test mux, built by the
-  shift balance round; eight in run 21) and G3 (no spare cells) stay open; this
+  shift balance round; eight in run 22) and G3 (no spare cells) stay open; this
   release changes the RTL only where its repairs need it.
 
 ## Earlier releases
@@ -141,7 +149,7 @@ OpenROAD and Python 3. The test command is `make ci`.
 | `make ci` | elaboration, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make signoff` | every result from a clean checkout: the layout and its ECO rounds (`make eco`), the views, and then side by side the sign-off run with `--record` and the own checks, each with its log in `build/signoff-steps/` |
 | `make layout` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS (run `base`, or `FLOW_RUN=name`) |
-| `make eco` | `make layout`, then the ECO rounds on the routed database: port buffers, hbr setup and hold in each mode, each placing its changes with incremental global routes; a detailed route of the whole block on those guides, with every wire taken off first; closing rounds that time the routed database in each mode and repair only a real miss (a negative slack, or a pin over its slew or capacitance limit), each repair followed by another whole detailed route; then the final report and GDS. The result, run `base_eco`, is what is signed off and handed over |
+| `make eco` | `make layout`, then the ECO rounds on the routed database: the port-register window, port buffers, hbr setup, hold in each mode and the shift balance of the apb tree, each placing its changes with incremental global routes; a detailed route of the whole block on those guides, with every wire taken off first; closing rounds that time the routed database in each mode and repair only a real miss (a negative slack, or a pin over its slew or capacitance limit), each repair followed by another whole detailed route; then the final report and GDS. The result, run `base_eco`, is what is signed off and handed over |
 | `make eco-rounds` | the ECO rounds alone, on the routed database as it stands |
 | `make phy-launch` | one phy_rx_data path per functional mode at SS and FF, both clocks expanded from the port |
 | `make views` | GDS, LEF abstract, netlists, SPEF per corner, SDC per mode and a Liberty model per mode and corner in `build/views/`, from the ECO database, each read back, and each model timed against the database on a few port paths |
