@@ -22,7 +22,10 @@ run=base_eco --record` ended at SIGNOFF PASS (28 checks passed, 6 not
 applicable) in all three modes, and every own check of the project passed on
 the same database: the four-state reset simulation, the scan shift, the
 rate-switch simulation of the final netlist with SDF at SS and FF, and the
-clock checks. The runs are recorded in
+clock checks. The release run, `signoff run signoff/cerredo_dprx.toml -D
+run=base_eco --release` on run 22's database at commit b785ac0, whose
+`runs/signoff.csv` holds the figures that run 22 wrote, ended at SIGNOFF PASS
+(29 checks passed, the record among them). The runs are recorded in
 [runs/](runs/runs.rst), the closure work of each class in
 [runs/closure.rst](runs/closure.rst) and the sign-off excerpts in
 [runs/signoff.rst](runs/signoff.rst). The picture shows the routed block of run
