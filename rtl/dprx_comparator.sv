@@ -331,37 +331,6 @@ module dprx_comparator
 
   assign in_sync = checked_word;
 
-  // misaligned frames of each lane
-  // a lane locked on a copy of the pattern that the payload holds at a fixed frame position never
-  // misses it, so the fourth frame in a row with 32 or more bad words of that lane sends that lane
-  // alone searching again
-  logic [3:0]      lane_bad;
-  logic [3:0]      lane_last_bad;
-  logic [3:0][5:0] lane_bad_words;
-  logic [3:0][1:0] lane_misaligned_frames;
-  logic [3:0]      lane_misaligned;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : gen_misaligned
-    assign lane_last_bad[lane] = lane_bad[lane] && checked_word;
-    assign lane_misaligned[lane] = lane_bad_words[lane][5] || (lane_bad_words[lane] == 6'd31 && lane_last_bad[lane]);
-
-    always_ff @(posedge clk) begin
-      if (rst || !locked) begin
-        lane_bad_words[lane] <= 6'd0;
-        lane_misaligned_frames[lane] <= 2'd0;
-        realign[lane] <= 1'b0;
-      end else begin
-        realign[lane] <= start && lane_misaligned[lane] && lane_misaligned_frames[lane] == 2'd3;
-        if (start) begin
-          lane_bad_words[lane] <= 6'd0;
-          lane_misaligned_frames[lane] <= lane_misaligned[lane] ? lane_misaligned_frames[lane] + 2'd1 : 2'd0;
-        end else if (lane_last_bad[lane] && !lane_bad_words[lane][5]) begin
-          lane_bad_words[lane] <= lane_bad_words[lane] + 6'd1;
-        end
-      end
-    end
-  end
-
   // wrong bit counts
   logic [3:0][4:0] lane_ones;
   logic [5:0]      low_pair;
@@ -379,6 +348,8 @@ module dprx_comparator
   always_ff @(posedge clk) begin
     bad <= word_ones > {1'b0, bad_limit};
   end
+
+  logic [3:0] lane_bad;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_bad
     always_ff @(posedge clk) begin
@@ -451,6 +422,47 @@ module dprx_comparator
       .miscorrected  (miscorrected[m]),
       .uncorrectable (uncorrectable[m])
     );
+  end
+
+  // misaligned frames of each lane
+  // the alignment word recurs at every copy that the payload holds at a fixed frame position, so a
+  // lane keeps a frame timing only while its frames compare, keep sync and carry codewords that
+  // decode. The fourth misaligned frame in a row sends that lane alone searching again
+  logic [3:0]      lane_last_bad;
+  logic [3:0][5:0] lane_bad_words;
+  logic [3:0][1:0] lane_misaligned_frames;
+  logic [3:0]      lane_misaligned;
+  logic [3:0]      lane_verdicts_failed;
+  logic [3:0]      lane_frame_failed;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_misaligned
+    assign lane_last_bad[lane] = lane_bad[lane] && checked_word;
+    assign lane_misaligned[lane] = lane_bad_words[lane][5] || (lane_bad_words[lane] == 6'd31 && lane_last_bad[lane]) ||
+                                   out_of_sync || lane_frame_failed[lane];
+
+    // verdicts of word 0, held for the judgement at the next frame start
+    always_ff @(posedge clk) begin
+      lane_verdicts_failed[lane] <= (miscorrected[2 * lane] || uncorrectable[2 * lane]) &&
+                                    (miscorrected[2 * lane + 1] || uncorrectable[2 * lane + 1]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || !locked) begin
+        lane_bad_words[lane] <= 6'd0;
+        lane_misaligned_frames[lane] <= 2'd0;
+        lane_frame_failed[lane] <= 1'b0;
+        realign[lane] <= 1'b0;
+      end else begin
+        realign[lane] <= start && lane_misaligned[lane] && lane_misaligned_frames[lane] == 2'd3;
+        if (start) begin
+          lane_bad_words[lane] <= 6'd0;
+          lane_misaligned_frames[lane] <= lane_misaligned[lane] ? lane_misaligned_frames[lane] + 2'd1 : 2'd0;
+          lane_frame_failed[lane] <= lane_verdicts_failed[lane];
+        end else if (lane_last_bad[lane] && !lane_bad_words[lane][5]) begin
+          lane_bad_words[lane] <= lane_bad_words[lane] + 6'd1;
+        end
+      end
+    end
   end
 
   // a link reset clears RUN and frees the counters before this stage is flushed, so clear it then but not in a rate switch
