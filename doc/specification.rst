@@ -215,12 +215,11 @@ at the same offset twice, one frame period apart. From then on the lane marks
 the first word of each frame. It loses alignment after four frames in a row
 without the pattern at the expected word, and then searches again. A payload
 that holds the pattern at a fixed frame position gives a second position that
-recurs in every frame and is never missed. The pattern alone therefore does
-not confirm a frame timing. Once locked, a lane keeps its alignment only while
-its frames compare, keep sync and carry codewords that decode. A lane aligned
-on a false position leaves it after four misaligned frames of its own (see
-Lock and sync), and lanes aligned on positions that cannot be deskewed leave
-them through the search timeout (see Deskew).
+recurs in every frame and is never missed, so the pattern alone does not
+confirm a frame timing. Each lane must confirm its timing with a decoded
+codeword early in every lock, and leaves a position that compares badly after
+four misaligned frames (see Lock and sync). Lanes aligned on positions that
+cannot be deskewed leave them through the search timeout (see Deskew).
 
 Deskew
 ------
@@ -277,31 +276,41 @@ A run whose sixteenth bad word is the last word of a frame loses no word to
 sync, and the frame keeps its verdicts.
 
 A word is bad for a lane when more than half of that lane's compared bits are
-wrong (more than 10 at UHBR, more than 5 at HBR). A locked frame is a
-misaligned frame of an active lane when any of these holds:
+wrong (more than 10 at UHBR, more than 5 at HBR). A locked frame in which at
+least 32 compared words are bad for an active lane is a misaligned frame of
+that lane. Each lane's count runs from word 0 to the last word of each frame
+and restarts with every new lock. At the start of the frame that follows the
+fourth misaligned frame of a lane in a row, that lane is told to drop its
+alignment. It does so at its next expected pattern word, which is in the frame
+after, and then searches again from the word after that one. That frame is
+still compared, and the lock then ends as on a lost alignment. Lanes whose
+frames are not misaligned keep their alignment.
 
-- at least 32 of its compared words are bad for that lane,
-- it loses sync (for every active lane),
-- both codewords of that lane whose verdicts are taken in its word 0 fail,
-  that is, each is miscorrected or uncorrectable.
+A lane also confirms its frame timing in every lock. Frames are numbered from
+0, the first compared frame of the lock, and the verdicts of frame c are taken
+in word 0 of frame c+3. A codeword decodes when its verdict is corrected, or
+when neither the decoder nor the record finds an error. An active lane
+confirms its timing with the first verdict in which one of its two codewords
+decodes. A lane that has not confirmed its timing with the verdicts taken in
+word 0 of frames 3 to 6 is told to drop its alignment at the start of frame 6,
+and drops it as a lane with four misaligned frames does. Once confirmed, a
+lane keeps its timing for the rest of the lock whatever its verdicts, so
+errors that begin after the first frames of a lock are counted without a
+break.
 
-The transmitter's codewords decode at its own frame timing. At a shifted
-timing each interleave reads a stretch of two transmitted frames in place of
-one codeword, so its codewords fail almost always, even where a table that
-repeats within the frame makes the words compare mostly right. The verdicts
-of a frame's codewords are taken three frames later, so the first three
-frames of a lock can be misaligned only through their bad words or a loss of
-sync.
-
-Each lane's bad-word count runs from word 0 to the last word of each frame,
-and the count of misaligned frames restarts with every new lock. At the start
-of the frame that follows the fourth misaligned frame of a lane in a row, that
-lane is told to drop its alignment. It does so at its next expected pattern
-word, which is in the frame after, and then searches again from the word after
-that one. That frame is still compared, and the lock then ends as on a lost
-alignment. Lanes whose frames are not misaligned keep their alignment. A link
-whose codewords on a lane all fail, or that loses sync, in four frames in a
-row therefore starts a new search even on the transmitter's timing.
+The transmitter's codewords decode at its own timing. At another timing each
+interleave takes its symbols from two transmitted frames, and a codeword
+decodes only when at most two of its symbols differ from the expected stream.
+A table that repeats within the frame can compare mostly right at such a
+timing, but the alignment, frame control and parity symbols of the
+transmitted frame then fall among the payload, so the codewords fail there and
+the lane leaves it. A stream that is the same at two timings (a table that makes
+the whole frame, parity included, repeat within the frame) cannot be told
+apart from the transmitter's own, and the block can stay on either. A link
+whose codewords on a lane all fail from the start of a lock (a transmitter
+with wrong parity, or more than two symbol errors in every codeword) never
+confirms its timing, so the block locks for about seven frames at a time and
+searches again in between.
 
 Comparison and counts
 ---------------------

@@ -424,40 +424,73 @@ module dprx_comparator
     );
   end
 
+  // frame timing confirmation
+  // the alignment word recurs at every copy that the payload holds at a fixed frame position, and a
+  // table that repeats within the frame compares mostly right there. The transmitter's codewords decode
+  // only at its own timing, so a lane none of whose codewords decodes in the verdicts of frames 3 to 6
+  // of a lock is sent searching again at the start of frame 6
+  logic [7:0] verdict_seen;
+  logic [7:0] decoded;
+  logic [3:0] lane_decoded;
+  logic [3:0] confirmed;
+  logic [3:0] unconfirmed;
+  logic [2:0] lock_frames;
+
+  for (genvar m = 0; m < 8; m++) begin : gen_decoded
+    always_ff @(posedge clk) begin
+      verdict_seen[m] <= result_taken[m];
+    end
+
+    assign decoded[m] = verdict_seen[m] && !miscorrected[m] && !uncorrectable[m];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !locked) begin
+      lock_frames <= 3'd0;
+    end else if (start && lock_frames != 3'd7) begin
+      lock_frames <= lock_frames + 3'd1;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_confirmed
+    always_ff @(posedge clk) begin
+      lane_decoded[lane] <= decoded[2 * lane] || decoded[2 * lane + 1];
+    end
+
+    assign unconfirmed[lane] = active[lane] && lock_frames == 3'd6 && !confirmed[lane] && !lane_decoded[lane];
+
+    always_ff @(posedge clk) begin
+      if (rst || !locked) begin
+        confirmed[lane] <= 1'b0;
+      end else if (lane_decoded[lane]) begin
+        confirmed[lane] <= 1'b1;
+      end
+    end
+  end
+
   // misaligned frames of each lane
-  // the alignment word recurs at every copy that the payload holds at a fixed frame position, so a
-  // lane keeps a frame timing only while its frames compare, keep sync and carry codewords that
-  // decode. The fourth misaligned frame in a row sends that lane alone searching again
+  // a lane locked on a copy of the pattern that the payload holds at a fixed frame position never
+  // misses it, so the fourth frame in a row with 32 or more bad words of that lane sends that lane
+  // alone searching again
   logic [3:0]      lane_last_bad;
   logic [3:0][5:0] lane_bad_words;
   logic [3:0][1:0] lane_misaligned_frames;
   logic [3:0]      lane_misaligned;
-  logic [3:0]      lane_verdicts_failed;
-  logic [3:0]      lane_frame_failed;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_misaligned
     assign lane_last_bad[lane] = lane_bad[lane] && checked_word;
-    assign lane_misaligned[lane] = lane_bad_words[lane][5] || (lane_bad_words[lane] == 6'd31 && lane_last_bad[lane]) ||
-                                   out_of_sync || lane_frame_failed[lane];
-
-    // verdicts of word 0, held for the judgement at the next frame start
-    always_ff @(posedge clk) begin
-      lane_verdicts_failed[lane] <= (miscorrected[2 * lane] || uncorrectable[2 * lane]) &&
-                                    (miscorrected[2 * lane + 1] || uncorrectable[2 * lane + 1]);
-    end
+    assign lane_misaligned[lane] = lane_bad_words[lane][5] || (lane_bad_words[lane] == 6'd31 && lane_last_bad[lane]);
 
     always_ff @(posedge clk) begin
       if (rst || !locked) begin
         lane_bad_words[lane] <= 6'd0;
         lane_misaligned_frames[lane] <= 2'd0;
-        lane_frame_failed[lane] <= 1'b0;
         realign[lane] <= 1'b0;
       end else begin
-        realign[lane] <= start && lane_misaligned[lane] && lane_misaligned_frames[lane] == 2'd3;
+        realign[lane] <= start && ((lane_misaligned[lane] && lane_misaligned_frames[lane] == 2'd3) || unconfirmed[lane]);
         if (start) begin
           lane_bad_words[lane] <= 6'd0;
           lane_misaligned_frames[lane] <= lane_misaligned[lane] ? lane_misaligned_frames[lane] + 2'd1 : 2'd0;
-          lane_frame_failed[lane] <= lane_verdicts_failed[lane];
         end else if (lane_last_bad[lane] && !lane_bad_words[lane][5]) begin
           lane_bad_words[lane] <= lane_bad_words[lane] + 6'd1;
         end
