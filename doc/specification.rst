@@ -216,8 +216,8 @@ the first word of each frame. It loses alignment after four frames in a row
 without the pattern at the expected word, and then searches again. A payload
 that holds the pattern at a fixed frame position gives a second position that
 recurs in every frame and is never missed, so the pattern alone does not
-confirm a frame timing. Each lane must confirm its timing with a decoded
-codeword early in every lock, and leaves a position that compares badly after
+confirm a frame timing. Each lane must confirm its timing with decoded
+codewords early in every lock, and leaves a position that compares badly after
 four misaligned frames (see Lock and sync). Lanes aligned on positions that
 cannot be deskewed leave them through the search timeout (see Deskew).
 
@@ -283,34 +283,48 @@ and restarts with every new lock. At the start of the frame that follows the
 fourth misaligned frame of a lane in a row, that lane is told to drop its
 alignment. It does so at its next expected pattern word, which is in the frame
 after, and then searches again from the word after that one. That frame is
-still compared, and the lock then ends as on a lost alignment. Lanes whose
-frames are not misaligned keep their alignment.
+still compared, and the lock then ends as on a lost alignment.
 
 A lane also confirms its frame timing in every lock. Frames are numbered from
 0, the first compared frame of the lock, and the verdicts of frame c are taken
 in word 0 of frame c+3. A codeword decodes when its verdict is corrected, or
 when neither the decoder nor the record finds an error. An active lane
-confirms its timing with the first verdict in which one of its two codewords
-decodes. A lane that has not confirmed its timing with the verdicts taken in
+confirms its timing with the first verdict in which both of its codewords
+decode. A lane that has not confirmed its timing with the verdicts taken in
 word 0 of frames 3 to 6 is told to drop its alignment at the start of frame 6,
 and drops it as a lane with four misaligned frames does. Once confirmed, a
 lane keeps its timing for the rest of the lock whatever its verdicts, so
 errors that begin after the first frames of a lock are counted without a
-break.
+break. A lane that confirms its timing and never has four misaligned frames in
+a row keeps its alignment.
 
 The transmitter's codewords decode at its own timing. At another timing each
-interleave takes its symbols from two transmitted frames, and a codeword
+interleave takes its symbols from two transmitted frames, and its codeword
 decodes only when at most two of its symbols differ from the expected stream.
 A table that repeats within the frame can compare mostly right at such a
 timing, but the alignment, frame control and parity symbols of the
-transmitted frame then fall among the payload, so the codewords fail there and
-the lane leaves it. A stream that is the same at two timings (a table that makes
-the whole frame, parity included, repeat within the frame) cannot be told
-apart from the transmitter's own, and the block can stay on either. A link
-whose codewords on a lane all fail from the start of a lock (a transmitter
-with wrong parity, or more than two symbol errors in every codeword) never
-confirms its timing, so the block locks for about seven frames at a time and
-searches again in between.
+transmitted frame then fall among the payload, so the codewords fail and the
+lane leaves the timing. Each false position costs about ten frames (two
+patterns found, the lock and frames 0 to 6), and the lane visits the positions
+in turn. A table that carries the pattern at every UHBR block start therefore
+takes up to about 300 frames to reach the transmitter's timing. The counts
+keep what the false locks compared, so they are cleared once the lock is seen
+to stay.
+
+Two kinds of link are not held on the transmitter's timing:
+
+- A stream that differs from itself shifted by a whole number of words in at
+  most two symbols of each codeword (a table that makes the frame, parity
+  included, repeat within it, or nearly so) has a second timing at which both
+  codewords decode. The block can stay on that timing, where it counts the
+  differences as errors and maps each position at the shifted place.
+- A link whose codewords on a lane do not both decode in any of frames 0 to 3
+  of a lock never confirms its timing, so the block locks for about seven
+  frames at a time and searches again in between. A transmitter that sends
+  wrong parity, more than two symbol errors in a codeword of every frame, a
+  pattern table that differs from the transmitter's, and a link that loses
+  sync in every frame (such frames get no verdict) all do this. Sync is judged
+  over all lanes, so the clean lanes of such a link drop with it.
 
 Comparison and counts
 ---------------------
@@ -510,7 +524,8 @@ within two words of word 0:
      - no, the count register is cleared with RUN
      - no
    * - lock lost through the deskew (a lane that loses its alignment after
-       four missed patterns or after four misaligned frames of its own)
+       four missed patterns, after four misaligned frames of its own, or
+       without a confirmed timing)
      - word 1 at UHBR and word 2 at HBR for the latest lane, and one word
        earlier for each word by which the lane leads the latest lane (where
        several lanes lose it, the earliest of them)

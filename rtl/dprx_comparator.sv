@@ -427,8 +427,8 @@ module dprx_comparator
   // frame timing confirmation
   // the alignment word recurs at every copy that the payload holds at a fixed frame position, and a
   // table that repeats within the frame compares mostly right there. The transmitter's codewords decode
-  // only at its own timing, so a lane none of whose codewords decodes in the verdicts of frames 3 to 6
-  // of a lock is sent searching again at the start of frame 6
+  // only at its own timing, so a lane that gets no verdict in which both of its codewords decode in
+  // frames 3 to 6 of a lock is sent searching again at the start of frame 6
   logic [7:0] verdict_seen;
   logic [7:0] decoded;
   logic [3:0] lane_decoded;
@@ -454,7 +454,7 @@ module dprx_comparator
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_confirmed
     always_ff @(posedge clk) begin
-      lane_decoded[lane] <= decoded[2 * lane] || decoded[2 * lane + 1];
+      lane_decoded[lane] <= decoded[2 * lane] && decoded[2 * lane + 1];
     end
 
     assign unconfirmed[lane] = active[lane] && lock_frames == 3'd6 && !confirmed[lane] && !lane_decoded[lane];
