@@ -5,6 +5,7 @@ LANES = 4
 BAD_RUN = 16
 MISALIGNED_WORDS = 32
 MISALIGNED_FRAMES = 4
+VERDICT_FRAMES = 3
 DESKEW_TIMEOUT_FRAMES = 4
 COUNT_LIMIT = (1 << 32) - 1
 CHECKED_LIMIT = (1 << 48) - 1
@@ -343,12 +344,17 @@ def pattern_positions(bits, length, rate):
 
 
 def search_alignment(lines, lane, rate, start_bit):
-    # the first pattern at or after start_bit that recurs one frame period later
-    bits = lane_bits(lines, lane, rate)
-    found = set(pattern_positions(bits, len(lines) * rate.bits, rate))
-    for position in sorted(found):
-        if position >= start_bit and position + rate.frame_bits in found:
-            return position
+    # the first pattern at or after start_bit that recurs one frame period later, looked for one
+    # frame at a time, because the bit string of a whole long stream is slow to build
+    first_line = start_bit // rate.bits
+    while first_line < len(lines):
+        window = lines[first_line:first_line + 2 * rate.frame_words + 2]
+        offset = first_line * rate.bits
+        found = set(pattern_positions(lane_bits(window, lane, rate), len(window) * rate.bits, rate))
+        for position in sorted(found):
+            if position < rate.frame_bits and position + offset >= start_bit and position + rate.frame_bits in found:
+                return position + offset
+        first_line += rate.frame_words
     return None
 
 
@@ -371,22 +377,27 @@ def deskewable(starts, rate):
     return max(arrival) - min(arrival) <= DESKEW_DEPTH
 
 
-def settle(config, lines, search_line, rounds=8):
+def settle(config, lines, search_line, rounds=32):
     # Alignment from a search that every active lane starts at search_line, and the searches that
     # follow it, until a lock keeps every lane. A lane takes the first pattern from its search on
     # that recurs a frame later. Lanes whose frame starts lie beyond the deskew depth are never
     # deskewed, so at the DESKEW_TIMEOUT_FRAMES-th frame start of lane 0 after the last lane aligns
-    # every lane searches again from the next word. A lock in which a lane completes MISALIGNED_FRAMES misaligned frames
-    # sends that lane searching from the word after its next pattern word, and the others keep
-    # theirs. Returns the steps, each ("split", starts), ("lock", starts, misaligned lanes) or
-    # ("kept", starts) for the final lock. The times of the searches that follow the first are
-    # those of the rule, not of the pipeline.
+    # every lane searches again from the next word. A lock in which a lane completes MISALIGNED_FRAMES
+    # misaligned frames sends that lane searching from the word after its next pattern word, and the
+    # others keep theirs. Returns the steps, each ("split", starts), ("lock", starts, misaligned
+    # lanes, reception, counters) or ("kept", starts) for the final lock, where the reception and
+    # the counters are those of the lock to its end, taken from the frame of the alignment on. The
+    # times of the searches that follow the first, and the frames that a lock compares, are those
+    # of the rule, not of the pipeline, which holds for a stream that repeats one frame.
     rate = config.rate
     width = rate.bits
     period = rate.frame_bits
     lanes = list(range(config.lanes))
     lines = list(lines)
-    while len(lines) < search_line + (rounds * (DESKEW_TIMEOUT_FRAMES + MISALIGNED_FRAMES + 4) + 4) * rate.frame_words:
+
+    # a lock is judged long enough for the verdicts of its first frames to fail four times in a row
+    judged = VERDICT_FRAMES + MISALIGNED_FRAMES + 2
+    while len(lines) < search_line + (rounds * (DESKEW_TIMEOUT_FRAMES + judged + 4) + 4) * rate.frame_words:
         lines.extend(lines[-rate.frame_words:])
     starts = {lane: search_alignment(lines, lane, rate, search_line * width) for lane in lanes}
     steps = []
@@ -400,14 +411,17 @@ def settle(config, lines, search_line, rounds=8):
             starts = {lane: search_alignment(lines, lane, rate, restart) for lane in lanes}
             continue
         placed = frame_starts(starts, rate)
-        check = Block().receive(config, lines, 0, (MISALIGNED_FRAMES + 2) * rate.frame_words, alignment=placed)
+        first = (starts[0] - placed[0]) // period * rate.frame_words
+        block = Block()
+        check = block.receive(config, lines[first:first + (judged + 4) * rate.frame_words], 0,
+                              judged * rate.frame_words, alignment=placed)
         leaving = sorted(check.misaligned_end)
         if not leaving:
             steps.append(("kept", dict(starts)))
             return steps
-        steps.append(("lock", dict(starts), leaving))
+        steps.append(("lock", dict(starts), leaving, check, block.counters))
         for lane in leaving:
-            after = starts[lane] + (MISALIGNED_FRAMES + 2) * period + width
+            after = starts[lane] + (check.misaligned_end[lane] + 2) * period + width
             starts[lane] = search_alignment(lines, lane, rate, after)
     raise RuntimeError("no lock that keeps every lane after %d rounds: %r" % (rounds, steps))
 
@@ -506,7 +520,9 @@ class Reception:
         self.wrong_symbols = set()
         self.uncompared_verdicts = 0
         self.bad_words = {}
+        self.misaligned = {}
         self.misaligned_end = {}
+        self.realign_word = None
 
 
 class Block:
@@ -538,9 +554,12 @@ class Block:
         # before word 0 of a frame the comparison may end and still count the verdict that the word
         # takes (2 for a datapath hold with RUN set, 0 when RUN is cleared, -1 for a lost deskew).
         # alignment gives each lane's first frame bit where the lanes did not align on their first
-        # pattern. bad_words holds each lane's count of its own bad words in every whole frame. A
-        # frame with MISALIGNED_WORDS of them or more is misaligned for that lane, and the frame that
-        # completes MISALIGNED_FRAMES of them in a row is kept in misaligned_end under the lane.
+        # pattern. bad_words holds each lane's count of its own bad words in every whole frame, and
+        # misaligned the lanes for which each whole frame is misaligned: MISALIGNED_WORDS bad words
+        # or more, a loss of sync, or both verdicts of the lane that its word 0 takes failed. The
+        # frame that completes MISALIGNED_FRAMES of them in a row is kept in misaligned_end under the
+        # lane. A lane told to realign while the lock lasts ends the compare at realign_word, its
+        # next pattern word, where the lock is lost as through the deskew.
         rate = config.rate
         width = rate.bits
         frame_words = rate.frame_words
@@ -565,8 +584,9 @@ class Block:
             assert found, "lane %d shows no alignment pattern" % lane
             result.lane_starts[lane] = found[0]
         starts = result.lane_starts
-        arrival = [(starts[lane] + width - 1) // width for lane in active]
-        assert max(arrival) - min(arrival) <= DESKEW_DEPTH, "skew beyond the deskew depth"
+        arrival = {lane: (starts[lane] + width - 1) // width for lane in active}
+        latest = max(arrival.values())
+        assert latest - min(arrival.values()) <= DESKEW_DEPTH, "skew beyond the deskew depth"
 
         # cut the words from a bit string, because a shift of the whole stream for every word is slow
         lane_words = {}
@@ -611,6 +631,8 @@ class Block:
         misaligned_run = {lane: 0 for lane in active}
 
         for f in range(first_word // frame_words, (end_word - 1) // frame_words + 1):
+            if f * frame_words >= end_word:
+                break
             stuff, frame = expected_frame(f)
             result.stuffing[f] = stuff
             for lane in active:
@@ -619,8 +641,9 @@ class Block:
 
             # verdicts of frame f - 3 come with its word 0
             miscorrections = 0
-            if (f - 3) * frame_words >= first_word:
-                miscorrections = self._verdicts(config, f - 3, records, pending, result)
+            failed = set()
+            if (f - VERDICT_FRAMES) * frame_words >= first_word:
+                miscorrections, failed = self._verdicts(config, f - VERDICT_FRAMES, records, pending, result)
 
             in_sync = True
             bad_run = 0
@@ -687,20 +710,33 @@ class Block:
                     result.trigger_lines.append(last_line(j))
 
                 # sync
+                # a run that ends in the last word loses no word, so the frame keeps sync and verdicts
                 bad = 2 * wrong_total > width * len(active)
                 bad_run = bad_run + 1 if bad else 0
-                if bad_run == BAD_RUN:
+                if bad_run == BAD_RUN and k + 1 < frame_words:
                     in_sync = False
                     result.out_of_sync[f] = k + 1
 
             whole = in_sync and (f + 1) * frame_words <= end_word
             if (f + 1) * frame_words <= end_word:
                 result.bad_words[f] = bad_words
+                result.misaligned[f] = [lane for lane in active
+                                        if bad_words[lane] >= MISALIGNED_WORDS or not in_sync or lane in failed]
                 for lane in active:
-                    misaligned = bad_words[lane] >= MISALIGNED_WORDS
-                    misaligned_run[lane] = misaligned_run[lane] + 1 if misaligned else 0
+                    misaligned_run[lane] = misaligned_run[lane] + 1 if lane in result.misaligned[f] else 0
                     if misaligned_run[lane] == MISALIGNED_FRAMES and lane not in result.misaligned_end:
                         result.misaligned_end[lane] = f
+
+                        # told at the next frame start if word 0 is compared, and the lane drops at its
+                        # pattern word in the frame after, word 1 (UHBR) or 2 (HBR) of the latest lane
+                        if end_word > (f + 1) * frame_words:
+                            last = 1 if rate.name == UHBR else 2
+                            drop = (f + 2) * frame_words + last - (latest - arrival[lane])
+                            if result.realign_word is None or drop < result.realign_word:
+                                result.realign_word = drop
+                            if drop < end_word:
+                                end_word = drop
+                                early = -1
             for lane in active:
                 for interleave in range(2):
                     records[(f, lane, interleave)].whole = whole
@@ -708,8 +744,9 @@ class Block:
         # the verdict is counted when word 0 leaves deskew in lock, two words before it is compared,
         # so an end shortly before word 0 still counts it, with no trigger
         after = (end_word - 1) // frame_words + 1
-        if (after - 3) * frame_words >= first_word and end_word >= after * frame_words - early:
-            result.uncompared_verdicts = self._verdicts(config, after - 3, records, {}, result)
+        if (after - VERDICT_FRAMES) * frame_words >= first_word and end_word >= after * frame_words - early:
+            result.uncompared_verdicts, _ = self._verdicts(config, after - VERDICT_FRAMES, records, {}, result)
+        result.end_word = end_word
 
         assert not requests, "map reads never served: %r" % requests
         return result
@@ -744,8 +781,11 @@ class Block:
                 requests.remove(request)
 
     def _verdicts(self, config, c, records, pending, result):
+        # returns the miscorrections and the lanes whose two verdicts both failed
         miscorrections = 0
+        failed = set()
         for lane in range(config.lanes):
+            failures = 0
             for interleave in range(2):
                 record = records.get((c, lane, interleave))
                 if record is None or not record.whole:
@@ -762,5 +802,8 @@ class Block:
                 if outcome:
                     self.counters.add(outcome, 1)
                 miscorrections += outcome == "miscorrected"
+                failures += outcome in ("miscorrected", "uncorrectable")
                 result.verdicts.append((c, lane, interleave, decoded.verdict, record.wrong, outcome))
-        return miscorrections
+            if failures == 2:
+                failed.add(lane)
+        return miscorrections, failed

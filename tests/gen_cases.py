@@ -425,6 +425,13 @@ class Run:
                     "%s: error in frame %d is not certainly compared with its verdict" % (self.name, frame)
         result = self.block.receive(self.config(), stream.lines, self.lock_word, end,
                                     self.map_clears, self.map_reads, self.clear_word, early)
+
+        # a lane told to realign ends the lock at its next pattern word, which the case must give
+        realign = result.realign_word
+        assert realign is None or (exact == realign and early == -1), \
+            "%s: lanes %r complete %d misaligned frames in frames %r, so the lock ends at word %d" \
+            % (self.name, sorted(result.misaligned_end), model.MISALIGNED_FRAMES,
+               sorted(set(result.misaligned_end.values())), realign)
         self.results.append((stream, self.config(), self.lock_word, end, result))
         assert all(line < 1 << 16 for line in result.trigger_lines)
         self.trigger_lines.extend((self.play << 16) | line for line in result.trigger_lines)
@@ -521,6 +528,16 @@ class Run:
         self.op(WAIT_UNLOCK, bound)
         self.shift(0, bound)
         self.end_lock(early=-1, exact=end)
+
+    def realigned_lock(self, end, frame):
+        # Lanes told to realign after four misaligned frames end the lock at word end, and the
+        # stream fixes the relock at frame. The lock must fall within the frame that follows end,
+        # and it is seen to fall within LOCK_SEEN words of the last line of word end.
+        frame_words = FRAME_WORDS[self.rate]
+        arrival = self.playing.arrival()
+        self.lost_lock(end, int((end // frame_words + 1) * frame_words + arrival + LOCK_SEEN - self.elapsed[0]))
+        self.elapsed = (end + arrival, end + arrival + LOCK_SEEN)
+        self.relock(frame)
 
     def aimed_stream(self, rate, end, hbr_shift=0):
         # At UHBR the pclk edge on which a timed write starts fixes its first word not compared, so
@@ -776,42 +793,63 @@ def codeword_errors(stream, rng, first_frame):
 
 
 def case_codewords(run, depth):
+    # Frames 10 to 13 fail on every lane and interleave, so frames 13 to 16 are misaligned on every
+    # lane through their verdicts. Every lane drops at word 0 of frame 18, word 1 is the first word
+    # not compared, and the lanes align again on frames 19 and 20, so frame 21 is the first deskewed
+    # frame and the block locks again at frame 22. The other errors follow the relock.
     rng = random.Random(103)
-    long_frames = range(18, 148)
+    drop = 18
+    relock = 22
+    later = relock + 2
+    long_frames = range(later + 4, later + 134)
     frames = long_frames[-1] + 5
     stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs31", True),
                         lanes_at((0, 0), (0, 0), (0, 0), (0, 0)),
-                        stuffed(frames, {10, 14}))
+                        stuffed(frames, {10, later}))
     codeword_errors(stream, rng, 8)
 
-    # fixed symbols in frame 14: alignment, frame control, block header, stuffing, parity
-    stream.flip(14, 0, 0, 0x001)
-    stream.flip(14, 0, 1, 0x200)
-    stream.flip(14, 1, 4, 0x3FF)
-    stream.flip(14, 1, 13, 0x03C)
-    stream.flip(14, 2, 32, 0x010)
-    stream.flip(14, 2, 35, 0x101)
-    stream.flip(14, 3, 2 * 194, 0x155)
-    stream.flip(14, 3, 2 * 197 + 1, 0x002)
+    # wrong bits on lane 0 in the last four words of frame 17 and in words 1 and 3 of frame 18 show
+    # the last compared word
+    for word in range(194, 198):
+        stream.flip(drop - 1, 0, 2 * word, 0x040)
+    for word in (1, 3):
+        stream.flip(drop, 0, 2 * word + 1, 0x002)
 
-    # positions w and w + 128 of one map word in frame 15
+    # one error on every lane in frame 21, which is never compared, and in frame 22, the first
+    # compared frame after the relock
+    for frame in (relock - 1, relock):
+        for lane in range(4):
+            stream.codeword(frame, lane, lane % 2, [(60 + 5 * lane + frame % 2, 0x005 << lane)])
+    run.unlocked_frames = {relock - 1}
+
+    # fixed symbols: alignment, frame control, block header, stuffing, parity
+    stream.flip(later, 0, 0, 0x001)
+    stream.flip(later, 0, 1, 0x200)
+    stream.flip(later, 1, 4, 0x3FF)
+    stream.flip(later, 1, 13, 0x03C)
+    stream.flip(later, 2, 32, 0x010)
+    stream.flip(later, 2, 35, 0x101)
+    stream.flip(later, 3, 2 * 194, 0x155)
+    stream.flip(later, 3, 2 * 197 + 1, 0x002)
+
+    # positions w and w + 128 of one map word
     for lane in range(4):
         for interleave in range(2):
             address = 20 + 9 * lane + interleave
-            stream.codeword(15, lane, interleave, [(address, 1 << lane), (address + 128, 0x300)])
+            stream.codeword(later + 1, lane, interleave, [(address, 1 << lane), (address + 128, 0x300)])
 
     # frames without stuffing where one copy of every lane turns into the stuffing code, a tie that
-    # leaves the frame without stuffing, first copy in frame 16 and second in frame 17
+    # leaves the frame without stuffing, first copy in one frame and second in the next
     for lane in range(4):
-        stream.flip(16, lane, 4, 0x3FF)
-        stream.flip(17, lane, 5, 0x3FF)
+        stream.flip(later + 2, lane, 4, 0x3FF)
+        stream.flip(later + 3, lane, 5, 0x3FF)
 
-    # one error at the last position of the other codeword of frames 16 and 17, whose root is
+    # one error at the last position of the other codeword of the same two frames, whose root is
     # found in the search step just ahead of the verdict
     last = model.RATES[UHBR].codeword - 1
     for lane in range(4):
-        stream.codeword(16, lane, 1, [(last, 0x021 << lane)])
-        stream.codeword(17, lane, 0, [(last, 0x104 >> lane)])
+        stream.codeword(later + 2, lane, 1, [(last, 0x021 << lane)])
+        stream.codeword(later + 3, lane, 0, [(last, 0x104 >> lane)])
 
     # two corrected errors a codeword at w and w + 128 of every map, until both counts of both halves pass 128
     for frame in long_frames:
@@ -826,6 +864,7 @@ def case_codewords(run, depth):
     run.write_control(run=True, map_enable=True, trigger_mask=2)
     run.stream(UHBR)
     run.wait_lock(8)
+    run.realigned_lock(drop * 198 + 1, relock)
     run.wait_until_compared(frames - 1)
     run.write_control(run=False)
     run.check_counters()
@@ -834,29 +873,52 @@ def case_codewords(run, depth):
 
 
 def case_codewords_hbr(run, depth):
+    # Frames 9 to 12 fail on every lane and interleave, so frames 12 to 15 are misaligned on every
+    # lane. Every lane drops at its pattern word in frame 17, and lane 3, which leads the latest
+    # lane by two words, makes word 0 the first word not compared. The lanes align again on frames
+    # 18 and 19, so frame 20 is never compared and the block locks again at frame 21.
     rng = random.Random(104)
-    frames = 19
+    drop = 17
+    relock = 21
+    later = relock + 2
+    frames = later + 6
     stream = CaseStream(HBR, transmitter.Source(HBR, "prbs7", True),
                         lanes_at((1, 0), (0, 4), (1, 9), (0, 0)),
-                        stuffed(frames, {9, 13}))
+                        stuffed(frames, {9, later}))
     codeword_errors(stream, rng, 7)
 
-    # code groups in frame 13 that break the code or the running disparity: a broken K28.5,
-    # a 6b block of five ones, D0.0 of the wrong column, a frame control copy of the other code
-    stream.flip(13, 0, 0, 0x010)
-    symbol = find_byte(stream, 13, 0x00, True)
-    stream.flip(13, 1, symbol, (hbr_group(0x00, True) & 0x3F) ^ 0x1F)
-    symbol = find_byte(stream, 13, 0x00, True, first=300)
-    stream.flip(13, 2, symbol, hbr_group(0x00, True) ^ hbr_group(0x00, False))
+    # code groups that break the code or the running disparity: a broken K28.5, a 6b block of five
+    # ones, D0.0 of the wrong column, a frame control copy of the other code
+    stream.flip(later, 0, 0, 0x010)
+    symbol = find_byte(stream, later, 0x00, True)
+    stream.flip(later, 1, symbol, (hbr_group(0x00, True) & 0x3F) ^ 0x1F)
+    symbol = find_byte(stream, later, 0x00, True, first=300)
+    stream.flip(later, 2, symbol, hbr_group(0x00, True) ^ hbr_group(0x00, False))
     sent = stream.transmitter.frame_symbols(True)[5]
-    stream.flip(13, 3, 5, sent ^ hbr_group(model.K28_0, hbr_disparity_before(stream, 13, 5), True))
-    stream.flip(13, 3, 503, 0x2A5)
+    stream.flip(later, 3, 5, sent ^ hbr_group(model.K28_0, hbr_disparity_before(stream, later, 5), True))
+    stream.flip(later, 3, 503, 0x2A5)
 
-    # the first frame control copy of every lane in frame 14 turned into the stuffing code, a tie
-    # that leaves the frame without stuffing
+    # the first frame control copy of every lane turned into the stuffing code, a tie that leaves
+    # the frame without stuffing
     sent = stream.transmitter.frame_symbols(False)[4]
     for lane in range(4):
-        stream.flip(14, lane, 4, sent ^ hbr_group(model.K28_3, hbr_disparity_before(stream, 14, 4), True))
+        stream.flip(later + 1, lane, 4, sent ^ hbr_group(model.K28_3, hbr_disparity_before(stream, later + 1, 4), True))
+
+    # wrong bits on lane 0 in the four parity words that end frame 16 and in words 0 and 2 of
+    # frame 17 show the last compared word
+    for word in range(504, 508):
+        stream.flip(drop - 1, 0, word, 0x040)
+    for word in (0, 2):
+        stream.flip(drop, 0, word, 0x002)
+
+    # one error on every lane in frame 20, which is never compared, and in frame 21, the first
+    # compared frame after the relock
+    for frame in (relock - 1, relock):
+        for lane in range(4):
+            interleave = lane % 2
+            stream.codeword(frame, lane, interleave,
+                            find_pattern(stream, frame, interleave, [60 + 5 * lane + frame % 2], rng, "corrected"))
+    run.unlocked_frames = {relock - 1}
     run.add_stream(stream)
 
     run.switch_rate(HBR)
@@ -865,7 +927,8 @@ def case_codewords_hbr(run, depth):
     run.write_control(run=True, map_enable=True, trigger_mask=3)
     run.stream(HBR)
     run.wait_lock(7)
-    run.wait_until_compared(18)
+    run.realigned_lock(drop * 508, relock)
+    run.wait_until_compared(frames - 1)
     run.write_control(run=False)
     run.check_counters()
     run.check_maps(nonzero_words(run))
