@@ -94,7 +94,7 @@
       "+test=maps,link_down",
       "+test=lock_end_counts",
       "+test=lanes_hold",
-      "+test=false_lock,false_lock_lanes,false_lock_near",
+      "+test=false_lock,false_lock_lanes,false_lock_near,false_lock_block",
       "+test=reset_trigger"
     ],
     "timescale": "1ns/1ps"

@@ -1818,6 +1818,109 @@ def case_false_lock_near(run, depth):
     run.end()
 
 
+def case_false_lock_block(run, depth):
+    # The one-entry table holds the last 16 bits of the alignment word at payload bits 72 to 87, so
+    # the header of every block from 1 to 29 starts a whole alignment word, at the same frame bits
+    # in every frame. A lock on a block start compares mostly right, but both codewords of every
+    # frame fail, so the lane leaves it after the fourth frame whose verdicts fail and searches
+    # again from the next block start, until it meets the transmitter's frame start. The stream
+    # opens with two idle frames, so that the fresh play of each restart aligns on frame 2.
+    rng = random.Random(116)
+    rate = model.RATES[UHBR]
+    frame_words = rate.frame_words
+    table = [0x3CFC << 72]
+    lane_delay = (1, 7)
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "table", False, table),
+                        lanes_at(lane_delay, (0, 3), (2, 11), (1, 0)), stuffed(4, set()))
+    stream.transmitter.idle(0, 2 * frame_words)
+    run.add_stream(stream)
+    lines = stream.lines
+    first_bit = lane_delay[0] * rate.bits + lane_delay[1]
+    found = model.pattern_positions(model.lane_bits(lines, 0, rate), len(lines) * rate.bits, rate)
+    blocks = [132 * block for block in range(30)]
+    assert min(found) == 2 * rate.frame_bits + first_bit, "pattern in the idle frames"
+    assert {(position - first_bit) % rate.frame_bits for position in found} == set(blocks), "table gives other patterns"
+
+    # the true lock is clean, and a lock on a block start has few bad words but fails every verdict
+    config = model.Configuration(UHBR, 1, "table", False, table, trigger_mask=1)
+    true_start = 2 * rate.frame_bits + first_bit
+    clean = model.Block()
+    result = clean.receive(config, lines[2 * frame_words:], 0, 12 * frame_words, alignment={0: first_bit})
+    assert not result.misaligned_end and not any(clean.counters.error_fields().values())
+    for block in (1, 29):
+        result = model.Block().receive(config, lines[2 * frame_words:], 0, 12 * frame_words,
+                                       alignment={0: first_bit + blocks[block]})
+        assert all(words[0] < model.MISALIGNED_WORDS for words in result.bad_words.values()), result.bad_words
+        assert result.misaligned_end == {0: model.VERDICT_FRAMES + model.MISALIGNED_FRAMES - 1}, result.misaligned
+
+    run.write_table(table)
+    fields = dict(lanes=1, pattern="table", trigger_mask=1)
+    run.control = dict(run.control, **fields)
+    arrival = run.active_arrival() + SEARCH_DELAY
+
+    # restarts whose search begins at random lines of frame 8, two lines or more away from every
+    # line that holds a bit of a pattern, at least one of them ahead of a block start
+    margin = 2
+    taken = set()
+    for bit in blocks:
+        start = first_bit + bit
+        taken |= set(range(start // rate.bits - margin, (start + rate.bits - 1) // rate.bits + margin + 1))
+    places = []
+    while len(places) < 4:
+        line = rng.randrange(frame_words)
+        if line not in {place % frame_words for place in taken}:
+            places.append(line)
+    true_phase = (true_start + rate.bits - 1) // rate.bits % frame_words
+    walks = []
+    for line in places:
+        end = 8 * frame_words + line - arrival
+        steps = model.settle(config, lines, end + arrival)
+        assert steps[-1][0] == "kept" and (steps[-1][1][0] - true_start) % rate.frame_bits == 0, steps[-1]
+        assert all(step[0] == "lock" for step in steps[:-1])
+        walks.append(steps[:-1])
+    assert any(walks), places
+
+    for line, walk in zip(places, walks):
+        end = 8 * frame_words + line - arrival
+        aimed_restart(run, fields, end, frame_words)
+
+        # each lock on a block start rises at its phase and falls one word into its eighth frame,
+        # when the lane drops it at the pattern word
+        counters = model.Counters()
+        for _, starts, _, reception, lock_counters in walk:
+            phase = (starts[0] + rate.bits - 1) // rate.bits % frame_words
+            run.op(WAIT_LOCK_PHASE, 5 * frame_words, phase, LOCK_SEEN)
+            run.op(WAIT_WORDS, reception.end_word - LOCK_SEEN - 2)
+            run.op(WAIT_LOCK, 1)
+            run.op(WAIT_UNLOCK, 2 * LOCK_SEEN + 4)
+            for name, value in lock_counters.error_fields().items():
+                if name[-1].isdigit():
+                    counters.add(name[:-1], value, int(name[-1]))
+                else:
+                    counters.add(name, value)
+
+        # the lock on the transmitter's frames outlasts any lock on a block start, and the counts
+        # are those of the block starts alone
+        run.op(WAIT_LOCK_PHASE, 5 * frame_words, true_phase, LOCK_SEEN)
+        run.op(WAIT_WORDS, (model.VERDICT_FRAMES + model.MISALIGNED_FRAMES + 3) * frame_words)
+        run.op(WAIT_LOCK, 1)
+        run.write(COMMAND, SNAPSHOT)
+        for name, value in counters.error_fields().items():
+            run.read(counter_address(name), value)
+
+        # no error over six frames of the lock
+        run.read(LINK_STATUS, 0x63, 0xFF, link=False)
+        run.write(COMMAND, CLEAR_COUNTERS)
+        run.op(WAIT_WORDS, 6 * frame_words)
+        run.write(COMMAND, SNAPSHOT)
+        for name in counters.error_fields():
+            run.read(counter_address(name), 0)
+        span = APB_ARRIVAL[1] - APB_ARRIVAL[0]
+        run.read_range(CHECKED_LO, 6 * frame_words - int(span) - 1, 6 * frame_words + int(APB_LINK[1]) + 1)
+    run.write_control(run=False)
+    run.end()
+
+
 def case_reset_trigger(run, depth):
     # lane 0 alone with a wrong bit in every other word, mask bit 0, and a link reset that falls
     # after an err_trigger pulse while locked, at a random word
@@ -1896,6 +1999,7 @@ CASES = [
     ("reset_trigger", case_reset_trigger),
     ("false_lock_lanes", case_false_lock_lanes),
     ("false_lock_near", case_false_lock_near),
+    ("false_lock_block", case_false_lock_block),
     ("alignment_loss", case_alignment_loss),
 ]
 
