@@ -529,14 +529,17 @@ class Run:
         self.shift(0, bound)
         self.end_lock(early=-1, exact=end)
 
-    def realigned_lock(self, end, frame):
+    def realigned_lock(self, end, frame, status=None):
         # Lanes told to realign after four misaligned frames end the lock at word end, and the
         # stream fixes the relock at frame. The lock must fall within the frame that follows end,
-        # and it is seen to fall within LOCK_SEEN words of the last line of word end.
+        # and it is seen to fall within LOCK_SEEN words of the last line of word end. LINK_STATUS
+        # may be read while the lanes that left search again.
         frame_words = FRAME_WORDS[self.rate]
         arrival = self.playing.arrival()
         self.lost_lock(end, int((end // frame_words + 1) * frame_words + arrival + LOCK_SEEN - self.elapsed[0]))
         self.elapsed = (end + arrival, end + arrival + LOCK_SEEN)
+        if status is not None:
+            self.read(LINK_STATUS, status, 0xFF, link=False)
         self.relock(frame)
 
     def aimed_stream(self, rate, end, hbr_shift=0):
@@ -1950,6 +1953,81 @@ def case_reset_trigger(run, depth):
     run.end()
 
 
+def case_misaligned_frames(run, depth):
+    # Each lane is misaligned in a frame by a different rule, and lanes 0 and 1 alone complete
+    # four in a row, in frames 11 to 14:
+    #   lane 0: 32 bad words in frame 11, both verdicts of frame 9 failed, no sync in 13 and 14
+    #   lane 1: both verdicts of frames 8 and 9 failed, no sync in 13 and 14
+    #   lane 2: both verdicts of frame 8 failed, one of frame 9, no sync in 13 and 14
+    #   lane 3: both verdicts of frame 8 failed, 31 bad words in frame 12, no sync in 13 and 14
+    # Lanes 0 and 1 drop at their pattern words in frame 16, and lanes 2 and 3 keep their
+    # alignment. Both lanes that drop lead the latest lane (2) by one word, so word 0 of frame 16
+    # is the first word not compared. Lane 3 leads by two words and does not drop. Lanes 0 and 1
+    # align again on frames 17 and 18, and the block locks again at frame 20.
+    rng = random.Random(117)
+    drop = 16
+    relock = 20
+    frames = relock + 6
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
+                        lanes_at((0, 5), (1, 0), (1, 13), (0, 0)), stuffed(frames, {10}))
+    positions = data_positions(UHBR)
+
+    # verdicts: failed on both interleaves, on one, or corrected
+    def failing(frame, lane, interleave):
+        stream.codeword(frame, lane, interleave, find_pattern(stream, frame, interleave, rng.sample(positions, 3), rng,
+                                                              "no root"))
+
+    def corrected(frame, lane, interleave):
+        stream.codeword(frame, lane, interleave, find_pattern(stream, frame, interleave, rng.sample(positions, 1), rng,
+                                                              "corrected"))
+
+    for interleave in range(2):
+        corrected(8, 0, interleave)
+        for lane in (1, 2, 3):
+            failing(8, lane, interleave)
+        for lane in (0, 1):
+            failing(9, lane, interleave)
+    failing(9, 2, 0)
+    corrected(9, 2, 1)
+
+    # every bit of a lane wrong in 32 words of lane 0 in frame 11 and 31 words of lane 3 in frame 12
+    for frame, lane, count in ((11, 0, 32), (12, 3, 31)):
+        for word in range(100, 100 + count):
+            stream.flip(frame, lane, 2 * word, 0x3FF)
+            stream.flip(frame, lane, 2 * word + 1, 0x3FF)
+
+    # sixteen bad words on lanes 1 to 3 end the sync of frames 13 and 14
+    for frame in (13, 14):
+        for word in range(60, 80):
+            for lane in (1, 2, 3):
+                stream.flip(frame, lane, 2 * word, 0x3FF)
+                stream.flip(frame, lane, 2 * word + 1, 0x3FF)
+
+    # wrong bits on lane 0 in the last four words of frame 15 and in words 0 and 2 of frame 16
+    # show the last compared word
+    for word in range(194, 198):
+        stream.flip(drop - 1, 0, 2 * word, 0x040)
+    for word in (0, 2):
+        stream.flip(drop, 0, 2 * word + 1, 0x002)
+
+    # one error on every lane in frame 19, which is never compared, and in frame 20, the first
+    # compared frame after the relock
+    for frame in (relock - 1, relock):
+        for lane in range(4):
+            stream.codeword(frame, lane, lane % 2, [(70 + 3 * lane + frame % 2, 0x009 << lane)])
+    run.unlocked_frames = {relock - 1}
+    run.add_stream(stream)
+
+    run.write_control(run=True, pattern="prbs7", trigger_mask=1)
+    run.stream(UHBR)
+    run.wait_lock(8)
+    run.realigned_lock(drop * 198, relock, status=0x18)
+    run.wait_until_compared(frames - 1)
+    run.write_control(run=False)
+    run.check_counters()
+    run.end()
+
+
 def case_alignment_loss(run, depth):
     # Lane 1, the latest of two, gets its alignment word with frame bit 10 wrong in frames 9 to 12.
     # At offset 13 that bit is phy_rx_data[23] in the second line of the frame. The lane misses its
@@ -2001,6 +2079,7 @@ CASES = [
     ("false_lock_near", case_false_lock_near),
     ("false_lock_block", case_false_lock_block),
     ("alignment_loss", case_alignment_loss),
+    ("misaligned_frames", case_misaligned_frames),
 ]
 
 
