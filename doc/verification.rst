@@ -28,16 +28,29 @@ stream from the received stuffing vote, decodes 8b/10b with its own running
 disparity, descrambles at both rates, keeps the per-codeword record of actual
 errors, and applies the verdict rules, the sync rules and the map rules
 (corrections held until frame c+3, clears over one codeword). It also takes a
-given alignment in place of the first pattern, finds the alignment that a
-search started at a given bit takes, and marks for each lane the misaligned
-frames of a lock (32 or more words with more than half of that lane's bits
-wrong) and the frame that completes four in a row, after which that lane
-alone drops its alignment at its next expected pattern word. From a search
-started on every lane at one line it follows the alignments to a lock that
-keeps every lane: lanes whose frame starts lie beyond ``DESKEW_DEPTH`` are
-never deskewed and search again after four frames of lane 0, and a lane that
-completes four misaligned frames searches again from the word after its next
-pattern word.
+given alignment in place of the first pattern and finds the alignment that a
+search started at a given bit takes.
+
+The model judges every whole frame of a lock for each active lane. The frame
+is misaligned for the lane when 32 or more of its words have more than half of
+that lane's bits wrong, when it loses sync, or when both verdicts of that lane
+taken with its word 0 (those of frame f-3) are miscorrected or uncorrectable.
+The count restarts with each lock, so the first three frames of a lock are
+judged on bad words and sync alone. A frame whose sixteenth bad word in a row
+is its last word keeps sync and its verdicts. When a lane completes four
+misaligned frames in a row and word 0 of the next frame is still compared,
+the model ends the compare at that lane's next pattern word: the first word
+not compared is word 1 (UHBR) or word 2 (HBR) of the frame after, one word
+earlier for each word by which the lane leads the latest lane, and the
+earliest of several such lanes ends the lock. The generator refuses a case
+whose lock does not end at exactly that word.
+
+From a search started on every lane at one line the model follows the
+alignments to a lock that keeps every lane. Lanes whose frame starts lie
+beyond ``DESKEW_DEPTH`` are never deskewed and search again after four frames
+of lane 0, and a lane that completes four misaligned frames searches again
+from the word after its next pattern word. Each lock that a lane leaves is
+given with its counts, from its first compared frame to its end.
 
 Transmitter
 -----------
@@ -77,6 +90,8 @@ The generator refuses to write a case unless these checks pass:
   verdict is certainly lost (compared whole, with the end of lock more than
   two words before word 0 of frame c+3, or certainly cut short), or the lock
   ends at a word that the case gives exactly;
+* a lock in which the model tells a lane to realign must end, as a lost lock,
+  at exactly the word that the model gives;
 * an error in a word that is compared in some corners and not in others
   fails the case;
 * the script and every expected value, apart from checked words, come out the
@@ -117,9 +132,10 @@ later moves the first word not compared by -1, +1 or +2, because the write
 still waits for the same pclk edge. A write that clears RUN ends the compare
 at the same word as a hold made at the same moment, because the lock falls at
 the edge at which the datapath reset rises, and the two RUN clears of the skew
-run use the same wait. The relock after such a hold, and after the idle lines
-of link_down, is fixed by the stream, because alignment needs two sightings a
-frame apart and the first deskewed frame is not compared. Wrong bits on lane 0
+run use the same wait. The relock after such a hold, after the idle lines
+of link_down and after lanes leave a lock on misaligned frames, is fixed by
+the stream, because alignment needs two sightings a frame apart and the first
+deskewed frame is not compared. Wrong bits on lane 0
 in every word around the verdict word, with mask bit 0 set, list the last
 compared word in the trigger file, so a hold that lands one word away fails
 the run. A RUN clear one word late compares word 0 of frame 11 and fires mask
@@ -134,6 +150,17 @@ each HBR play of these runs uses a landing measured for the bench (27 words
 after the word waited for, the lanes_hold play started 4 words late). A run
 whose landing moves fails on the counts that show it (BIT_ERRORS0 in
 lanes_hold, every count in lock_end_counts).
+
+A lock that lanes leave after four misaligned frames ends at the word that the
+model gives, whatever the APB timing. The lanes that left align again on their
+next two pattern words, so the third frame after the one in which they dropped
+is the first deskewed frame and the block locks again at the fourth. The runs
+that do this (codewords, codewords_hbr, misaligned_frames) wait for
+status_lock to fall within the frame after that word and to rise again at the
+relock frame. Wrong bits on lane 0 in the four words before the first word not
+compared and in two words after it show that word in BIT_ERRORS0, and one error
+on every lane in the first deskewed frame and in the first compared frame
+shows the relock frame.
 
 Checked words depend on when the lock starts and ends, so they are checked
 against a range. The range assumes that a link-domain write takes effect 5 to
@@ -220,30 +247,38 @@ that each run shows.
      - 4
      - 0
      - PRBS31, scrambled
-     - on every lane and interleave: one and two errors, three errors with one
-       root in range, with two roots in range and with none, a codeword
-       pattern, four errors, errors in alignment, frame control, header,
-       stuffing and parity symbols, errors at w and w + 128, one frame
-       control copy of every lane turned into the stuffing code in two frames
-       without stuffing (a tie, so no stuffing), one error at the last
-       position (N-1) of every lane and interleave, and two corrected errors
-       at w and w + 128 in each of frames 18 to 147
-     - verdict counts, every map word in use with both counts of both halves
-       past 128, TRIGGERS with mask bit 1 alone, so mask bit 2 off while 12
-       codewords are miscorrected
+     - on every lane and interleave: one and two errors in frames 8 and 9,
+       three errors with one root in range, with two roots in range and with
+       none, and a codeword pattern or four errors in frames 10 to 13; after
+       the relock, errors in alignment, frame control, header, stuffing and
+       parity symbols, errors at w and w + 128, one frame control copy of
+       every lane turned into the stuffing code in two frames without
+       stuffing (a tie, so no stuffing), one error at the last position
+       (N-1) of every lane and interleave, and two corrected errors at w and
+       w + 128 in each of frames 28 to 157
+     - every lane leaving the lock after four frames of failed verdicts
+       (13 to 16), word 1 of frame 18 the first word not compared, frame 21
+       not compared and the relock at frame 22. Verdict counts, every map
+       word in use with both counts of both halves past 128, TRIGGERS with
+       mask bit 1 alone, so mask bit 2 off while 12 codewords are
+       miscorrected
      - R5, R8 at zero skew
    * - codewords_hbr
      - HBR
      - 4
-     - 1 word
+     - 2 words, bit offsets
      - PRBS7, scrambled
-     - as codewords, with data substitutions that keep the disparity, plus an
-       invalid code group, a disparity error, a frame control copy turned into
-       the other code in a frame with stuffing, the first copy of every lane
+     - as codewords, with data substitutions that keep the disparity, the
+       failing codewords in frames 9 to 12, and after the relock an invalid
+       code group, a disparity error, a frame control copy turned into the
+       other code in a frame with stuffing, the first copy of every lane
        turned into the stuffing code in a frame without (a tie), and a broken
        K28.5
-     - verdict counts, code and payload errors, every map word in use,
-       TRIGGERS with mask bits 0 and 1 and 12 miscorrections
+     - every lane leaving the lock after frames 12 to 15, word 0 of frame 17
+       the first word not compared (lane 3 leads the latest lane by two
+       words), frame 20 not compared and the relock at frame 21. Verdict
+       counts, code and payload errors, every map word in use, TRIGGERS with
+       mask bits 0 and 1 and 12 miscorrections
      - R5
    * - skew
      - UHBR
@@ -319,6 +354,20 @@ that each run shows.
        aligned and lane 1 not, counts with word 0 of frame 12 compared and
        word 1 not, so the verdict of frame 9 counts
      - alignment rule
+   * - misaligned_frames
+     - UHBR
+     - 4
+     - 2 words, bit offsets
+     - PRBS7
+     - in frames 11 to 14, lane 0: 32 bad words, then failed verdicts, then
+       no sync twice; lane 1: failed verdicts twice, then no sync twice;
+       lane 2: failed verdicts, one failed verdict, then no sync twice; lane
+       3: failed verdicts, 31 bad words, then no sync twice
+     - lanes 0 and 1 leave the lock and lanes 2 and 3 keep their alignment
+       (LINK_STATUS 0x18), word 0 of frame 16 the first word not compared
+       although lane 3 leads by two words, frame 19 not compared and the
+       relock at frame 20, every count of both locks
+     - lock and sync rules
    * - lock_end_counts
      - UHBR, HBR
      - 1
@@ -385,6 +434,23 @@ that each run shows.
        restart LINK_STATUS reads 0x7F and no lane counts an error over six
        frames
      - lock on the transmitter's frames with lanes split within D
+   * - false_lock_block
+     - UHBR
+     - 1
+     - 0, lane 0 delayed by 1 word and 7 bits
+     - one table entry holding 16'h3CFC at payload bits 72 to 87, so every
+       block start carries the alignment word, unscrambled, no stuffing, two
+       idle frames ahead of the stream
+     - none
+     - four RUN restarts timed so that the search begins at random lines of
+       the frame. Each walks from block start to block start (27, 18, 20 and
+       28 locks): every lock rises 0 to 15 words after its phase, holds two
+       words before its end in its eighth frame and falls within 34 words
+       after. The lock on frame bit 0 then holds for ten frames, every error
+       count equals the model's sum over the locks on block starts, and over
+       six more frames no error is counted, LINK_STATUS reads 0x63
+     - lock on the transmitter's frames where the payload copies the
+       alignment word at every block start
    * - reset_trigger
      - UHBR, HBR
      - 1
@@ -458,21 +524,21 @@ miscorrected and uncorrectable codewords.
      - 0
      - 49
    * - codewords
-     - 30,096 UHBR
-     - 7,074
+     - 32,076 UHBR
+     - 7,086
      - 0
-     - 6,825
-     - 1,088, 12, 20
+     - 6,833
+     - 1,092, 12, 20
      - 0
-     - 22
+     - 23
    * - codewords_hbr
-     - 9,652 HBR
-     - 681
+     - 14,732 HBR
+     - 711
      - 9
-     - 113
-     - 24, 12, 20
+     - 117
+     - 28, 12, 20
      - 0
-     - 123
+     - 131
    * - skew
      - 9,108 UHBR
      - 200, 434, 669, 905, 1,142, 1,402, 1,536, 1,670
@@ -522,8 +588,25 @@ miscorrected and uncorrectable codewords.
      - 3, 0, 0
      - 0
      - 10
+   * - misaligned_frames
+     - 5,148 UHBR
+     - 3,370
+     - 0
+     - 3,283
+     - 7, 0, 15
+     - 244
+     - 138
+   * - false_lock_block
+     - 792 UHBR
+     - 24,176, 16,112, 17,904 and 25,072, each followed by 0
+     - 0
+     - 12,072, 8,040, 8,936 and 12,520, each followed by 0
+     - 0, 0, 324, then 0, 0, 216, then 0, 0, 240, then 0, 0, 336, with
+       none after each
+     - 0
+     - 2,936, 1,960, 2,168 and 3,048, each followed by 0
 
-The twelve runs play 147,254 words in all. Counts of the skew run add up over
+The twelve runs play 160,254 words in all. Counts of the skew run add up over
 its plays. Across the four hold plays MISCORRECTED moves by 3, 4, 4 and 4 (the
 verdict of frame 22 is counted from the hold in the verdict's cycle on) and
 TRIGGERS by 41, 42, 43 and 44 (one more compared word of lane 0 each time,
@@ -804,8 +887,11 @@ counters at the edge of a verdict, so those rows of the interface document
 rest on the RTL as read, not on a run. The verdicts pending at a link reset
 are shown only by zero counts after it, which the reset gives in any case. No
 case loses sync in the last word of a frame, carries a bad-word run across a
-frame boundary or changes the table length while RUN is set. Scan shift is
-checked by its own simulation.
+frame boundary or changes the table length while RUN is set. No case ends a
+lock by other means between the frame start at which a lane is told to
+realign and the pattern word at which it drops, and at HBR four misaligned
+frames are reached only through failed verdicts. Scan shift is checked by its
+own simulation.
 
 The release order of the link reset and the four-edge datapath hold are not
 checked to the edge. Both end a few clk_link edges after link_rst_n rises or
@@ -827,14 +913,14 @@ changes a port.
      - Place
      - Change
      - Why no run fails
-   * - 94 (control)
+   * - 95 (control)
      - ``rtl/dprx_rs_decoder.sv`` line 97
      - the datapath reset stuck at 0 in the logic of decoder 0's
        ``evaluate``
      - ``evaluate`` only steps the search registers, and the load at word
        N-4 of every frame sets them again. A verdict needs two loads after
        the reset, so nothing stepped during the reset reaches one.
-   * - 98 (control)
+   * - 99 (control)
      - ``rtl/dprx_map_engine.sv`` line 169
      - the same reset stuck at 0 in the logic of map 4's ``address``
      - A command during the reset loads ``address`` but leaves the engine
@@ -861,18 +947,47 @@ the runs that were extended for them.
      - codewords
      - the error at position N-1 is published with the value of the step
        before, which is zero, so one corrected codeword is missing
-       (``READ 0x0140 returned 0x0000043f, expected 0x00000440``)
-   * - 108 (control)
+       (``READ 0x0140 returned 0x00000443, expected 0x00000444``)
+   * - 109 (control)
      - ``run && frame_valid`` stuck at 1 in the logic of ``tracking``
-     - link_down
+     - link_down, and misaligned_frames ahead of it in the sign-off's order
      - the regenerator keeps tracking through the lost deskew and locks in
-       frame 32 (``READ 0x0100 returned 0x00000007, expected 0x00000005``)
+       frame 32 (``READ 0x0100 returned 0x00000007, expected 0x00000005``).
+       In misaligned_frames it locks in frame 19 (``READ 0x0100 returned
+       0x000002ac, expected 0x000002aa``).
    * - 6 (all)
      - ``slice[10]`` stuck at 1 in the pattern compare of lane 1, so lane 1
        takes its pattern with frame bit 10 wrong as a hit
      - alignment_loss
      - lane 1 keeps its alignment through four missed patterns and the lock
        stays (``status_lock=1, not 0, after 2176 words``)
+
+Hand-applied mutants of the misaligned-frame rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No mutant of the sign-off's draw falls in the misaligned-frame logic of the
+comparator, so each of its terms was seen failing on a mutant applied by hand
+to a scratch copy, with misaligned_frames, false_lock_block and the codewords
+run played.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs that fail, first message
+   * - loss of sync not counted
+     - misaligned_frames (``status_lock=1, not 0, after 2985 words``)
+   * - either failed verdict of a lane counted
+     - misaligned_frames (``READ 0x0008 returned 0x00000010, expected
+       0x00000018``), lane 2 leaves as well
+   * - 31 bad words counted
+     - misaligned_frames (``READ 0x0008 returned 0x00000008, expected
+       0x00000018``), lane 3 leaves as well
+   * - failed verdicts not counted
+     - all three (``status_lock=1, not 0, after 34 words`` in
+       false_lock_block)
+   * - the comparator of release 1.2
+     - all three, in the same way
 
 Hand-applied mutants of the miscorrection trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
