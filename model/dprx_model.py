@@ -6,6 +6,7 @@ BAD_RUN = 16
 MISALIGNED_WORDS = 32
 MISALIGNED_FRAMES = 4
 VERDICT_FRAMES = 3
+CONFIRM_FRAME = 6
 DESKEW_TIMEOUT_FRAMES = 4
 COUNT_LIMIT = (1 << 32) - 1
 CHECKED_LIMIT = (1 << 48) - 1
@@ -382,21 +383,22 @@ def settle(config, lines, search_line, rounds=32):
     # follow it, until a lock keeps every lane. A lane takes the first pattern from its search on
     # that recurs a frame later. Lanes whose frame starts lie beyond the deskew depth are never
     # deskewed, so at the DESKEW_TIMEOUT_FRAMES-th frame start of lane 0 after the last lane aligns
-    # every lane searches again from the next word. A lock in which a lane completes MISALIGNED_FRAMES
-    # misaligned frames sends that lane searching from the word after its next pattern word, and the
-    # others keep theirs. Returns the steps, each ("split", starts), ("lock", starts, misaligned
-    # lanes, reception, counters) or ("kept", starts) for the final lock, where the reception and
-    # the counters are those of the lock to its end, taken from the frame of the alignment on. The
-    # times of the searches that follow the first, and the frames that a lock compares, are those
-    # of the rule, not of the pipeline, which holds for a stream that repeats one frame.
+    # every lane searches again from the next word. A lane told to realign in a lock (after
+    # MISALIGNED_FRAMES misaligned frames, or without a confirmed timing) searches again from the word
+    # after its next pattern word, and the others keep theirs. Returns the steps, each ("split",
+    # starts), ("lock", starts, leaving lanes, reception, counters) or ("kept", starts) for the final
+    # lock, where the reception and the counters are those of the lock to its end, taken from the
+    # frame of the alignment on. The times of the searches that follow the first, and the frames
+    # that a lock compares, are those of the rule, not of the pipeline, which holds for a stream that
+    # repeats one frame.
     rate = config.rate
     width = rate.bits
     period = rate.frame_bits
     lanes = list(range(config.lanes))
     lines = list(lines)
 
-    # a lock is judged long enough for the verdicts of its first frames to fail four times in a row
-    judged = VERDICT_FRAMES + MISALIGNED_FRAMES + 2
+    # a lock is judged up to the frame after the confirmation deadline, where an unconfirmed lane drops
+    judged = CONFIRM_FRAME + 2
     while len(lines) < search_line + (rounds * (DESKEW_TIMEOUT_FRAMES + judged + 4) + 4) * rate.frame_words:
         lines.extend(lines[-rate.frame_words:])
     starts = {lane: search_alignment(lines, lane, rate, search_line * width) for lane in lanes}
@@ -415,13 +417,13 @@ def settle(config, lines, search_line, rounds=32):
         block = Block()
         check = block.receive(config, lines[first:first + (judged + 4) * rate.frame_words], 0,
                               judged * rate.frame_words, alignment=placed)
-        leaving = sorted(check.misaligned_end)
+        leaving = sorted(check.realign_frames)
         if not leaving:
             steps.append(("kept", dict(starts)))
             return steps
         steps.append(("lock", dict(starts), leaving, check, block.counters))
         for lane in leaving:
-            after = starts[lane] + (check.misaligned_end[lane] + 2) * period + width
+            after = starts[lane] + check.realign_frames[lane] * period + width
             starts[lane] = search_alignment(lines, lane, rate, after)
     raise RuntimeError("no lock that keeps every lane after %d rounds: %r" % (rounds, steps))
 
@@ -522,6 +524,8 @@ class Reception:
         self.bad_words = {}
         self.misaligned = {}
         self.misaligned_end = {}
+        self.unconfirmed = set()
+        self.realign_frames = {}
         self.realign_word = None
 
 
@@ -554,12 +558,15 @@ class Block:
         # before word 0 of a frame the comparison may end and still count the verdict that the word
         # takes (2 for a datapath hold with RUN set, 0 when RUN is cleared, -1 for a lost deskew).
         # alignment gives each lane's first frame bit where the lanes did not align on their first
-        # pattern. bad_words holds each lane's count of its own bad words in every whole frame, and
-        # misaligned the lanes for which each whole frame is misaligned: MISALIGNED_WORDS bad words
-        # or more, a loss of sync, or both verdicts of the lane that its word 0 takes failed. The
-        # frame that completes MISALIGNED_FRAMES of them in a row is kept in misaligned_end under the
-        # lane. A lane told to realign while the lock lasts ends the compare at realign_word, its
-        # next pattern word, where the lock is lost as through the deskew.
+        # pattern. first_word starts the lock, whose frames are counted from it. bad_words holds each
+        # lane's count of its own bad words in every whole frame, and misaligned the lanes with
+        # MISALIGNED_WORDS of them or more. The frame that completes MISALIGNED_FRAMES misaligned
+        # frames in a row is kept in misaligned_end under the lane. A lane confirms its timing with
+        # the first verdict in which both of its codewords decode, and unconfirmed holds the lanes
+        # that have no such verdict up to the one taken in word 0 of lock frame CONFIRM_FRAME. Either
+        # rule tells the lane to realign, and realign_frames gives the frame of the pattern word at
+        # which it drops. The earliest such word ends the compare as a lock lost through the deskew
+        # and is kept in realign_word.
         rate = config.rate
         width = rate.bits
         frame_words = rate.frame_words
@@ -629,6 +636,20 @@ class Block:
         cleared = set()
         parity_words = 2 * PARITY_COUNT // rate.symbols
         misaligned_run = {lane: 0 for lane in active}
+        confirmed = set()
+        lock_frame = first_word // frame_words
+
+        # a lane told at a frame start drops at its pattern word in the next frame, word 1 (UHBR) or
+        # 2 (HBR) of the latest lane, one word earlier for each word of lead
+        def realign(lane, frame):
+            nonlocal end_word, early
+            drop = frame * frame_words + (1 if rate.name == UHBR else 2) - (latest - arrival[lane])
+            result.realign_frames[lane] = frame
+            if result.realign_word is None or drop < result.realign_word:
+                result.realign_word = drop
+            if drop < end_word:
+                end_word = drop
+                early = -1
 
         for f in range(first_word // frame_words, (end_word - 1) // frame_words + 1):
             if f * frame_words >= end_word:
@@ -639,11 +660,17 @@ class Block:
                 for interleave in range(2):
                     records[(f, lane, interleave)] = CodewordRecord(rate.codeword)
 
-            # verdicts of frame f - 3 come with its word 0
+            # verdicts of frame f - 3 come with its word 0, and the lanes that have confirmed no timing
+            # by lock frame CONFIRM_FRAME are told to realign
             miscorrections = 0
-            failed = set()
             if (f - VERDICT_FRAMES) * frame_words >= first_word:
-                miscorrections, failed = self._verdicts(config, f - VERDICT_FRAMES, records, pending, result)
+                miscorrections, decoded = self._verdicts(config, f - VERDICT_FRAMES, records, pending, result)
+                confirmed |= decoded
+            if f - lock_frame == CONFIRM_FRAME:
+                for lane in active:
+                    if lane not in confirmed:
+                        result.unconfirmed.add(lane)
+                        realign(lane, f + 1)
 
             in_sync = True
             bad_run = 0
@@ -720,23 +747,15 @@ class Block:
             whole = in_sync and (f + 1) * frame_words <= end_word
             if (f + 1) * frame_words <= end_word:
                 result.bad_words[f] = bad_words
-                result.misaligned[f] = [lane for lane in active
-                                        if bad_words[lane] >= MISALIGNED_WORDS or not in_sync or lane in failed]
+                result.misaligned[f] = [lane for lane in active if bad_words[lane] >= MISALIGNED_WORDS]
                 for lane in active:
                     misaligned_run[lane] = misaligned_run[lane] + 1 if lane in result.misaligned[f] else 0
                     if misaligned_run[lane] == MISALIGNED_FRAMES and lane not in result.misaligned_end:
                         result.misaligned_end[lane] = f
 
-                        # told at the next frame start if word 0 is compared, and the lane drops at its
-                        # pattern word in the frame after, word 1 (UHBR) or 2 (HBR) of the latest lane
+                        # told at the next frame start if word 0 is compared
                         if end_word > (f + 1) * frame_words:
-                            last = 1 if rate.name == UHBR else 2
-                            drop = (f + 2) * frame_words + last - (latest - arrival[lane])
-                            if result.realign_word is None or drop < result.realign_word:
-                                result.realign_word = drop
-                            if drop < end_word:
-                                end_word = drop
-                                early = -1
+                            realign(lane, f + 2)
             for lane in active:
                 for interleave in range(2):
                     records[(f, lane, interleave)].whole = whole
@@ -781,11 +800,12 @@ class Block:
                 requests.remove(request)
 
     def _verdicts(self, config, c, records, pending, result):
-        # returns the miscorrections and the lanes whose two verdicts both failed
+        # returns the miscorrections and the lanes whose two codewords both decode, corrected or
+        # without an error on either side
         miscorrections = 0
-        failed = set()
+        decoded_lanes = set()
         for lane in range(config.lanes):
-            failures = 0
+            decodes = 0
             for interleave in range(2):
                 record = records.get((c, lane, interleave))
                 if record is None or not record.whole:
@@ -802,8 +822,8 @@ class Block:
                 if outcome:
                     self.counters.add(outcome, 1)
                 miscorrections += outcome == "miscorrected"
-                failures += outcome in ("miscorrected", "uncorrectable")
+                decodes += outcome in ("corrected", None)
                 result.verdicts.append((c, lane, interleave, decoded.verdict, record.wrong, outcome))
-            if failures == 2:
-                failed.add(lane)
-        return miscorrections, failed
+            if decodes == 2:
+                decoded_lanes.add(lane)
+        return miscorrections, decoded_lanes

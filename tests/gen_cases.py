@@ -429,9 +429,10 @@ class Run:
         # a lane told to realign ends the lock at its next pattern word, which the case must give
         realign = result.realign_word
         assert realign is None or (exact == realign and early == -1), \
-            "%s: lanes %r complete %d misaligned frames in frames %r, so the lock ends at word %d" \
-            % (self.name, sorted(result.misaligned_end), model.MISALIGNED_FRAMES,
-               sorted(set(result.misaligned_end.values())), realign)
+            "%s: lanes %r are told to realign (misaligned frames ending in frames %r, no confirmed timing on " \
+            "lanes %r), so the lock ends at word %d" \
+            % (self.name, sorted(result.realign_frames), sorted(set(result.misaligned_end.values())),
+               sorted(result.unconfirmed), realign)
         self.results.append((stream, self.config(), self.lock_word, end, result))
         assert all(line < 1 << 16 for line in result.trigger_lines)
         self.trigger_lines.extend((self.play << 16) | line for line in result.trigger_lines)
@@ -530,10 +531,10 @@ class Run:
         self.end_lock(early=-1, exact=end)
 
     def realigned_lock(self, end, frame, status=None):
-        # Lanes told to realign after four misaligned frames end the lock at word end, and the
-        # stream fixes the relock at frame. The lock must fall within the frame that follows end,
-        # and it is seen to fall within LOCK_SEEN words of the last line of word end. LINK_STATUS
-        # may be read while the lanes that left search again.
+        # Lanes told to realign end the lock at word end, and the stream fixes the relock at frame.
+        # The lock must fall within the frame that follows end, and it is seen to fall within
+        # LOCK_SEEN words of the last line of word end. LINK_STATUS may be read while the lanes that
+        # left search again.
         frame_words = FRAME_WORDS[self.rate]
         arrival = self.playing.arrival()
         self.lost_lock(end, int((end // frame_words + 1) * frame_words + arrival + LOCK_SEEN - self.elapsed[0]))
@@ -796,63 +797,42 @@ def codeword_errors(stream, rng, first_frame):
 
 
 def case_codewords(run, depth):
-    # Frames 10 to 13 fail on every lane and interleave, so frames 13 to 16 are misaligned on every
-    # lane through their verdicts. Every lane drops at word 0 of frame 18, word 1 is the first word
-    # not compared, and the lanes align again on frames 19 and 20, so frame 21 is the first deskewed
-    # frame and the block locks again at frame 22. The other errors follow the relock.
     rng = random.Random(103)
-    drop = 18
-    relock = 22
-    later = relock + 2
-    long_frames = range(later + 4, later + 134)
+    long_frames = range(18, 148)
     frames = long_frames[-1] + 5
     stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs31", True),
                         lanes_at((0, 0), (0, 0), (0, 0), (0, 0)),
-                        stuffed(frames, {10, later}))
+                        stuffed(frames, {10, 14}))
     codeword_errors(stream, rng, 8)
 
-    # wrong bits on lane 0 in the last four words of frame 17 and in words 1 and 3 of frame 18 show
-    # the last compared word
-    for word in range(194, 198):
-        stream.flip(drop - 1, 0, 2 * word, 0x040)
-    for word in (1, 3):
-        stream.flip(drop, 0, 2 * word + 1, 0x002)
+    # fixed symbols in frame 14: alignment, frame control, block header, stuffing, parity
+    stream.flip(14, 0, 0, 0x001)
+    stream.flip(14, 0, 1, 0x200)
+    stream.flip(14, 1, 4, 0x3FF)
+    stream.flip(14, 1, 13, 0x03C)
+    stream.flip(14, 2, 32, 0x010)
+    stream.flip(14, 2, 35, 0x101)
+    stream.flip(14, 3, 2 * 194, 0x155)
+    stream.flip(14, 3, 2 * 197 + 1, 0x002)
 
-    # one error on every lane in frame 21, which is never compared, and in frame 22, the first
-    # compared frame after the relock
-    for frame in (relock - 1, relock):
-        for lane in range(4):
-            stream.codeword(frame, lane, lane % 2, [(60 + 5 * lane + frame % 2, 0x005 << lane)])
-    run.unlocked_frames = {relock - 1}
-
-    # fixed symbols: alignment, frame control, block header, stuffing, parity
-    stream.flip(later, 0, 0, 0x001)
-    stream.flip(later, 0, 1, 0x200)
-    stream.flip(later, 1, 4, 0x3FF)
-    stream.flip(later, 1, 13, 0x03C)
-    stream.flip(later, 2, 32, 0x010)
-    stream.flip(later, 2, 35, 0x101)
-    stream.flip(later, 3, 2 * 194, 0x155)
-    stream.flip(later, 3, 2 * 197 + 1, 0x002)
-
-    # positions w and w + 128 of one map word
+    # positions w and w + 128 of one map word in frame 15
     for lane in range(4):
         for interleave in range(2):
             address = 20 + 9 * lane + interleave
-            stream.codeword(later + 1, lane, interleave, [(address, 1 << lane), (address + 128, 0x300)])
+            stream.codeword(15, lane, interleave, [(address, 1 << lane), (address + 128, 0x300)])
 
     # frames without stuffing where one copy of every lane turns into the stuffing code, a tie that
-    # leaves the frame without stuffing, first copy in one frame and second in the next
+    # leaves the frame without stuffing, first copy in frame 16 and second in frame 17
     for lane in range(4):
-        stream.flip(later + 2, lane, 4, 0x3FF)
-        stream.flip(later + 3, lane, 5, 0x3FF)
+        stream.flip(16, lane, 4, 0x3FF)
+        stream.flip(17, lane, 5, 0x3FF)
 
-    # one error at the last position of the other codeword of the same two frames, whose root is
+    # one error at the last position of the other codeword of frames 16 and 17, whose root is
     # found in the search step just ahead of the verdict
     last = model.RATES[UHBR].codeword - 1
     for lane in range(4):
-        stream.codeword(later + 2, lane, 1, [(last, 0x021 << lane)])
-        stream.codeword(later + 3, lane, 0, [(last, 0x104 >> lane)])
+        stream.codeword(16, lane, 1, [(last, 0x021 << lane)])
+        stream.codeword(17, lane, 0, [(last, 0x104 >> lane)])
 
     # two corrected errors a codeword at w and w + 128 of every map, until both counts of both halves pass 128
     for frame in long_frames:
@@ -867,7 +847,6 @@ def case_codewords(run, depth):
     run.write_control(run=True, map_enable=True, trigger_mask=2)
     run.stream(UHBR)
     run.wait_lock(8)
-    run.realigned_lock(drop * 198 + 1, relock)
     run.wait_until_compared(frames - 1)
     run.write_control(run=False)
     run.check_counters()
@@ -876,52 +855,29 @@ def case_codewords(run, depth):
 
 
 def case_codewords_hbr(run, depth):
-    # Frames 9 to 12 fail on every lane and interleave, so frames 12 to 15 are misaligned on every
-    # lane. Every lane drops at its pattern word in frame 17, and lane 3, which leads the latest
-    # lane by two words, makes word 0 the first word not compared. The lanes align again on frames
-    # 18 and 19, so frame 20 is never compared and the block locks again at frame 21.
     rng = random.Random(104)
-    drop = 17
-    relock = 21
-    later = relock + 2
-    frames = later + 6
+    frames = 19
     stream = CaseStream(HBR, transmitter.Source(HBR, "prbs7", True),
                         lanes_at((1, 0), (0, 4), (1, 9), (0, 0)),
-                        stuffed(frames, {9, later}))
+                        stuffed(frames, {9, 13}))
     codeword_errors(stream, rng, 7)
 
-    # code groups that break the code or the running disparity: a broken K28.5, a 6b block of five
-    # ones, D0.0 of the wrong column, a frame control copy of the other code
-    stream.flip(later, 0, 0, 0x010)
-    symbol = find_byte(stream, later, 0x00, True)
-    stream.flip(later, 1, symbol, (hbr_group(0x00, True) & 0x3F) ^ 0x1F)
-    symbol = find_byte(stream, later, 0x00, True, first=300)
-    stream.flip(later, 2, symbol, hbr_group(0x00, True) ^ hbr_group(0x00, False))
+    # code groups in frame 13 that break the code or the running disparity: a broken K28.5,
+    # a 6b block of five ones, D0.0 of the wrong column, a frame control copy of the other code
+    stream.flip(13, 0, 0, 0x010)
+    symbol = find_byte(stream, 13, 0x00, True)
+    stream.flip(13, 1, symbol, (hbr_group(0x00, True) & 0x3F) ^ 0x1F)
+    symbol = find_byte(stream, 13, 0x00, True, first=300)
+    stream.flip(13, 2, symbol, hbr_group(0x00, True) ^ hbr_group(0x00, False))
     sent = stream.transmitter.frame_symbols(True)[5]
-    stream.flip(later, 3, 5, sent ^ hbr_group(model.K28_0, hbr_disparity_before(stream, later, 5), True))
-    stream.flip(later, 3, 503, 0x2A5)
+    stream.flip(13, 3, 5, sent ^ hbr_group(model.K28_0, hbr_disparity_before(stream, 13, 5), True))
+    stream.flip(13, 3, 503, 0x2A5)
 
-    # the first frame control copy of every lane turned into the stuffing code, a tie that leaves
-    # the frame without stuffing
+    # the first frame control copy of every lane in frame 14 turned into the stuffing code, a tie
+    # that leaves the frame without stuffing
     sent = stream.transmitter.frame_symbols(False)[4]
     for lane in range(4):
-        stream.flip(later + 1, lane, 4, sent ^ hbr_group(model.K28_3, hbr_disparity_before(stream, later + 1, 4), True))
-
-    # wrong bits on lane 0 in the four parity words that end frame 16 and in words 0 and 2 of
-    # frame 17 show the last compared word
-    for word in range(504, 508):
-        stream.flip(drop - 1, 0, word, 0x040)
-    for word in (0, 2):
-        stream.flip(drop, 0, word, 0x002)
-
-    # one error on every lane in frame 20, which is never compared, and in frame 21, the first
-    # compared frame after the relock
-    for frame in (relock - 1, relock):
-        for lane in range(4):
-            interleave = lane % 2
-            stream.codeword(frame, lane, interleave,
-                            find_pattern(stream, frame, interleave, [60 + 5 * lane + frame % 2], rng, "corrected"))
-    run.unlocked_frames = {relock - 1}
+        stream.flip(14, lane, 4, sent ^ hbr_group(model.K28_3, hbr_disparity_before(stream, 14, 4), True))
     run.add_stream(stream)
 
     run.switch_rate(HBR)
@@ -930,8 +886,7 @@ def case_codewords_hbr(run, depth):
     run.write_control(run=True, map_enable=True, trigger_mask=3)
     run.stream(HBR)
     run.wait_lock(7)
-    run.realigned_lock(drop * 508, relock)
-    run.wait_until_compared(frames - 1)
+    run.wait_until_compared(18)
     run.write_control(run=False)
     run.check_counters()
     run.check_maps(nonzero_words(run))
@@ -1824,8 +1779,8 @@ def case_false_lock_near(run, depth):
 def case_false_lock_block(run, depth):
     # The one-entry table holds the last 16 bits of the alignment word at payload bits 72 to 87, so
     # the header of every block from 1 to 29 starts a whole alignment word, at the same frame bits
-    # in every frame. A lock on a block start compares mostly right, but both codewords of every
-    # frame fail, so the lane leaves it after the fourth frame whose verdicts fail and searches
+    # in every frame. A lock on a block start compares mostly right, but no codeword decodes, so the
+    # lane never confirms that timing. It drops at its pattern word in lock frame 7 and searches
     # again from the next block start, until it meets the transmitter's frame start. The stream
     # opens with two idle frames, so that the fresh play of each restart aligns on frame 2.
     rng = random.Random(116)
@@ -1844,17 +1799,18 @@ def case_false_lock_block(run, depth):
     assert min(found) == 2 * rate.frame_bits + first_bit, "pattern in the idle frames"
     assert {(position - first_bit) % rate.frame_bits for position in found} == set(blocks), "table gives other patterns"
 
-    # the true lock is clean, and a lock on a block start has few bad words but fails every verdict
+    # the true lock is clean and kept, and a lock on any block start has no misaligned frame but
+    # never confirms, so it ends in lock frame 7
     config = model.Configuration(UHBR, 1, "table", False, table, trigger_mask=1)
     true_start = 2 * rate.frame_bits + first_bit
     clean = model.Block()
     result = clean.receive(config, lines[2 * frame_words:], 0, 12 * frame_words, alignment={0: first_bit})
-    assert not result.misaligned_end and not any(clean.counters.error_fields().values())
-    for block in (1, 29):
+    assert result.realign_word is None and not any(clean.counters.error_fields().values())
+    for block in range(1, 30):
         result = model.Block().receive(config, lines[2 * frame_words:], 0, 12 * frame_words,
                                        alignment={0: first_bit + blocks[block]})
-        assert all(words[0] < model.MISALIGNED_WORDS for words in result.bad_words.values()), result.bad_words
-        assert result.misaligned_end == {0: model.VERDICT_FRAMES + model.MISALIGNED_FRAMES - 1}, result.misaligned
+        assert not result.misaligned_end, result.bad_words
+        assert result.realign_frames == {0: model.CONFIRM_FRAME + 1} and result.unconfirmed == {0}, block
 
     run.write_table(table)
     fields = dict(lanes=1, pattern="table", trigger_mask=1)
@@ -1887,8 +1843,8 @@ def case_false_lock_block(run, depth):
         end = 8 * frame_words + line - arrival
         aimed_restart(run, fields, end, frame_words)
 
-        # each lock on a block start rises at its phase and falls one word into its eighth frame,
-        # when the lane drops it at the pattern word
+        # each lock on a block start rises at its phase and falls one word into lock frame 7, when
+        # the lane drops it at the pattern word
         counters = model.Counters()
         for _, starts, _, reception, lock_counters in walk:
             phase = (starts[0] + rate.bits - 1) // rate.bits % frame_words
@@ -1905,7 +1861,7 @@ def case_false_lock_block(run, depth):
         # the lock on the transmitter's frames outlasts any lock on a block start, and the counts
         # are those of the block starts alone
         run.op(WAIT_LOCK_PHASE, 5 * frame_words, true_phase, LOCK_SEEN)
-        run.op(WAIT_WORDS, (model.VERDICT_FRAMES + model.MISALIGNED_FRAMES + 3) * frame_words)
+        run.op(WAIT_WORDS, (model.CONFIRM_FRAME + 4) * frame_words)
         run.op(WAIT_LOCK, 1)
         run.write(COMMAND, SNAPSHOT)
         for name, value in counters.error_fields().items():
@@ -1950,81 +1906,6 @@ def case_reset_trigger(run, depth):
         run.quiet_link_reset(rng.randint(3, 10), 8, 64)
         run.read(CONTROL, CONTROL_RESET, CONTROL_MASK)
         run.check_counters()
-    run.end()
-
-
-def case_misaligned_frames(run, depth):
-    # Each lane is misaligned in a frame by a different rule, and lanes 0 and 1 alone complete
-    # four in a row, in frames 11 to 14:
-    #   lane 0: 32 bad words in frame 11, both verdicts of frame 9 failed, no sync in 13 and 14
-    #   lane 1: both verdicts of frames 8 and 9 failed, no sync in 13 and 14
-    #   lane 2: both verdicts of frame 8 failed, one of frame 9, no sync in 13 and 14
-    #   lane 3: both verdicts of frame 8 failed, 31 bad words in frame 12, no sync in 13 and 14
-    # Lanes 0 and 1 drop at their pattern words in frame 16, and lanes 2 and 3 keep their
-    # alignment. Both lanes that drop lead the latest lane (2) by one word, so word 0 of frame 16
-    # is the first word not compared. Lane 3 leads by two words and does not drop. Lanes 0 and 1
-    # align again on frames 17 and 18, and the block locks again at frame 20.
-    rng = random.Random(117)
-    drop = 16
-    relock = 20
-    frames = relock + 6
-    stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
-                        lanes_at((0, 5), (1, 0), (1, 13), (0, 0)), stuffed(frames, {10}))
-    positions = data_positions(UHBR)
-
-    # verdicts: failed on both interleaves, on one, or corrected
-    def failing(frame, lane, interleave):
-        stream.codeword(frame, lane, interleave, find_pattern(stream, frame, interleave, rng.sample(positions, 3), rng,
-                                                              "no root"))
-
-    def corrected(frame, lane, interleave):
-        stream.codeword(frame, lane, interleave, find_pattern(stream, frame, interleave, rng.sample(positions, 1), rng,
-                                                              "corrected"))
-
-    for interleave in range(2):
-        corrected(8, 0, interleave)
-        for lane in (1, 2, 3):
-            failing(8, lane, interleave)
-        for lane in (0, 1):
-            failing(9, lane, interleave)
-    failing(9, 2, 0)
-    corrected(9, 2, 1)
-
-    # every bit of a lane wrong in 32 words of lane 0 in frame 11 and 31 words of lane 3 in frame 12
-    for frame, lane, count in ((11, 0, 32), (12, 3, 31)):
-        for word in range(100, 100 + count):
-            stream.flip(frame, lane, 2 * word, 0x3FF)
-            stream.flip(frame, lane, 2 * word + 1, 0x3FF)
-
-    # sixteen bad words on lanes 1 to 3 end the sync of frames 13 and 14
-    for frame in (13, 14):
-        for word in range(60, 80):
-            for lane in (1, 2, 3):
-                stream.flip(frame, lane, 2 * word, 0x3FF)
-                stream.flip(frame, lane, 2 * word + 1, 0x3FF)
-
-    # wrong bits on lane 0 in the last four words of frame 15 and in words 0 and 2 of frame 16
-    # show the last compared word
-    for word in range(194, 198):
-        stream.flip(drop - 1, 0, 2 * word, 0x040)
-    for word in (0, 2):
-        stream.flip(drop, 0, 2 * word + 1, 0x002)
-
-    # one error on every lane in frame 19, which is never compared, and in frame 20, the first
-    # compared frame after the relock
-    for frame in (relock - 1, relock):
-        for lane in range(4):
-            stream.codeword(frame, lane, lane % 2, [(70 + 3 * lane + frame % 2, 0x009 << lane)])
-    run.unlocked_frames = {relock - 1}
-    run.add_stream(stream)
-
-    run.write_control(run=True, pattern="prbs7", trigger_mask=1)
-    run.stream(UHBR)
-    run.wait_lock(8)
-    run.realigned_lock(drop * 198, relock, status=0x18)
-    run.wait_until_compared(frames - 1)
-    run.write_control(run=False)
-    run.check_counters()
     run.end()
 
 
@@ -2079,7 +1960,6 @@ CASES = [
     ("false_lock_near", case_false_lock_near),
     ("false_lock_block", case_false_lock_block),
     ("alignment_loss", case_alignment_loss),
-    ("misaligned_frames", case_misaligned_frames),
 ]
 
 
