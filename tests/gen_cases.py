@@ -1939,6 +1939,105 @@ def case_alignment_loss(run, depth):
     run.end()
 
 
+def case_confirmation(run, depth):
+    # Every lane confirms the first lock, which lane 3 ends by missing its pattern in frames 13 to
+    # 16, after lane 0 has carried uncorrectable codewords in frames 8 to 11. The locks that follow
+    # are fixed by the stream, and in each of them the lanes below have no verdict in which both
+    # codewords decode until the one taken in word 0 of lock frame 6, so they drop at their pattern
+    # words in lock frame 7 and the block locks again four frames later:
+    #   lock 20: lane 0 uncorrectable from lock frame 0 on, through the next lock
+    #   lock 31: lanes 0 and 2, lane 2 with wrong parity and leading the latest lane by two words
+    #   lock 42: sync lost in every frame through lanes 1 to 3, lane 0 clean
+    #   lock 53: lane 1 with interleave 0 uncorrectable and interleave 1 clean
+    #   lock 64: lane 3 miscorrected on both interleaves
+    #   lock 75: lane 0 uncorrectable but in lock frame 4
+    # In the lock at frame 86 lane 0 is uncorrectable but in lock frame 3, so its verdict in word 0
+    # of lock frame 6 confirms the timing, and the lock is kept through the errors that follow.
+    rng = random.Random(118)
+    frame_words = FRAME_WORDS[UHBR]
+    last_error = 95
+    frames = last_error + 6
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
+                        lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(frames, {10, 44, 97}))
+    arrival = [(lane.delay_words * 20 + lane.offset_bits + 19) // 20 for lane in stream.transmitter.lanes]
+    lead = [max(arrival) - value for value in arrival]
+    positions = data_positions(UHBR)
+    length = model.RATES[UHBR].codeword
+
+    def failing(frame, lane, interleave, wanted="no root", places=None):
+        places = places or rng.sample(positions, 3)
+        stream.codeword(frame, lane, interleave, find_pattern(stream, frame, interleave, places, rng, wanted))
+
+    def both_failing(frames, lane):
+        for frame in frames:
+            for interleave in range(2):
+                failing(frame, lane, interleave)
+
+    # wrong bits on lane 0 in the three words before the first word not compared and in the two
+    # words from it show that word
+    def pin(end):
+        for word in range(end - 3, end + 2):
+            frame, index = divmod(word, frame_words)
+            stream.flip(frame, 0, 2 * index + 1, 0x002)
+
+    # held after confirmation, then the lock lost at lane 3's fourth missed pattern
+    both_failing(range(8, 12), 0)
+    for frame in range(13, 17):
+        stream.flip(frame, 3, 1, 0x001)
+    first_end = 16 * frame_words + 1
+    pin(first_end)
+
+    # one lane, then two
+    both_failing(range(20, 38), 0)
+    for frame in range(31, 38):
+        for interleave in range(2):
+            failing(frame, 2, interleave, places=list(range(length - 4, length)))
+
+    # sync lost in every frame, through sixteen bad words of lanes 1 to 3
+    for frame in range(42, 49):
+        for word in range(60, 76):
+            for lane in (1, 2, 3):
+                stream.flip(frame, lane, 2 * word, 0x3FF)
+                stream.flip(frame, lane, 2 * word + 1, 0x3FF)
+
+    # one interleave, then miscorrected codewords
+    for frame in range(53, 60):
+        failing(frame, 1, 0)
+    for frame in range(64, 71):
+        failing(frame, 3, 0, "two roots")
+        stream.codeword(frame, 3, 1, codeword_pattern(stream, frame, 1, rng))
+
+    # lane 0 decodes only in lock frame 4, and then only in lock frame 3
+    both_failing([75, 76, 77, 78, 80, 81], 0)
+    both_failing([86, 87, 88] + list(range(90, last_error + 1)), 0)
+
+    # drops, with the first word not compared from the earliest lane that drops, and relocks
+    locks = [(20, [0], 0x1C), (31, [0, 2], 0x14), (42, [0, 1, 2, 3], 0x00), (53, [1], 0x1A), (64, [3], 0x0E),
+             (75, [0], 0x1C)]
+    drops = []
+    for lock, lanes, status in locks:
+        drop = lock + model.CONFIRM_FRAME + 1
+        end = drop * frame_words + 1 - max(lead[lane] for lane in lanes)
+        if lock != 42:
+            pin(end)
+        drops.append((end, drop + 4, status))
+    run.unlocked_frames = {28, 29, 30}
+    run.add_stream(stream)
+
+    run.write_control(run=True, pattern="prbs7", trigger_mask=1)
+    run.stream(UHBR)
+    run.wait_lock(8)
+    run.lost_lock(first_end, 17 * frame_words - int(run.elapsed[0]))
+    run.read(LINK_STATUS, 0x0E, 0xFF, link=False)
+    run.relock(20)
+    for end, relock, status in drops:
+        run.realigned_lock(end, relock, status=status)
+    run.wait_until_compared(frames - 1)
+    run.write_control(run=False)
+    run.check_counters()
+    run.end()
+
+
 CASES = [
     ("workload", case_workload),
     ("workload_hbr", case_workload_hbr),
@@ -1960,6 +2059,7 @@ CASES = [
     ("false_lock_near", case_false_lock_near),
     ("false_lock_block", case_false_lock_block),
     ("alignment_loss", case_alignment_loss),
+    ("confirmation", case_confirmation),
 ]
 
 
