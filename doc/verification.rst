@@ -29,28 +29,29 @@ disparity, descrambles at both rates, keeps the per-codeword record of actual
 errors, and applies the verdict rules, the sync rules and the map rules
 (corrections held until frame c+3, clears over one codeword). It also takes a
 given alignment in place of the first pattern and finds the alignment that a
-search started at a given bit takes.
+search started at a given bit takes. A frame whose sixteenth bad word in a row
+is its last word keeps sync and its verdicts.
 
-The model judges every whole frame of a lock for each active lane. The frame
-is misaligned for the lane when 32 or more of its words have more than half of
-that lane's bits wrong, when it loses sync, or when both verdicts of that lane
-taken with its word 0 (those of frame f-3) are miscorrected or uncorrectable.
-The count restarts with each lock, so the first three frames of a lock are
-judged on bad words and sync alone. A frame whose sixteenth bad word in a row
-is its last word keeps sync and its verdicts. When a lane completes four
-misaligned frames in a row and word 0 of the next frame is still compared,
-the model ends the compare at that lane's next pattern word: the first word
-not compared is word 1 (UHBR) or word 2 (HBR) of the frame after, one word
-earlier for each word by which the lane leads the latest lane, and the
-earliest of several such lanes ends the lock. The generator refuses a case
-whose lock does not end at exactly that word.
+The model counts the frames of a lock from its first compared frame and
+follows the two rules by which a lane leaves it. A whole frame in which 32 or
+more words have more than half of a lane's bits wrong is a misaligned frame of
+that lane, and a lane with four in a row is told to realign at the next frame
+start. A lane also confirms its frame timing with the first verdict in which
+both of its codewords decode, which means corrected or without an error seen
+by the decoder or the record. A lane without such a verdict up to the one
+taken in word 0 of lock frame 6 is told to realign there, and a confirmed lane
+keeps its timing for the rest of the lock. A lane told to realign while word 0
+is compared drops at its pattern word in the next frame. The first word not
+compared is then word 1 (UHBR) or word 2 (HBR) of that frame, one word earlier
+for each word by which the lane leads the latest lane, and the earliest of
+several such lanes ends the lock.
 
 From a search started on every lane at one line the model follows the
 alignments to a lock that keeps every lane. Lanes whose frame starts lie
 beyond ``DESKEW_DEPTH`` are never deskewed and search again after four frames
-of lane 0, and a lane that completes four misaligned frames searches again
-from the word after its next pattern word. Each lock that a lane leaves is
-given with its counts, from its first compared frame to its end.
+of lane 0, and a lane told to realign searches again from the word after its
+pattern word. Each lock that a lane leaves is given with its counts, from its
+first compared frame to its end.
 
 Transmitter
 -----------
@@ -132,10 +133,10 @@ later moves the first word not compared by -1, +1 or +2, because the write
 still waits for the same pclk edge. A write that clears RUN ends the compare
 at the same word as a hold made at the same moment, because the lock falls at
 the edge at which the datapath reset rises, and the two RUN clears of the skew
-run use the same wait. The relock after such a hold, after the idle lines
-of link_down and after lanes leave a lock on misaligned frames, is fixed by
-the stream, because alignment needs two sightings a frame apart and the first
-deskewed frame is not compared. Wrong bits on lane 0
+run use the same wait. The relock after such a hold, after the idle lines of
+link_down and after lanes are told to realign, is fixed by the stream, because
+alignment needs two sightings a frame apart and the first deskewed frame is
+not compared. Wrong bits on lane 0
 in every word around the verdict word, with mask bit 0 set, list the last
 compared word in the trigger file, so a hold that lands one word away fails
 the run. A RUN clear one word late compares word 0 of frame 11 and fires mask
@@ -151,16 +152,16 @@ after the word waited for, the lanes_hold play started 4 words late). A run
 whose landing moves fails on the counts that show it (BIT_ERRORS0 in
 lanes_hold, every count in lock_end_counts).
 
-A lock that lanes leave after four misaligned frames ends at the word that the
-model gives, whatever the APB timing. The lanes that left align again on their
-next two pattern words, so the third frame after the one in which they dropped
-is the first deskewed frame and the block locks again at the fourth. The runs
-that do this (codewords, codewords_hbr, misaligned_frames) wait for
-status_lock to fall within the frame after that word and to rise again at the
-relock frame. Wrong bits on lane 0 in the four words before the first word not
-compared and in two words after it show that word in BIT_ERRORS0, and one error
-on every lane in the first deskewed frame and in the first compared frame
-shows the relock frame.
+A lock that lanes leave after they are told to realign ends at the word that
+the model gives, whatever the APB timing. The lanes that left align again on
+their next two pattern words, so the third frame after the one in which they
+dropped is the first deskewed frame and the block locks again at the fourth.
+The confirmation run waits for status_lock to fall within the frame after
+that word and to rise again at the relock frame. Wrong bits on lane 0 in the
+three words before the first word not compared and in the two from it show
+that word in BIT_ERRORS0 and TRIGGERS (in the lock that loses sync in every
+frame, OOS_WORDS shows it), and a relock one frame early or late changes
+every count.
 
 Checked words depend on when the lock starts and ends, so they are checked
 against a range. The range assumes that a link-domain write takes effect 5 to
@@ -247,38 +248,30 @@ that each run shows.
      - 4
      - 0
      - PRBS31, scrambled
-     - on every lane and interleave: one and two errors in frames 8 and 9,
-       three errors with one root in range, with two roots in range and with
-       none, and a codeword pattern or four errors in frames 10 to 13; after
-       the relock, errors in alignment, frame control, header, stuffing and
-       parity symbols, errors at w and w + 128, one frame control copy of
-       every lane turned into the stuffing code in two frames without
-       stuffing (a tie, so no stuffing), one error at the last position
-       (N-1) of every lane and interleave, and two corrected errors at w and
-       w + 128 in each of frames 28 to 157
-     - every lane leaving the lock after four frames of failed verdicts
-       (13 to 16), word 1 of frame 18 the first word not compared, frame 21
-       not compared and the relock at frame 22. Verdict counts, every map
-       word in use with both counts of both halves past 128, TRIGGERS with
-       mask bit 1 alone, so mask bit 2 off while 12 codewords are
-       miscorrected
+     - on every lane and interleave: one and two errors, three errors with one
+       root in range, with two roots in range and with none, a codeword
+       pattern, four errors, errors in alignment, frame control, header,
+       stuffing and parity symbols, errors at w and w + 128, one frame
+       control copy of every lane turned into the stuffing code in two frames
+       without stuffing (a tie, so no stuffing), one error at the last
+       position (N-1) of every lane and interleave, and two corrected errors
+       at w and w + 128 in each of frames 18 to 147
+     - verdict counts, every map word in use with both counts of both halves
+       past 128, TRIGGERS with mask bit 1 alone, so mask bit 2 off while 12
+       codewords are miscorrected
      - R5, R8 at zero skew
    * - codewords_hbr
      - HBR
      - 4
-     - 2 words, bit offsets
+     - 1 word
      - PRBS7, scrambled
-     - as codewords, with data substitutions that keep the disparity, the
-       failing codewords in frames 9 to 12, and after the relock an invalid
-       code group, a disparity error, a frame control copy turned into the
-       other code in a frame with stuffing, the first copy of every lane
+     - as codewords, with data substitutions that keep the disparity, plus an
+       invalid code group, a disparity error, a frame control copy turned into
+       the other code in a frame with stuffing, the first copy of every lane
        turned into the stuffing code in a frame without (a tie), and a broken
        K28.5
-     - every lane leaving the lock after frames 12 to 15, word 0 of frame 17
-       the first word not compared (lane 3 leads the latest lane by two
-       words), frame 20 not compared and the relock at frame 21. Verdict
-       counts, code and payload errors, every map word in use, TRIGGERS with
-       mask bits 0 and 1 and 12 miscorrections
+     - verdict counts, code and payload errors, every map word in use,
+       TRIGGERS with mask bits 0 and 1 and 12 miscorrections
      - R5
    * - skew
      - UHBR
@@ -354,19 +347,26 @@ that each run shows.
        aligned and lane 1 not, counts with word 0 of frame 12 compared and
        word 1 not, so the verdict of frame 9 counts
      - alignment rule
-   * - misaligned_frames
+   * - confirmation
      - UHBR
      - 4
-     - 2 words, bit offsets
+     - 2 words, bit offsets, lane 2 earliest and lane 3 latest
      - PRBS7
-     - in frames 11 to 14, lane 0: 32 bad words, then failed verdicts, then
-       no sync twice; lane 1: failed verdicts twice, then no sync twice;
-       lane 2: failed verdicts, one failed verdict, then no sync twice; lane
-       3: failed verdicts, 31 bad words, then no sync twice
-     - lanes 0 and 1 leave the lock and lanes 2 and 3 keep their alignment
-       (LINK_STATUS 0x18), word 0 of frame 16 the first word not compared
-       although lane 3 leads by two words, frame 19 not compared and the
-       relock at frame 20, every count of both locks
+     - lane 0 uncorrectable in frames 8 to 11 and lane 3's alignment word
+       wrong in frames 13 to 16. From lock frame 0 of the locks at frames 20,
+       31, 42, 53, 64 and 75 in turn, lane 0 uncorrectable, then lanes 0 and
+       2 with lane 2's parity wrong, sync lost in every frame through lanes 1
+       to 3, lane 1 uncorrectable on interleave 0 alone, lane 3 miscorrected,
+       and lane 0 decodable only in lock frame 4. In the lock at frame 86
+       lane 0 decodable only in lock frame 3, then failing up to frame 95
+     - the first lock kept through its failing codewords and lost at lane
+       3's fourth missed pattern. In each of the next six locks the lanes
+       named drop at their pattern words in lock frame 7, with the first word
+       not compared pinned (the last word of frame 6 where lane 2 drops),
+       LINK_STATUS read while they search and the relock four frames after
+       the drop.
+       The last lock confirmed in lock frame 6 and kept. Every count of the
+       eight locks
      - lock and sync rules
    * - lock_end_counts
      - UHBR, HBR
@@ -444,11 +444,12 @@ that each run shows.
      - none
      - four RUN restarts timed so that the search begins at random lines of
        the frame. Each walks from block start to block start (27, 18, 20 and
-       28 locks): every lock rises 0 to 15 words after its phase, holds two
-       words before its end in its eighth frame and falls within 34 words
-       after. The lock on frame bit 0 then holds for ten frames, every error
-       count equals the model's sum over the locks on block starts, and over
-       six more frames no error is counted, LINK_STATUS reads 0x63
+       28 locks), and every lock rises 0 to 15 words after its phase, holds
+       until two words before its end one word into lock frame 7, and falls
+       within 34 words after. The lock on frame bit 0 then holds for ten
+       frames, every error count equals the model's sum over the locks on
+       block starts, and over six more frames no error is counted and
+       LINK_STATUS reads 0x63
      - lock on the transmitter's frames where the payload copies the
        alignment word at every block start
    * - reset_trigger
@@ -524,21 +525,21 @@ miscorrected and uncorrectable codewords.
      - 0
      - 49
    * - codewords
-     - 32,076 UHBR
-     - 7,086
+     - 30,096 UHBR
+     - 7,074
      - 0
-     - 6,833
-     - 1,092, 12, 20
+     - 6,825
+     - 1,088, 12, 20
      - 0
-     - 23
+     - 22
    * - codewords_hbr
-     - 14,732 HBR
-     - 711
+     - 9,652 HBR
+     - 681
      - 9
-     - 117
-     - 28, 12, 20
+     - 113
+     - 24, 12, 20
      - 0
-     - 131
+     - 123
    * - skew
      - 9,108 UHBR
      - 200, 434, 669, 905, 1,142, 1,402, 1,536, 1,670
@@ -588,25 +589,25 @@ miscorrected and uncorrectable codewords.
      - 3, 0, 0
      - 0
      - 10
-   * - misaligned_frames
-     - 5,148 UHBR
-     - 3,370
+   * - confirmation
+     - 19,998 UHBR
+     - 8,366
      - 0
-     - 3,283
-     - 7, 0, 15
-     - 244
-     - 138
+     - 7,715
+     - 1, 10, 62
+     - 853
+     - 430
    * - false_lock_block
      - 792 UHBR
-     - 24,176, 16,112, 17,904 and 25,072, each followed by 0
+     - 21,154, 14,098, 15,666 and 21,938, each followed by 0
      - 0
-     - 12,072, 8,040, 8,936 and 12,520, each followed by 0
-     - 0, 0, 324, then 0, 0, 216, then 0, 0, 240, then 0, 0, 336, with
+     - 10,563, 7,035, 7,819 and 10,955, each followed by 0
+     - 0, 0, 270, then 0, 0, 180, then 0, 0, 200, then 0, 0, 280, with
        none after each
      - 0
-     - 2,936, 1,960, 2,168 and 3,048, each followed by 0
+     - 2,569, 1,715, 1,897 and 2,667, each followed by 0
 
-The twelve runs play 160,254 words in all. Counts of the skew run add up over
+The twelve runs play 168,044 words in all. Counts of the skew run add up over
 its plays. Across the four hold plays MISCORRECTED moves by 3, 4, 4 and 4 (the
 verdict of frame 22 is counted from the hold in the verdict's cycle on) and
 TRIGGERS by 41, 42, 43 and 44 (one more compared word of lane 0 each time,
@@ -889,9 +890,9 @@ are shown only by zero counts after it, which the reset gives in any case. No
 case loses sync in the last word of a frame, carries a bad-word run across a
 frame boundary or changes the table length while RUN is set. No case ends a
 lock by other means between the frame start at which a lane is told to
-realign and the pattern word at which it drops, and at HBR four misaligned
-frames are reached only through failed verdicts. Scan shift is checked by its
-own simulation.
+realign and the pattern word at which it drops, no HBR case tells a lane to
+realign, and no case plays a stream whose codewords also decode at a second
+timing. Scan shift is checked by its own simulation.
 
 The release order of the link reset and the four-edge datapath hold are not
 checked to the edge. Both end a few clk_link edges after link_rst_n rises or
@@ -926,7 +927,7 @@ changes a port.
      - A command during the reset loads ``address`` but leaves the engine
        idle, and every later read loads ``address`` again before it uses it.
 
-Three survivors of run 13, and mutant 6 of the present draw, are caught by
+Three survivors of run 13, and mutant 7 of the present draw, are caught by
 the runs that were extended for them.
 
 .. list-table::
@@ -947,47 +948,65 @@ the runs that were extended for them.
      - codewords
      - the error at position N-1 is published with the value of the step
        before, which is zero, so one corrected codeword is missing
-       (``READ 0x0140 returned 0x00000443, expected 0x00000444``)
+       (``READ 0x0140 returned 0x0000043f, expected 0x00000440``)
    * - 109 (control)
      - ``run && frame_valid`` stuck at 1 in the logic of ``tracking``
-     - link_down, and misaligned_frames ahead of it in the sign-off's order
+     - link_down
      - the regenerator keeps tracking through the lost deskew and locks in
-       frame 32 (``READ 0x0100 returned 0x00000007, expected 0x00000005``).
-       In misaligned_frames it locks in frame 19 (``READ 0x0100 returned
-       0x000002ac, expected 0x000002aa``).
-   * - 6 (all)
+       frame 32 (``READ 0x0100 returned 0x00000007, expected 0x00000005``)
+   * - 7 (all)
      - ``slice[10]`` stuck at 1 in the pattern compare of lane 1, so lane 1
        takes its pattern with frame bit 10 wrong as a hit
      - alignment_loss
      - lane 1 keeps its alignment through four missed patterns and the lock
        stays (``status_lock=1, not 0, after 2176 words``)
 
-Hand-applied mutants of the misaligned-frame rule
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-applied mutants of the confirmation rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No mutant of the sign-off's draw falls in the misaligned-frame logic of the
-comparator, so each of its terms was seen failing on a mutant applied by hand
-to a scratch copy, with misaligned_frames, false_lock_block and the codewords
-run played.
+The sign-off's draw reaches the confirmation logic of the comparator with
+one mutant (3, the deadline term stuck at 1, so that a lane is told to realign
+at every frame start that brings no decoded verdict), which workload_hbr
+catches. Each term of the rule was therefore seen failing on a mutant applied
+by hand to a scratch copy of the comparator, with confirmation,
+false_lock_block and the codewords run played. The codewords run passes on
+every one of them. Script lines are counted from 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Runs that fail, first message
-   * - loss of sync not counted
-     - misaligned_frames (``status_lock=1, not 0, after 2985 words``)
-   * - either failed verdict of a lane counted
-     - misaligned_frames (``READ 0x0008 returned 0x00000010, expected
-       0x00000018``), lane 2 leaves as well
-   * - 31 bad words counted
-     - misaligned_frames (``READ 0x0008 returned 0x00000008, expected
-       0x00000018``), lane 3 leaves as well
-   * - failed verdicts not counted
-     - all three (``status_lock=1, not 0, after 34 words`` in
-       false_lock_block)
+   * - ``unconfirmed`` tied to 0
+     - confirmation, which keeps the lock at frame 20 (``status_lock=1, not
+       0, after 1599 words``, script line 6), and false_lock_block
+       (``status_lock=1, not 0, after 34 words``, script line 18)
+   * - either codeword of a lane enough to confirm (``||`` in
+       ``lane_decoded``)
+     - confirmation, which keeps the lock at frame 53 (script line 15)
+   * - deadline at lock frame 5
+     - confirmation (``status_lock=0, not 1, after 797 words``, script line
+       8) and false_lock_block (script line 17)
+   * - deadline at lock frame 7
+     - confirmation (``status_lock=1, not 0, after 1401 words``, script line
+       9) and false_lock_block (script line 18)
+   * - confirmation kept across locks (cleared only by the datapath reset)
+     - confirmation, which keeps the lock at frame 20 (script line 6)
+   * - a miscorrected verdict counted as decoded
+     - confirmation, which keeps the lock at frame 64 (script line 18)
+   * - the verdict taken in word 0 of lock frame 6 not counted
+     - confirmation, which drops the lock at frame 86 (``READ 0x0100
+       returned 0x00000381, expected 0x000003cf``)
    * - the comparator of release 1.2
-     - all three, in the same way
+     - confirmation and false_lock_block, as for ``unconfirmed`` tied to 0
+
+The two deadline mutants already move the drop of the lock at frame 20. A
+scratch copy of the case that keeps only the first lock and the scenarios of
+the locks at frames 75 and 86 (played as locks at frames 20 and 31) was run to
+see those two locks alone. The lock decodable only in lock frame 4 then fails
+both deadline mutants and the mutant that keeps confirmation across locks,
+and the lock decodable only in lock frame 3 fails the mutant that does not
+count the verdict of lock frame 6.
 
 Hand-applied mutants of the miscorrection trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
