@@ -90,11 +90,11 @@
       "+test=link_reset,apb_reset",
       "+test=codewords,codewords_hbr",
       "+test=skew",
-      "+test=lanes,lane_gating,alignment_loss",
+      "+test=lanes,lane_gating,alignment_loss,confirmation",
       "+test=maps,link_down",
       "+test=lock_end_counts",
       "+test=lanes_hold",
-      "+test=false_lock,false_lock_lanes,false_lock_near",
+      "+test=false_lock,false_lock_lanes,false_lock_near,false_lock_block",
       "+test=reset_trigger"
     ],
     "timescale": "1ns/1ps"

@@ -28,16 +28,30 @@ stream from the received stuffing vote, decodes 8b/10b with its own running
 disparity, descrambles at both rates, keeps the per-codeword record of actual
 errors, and applies the verdict rules, the sync rules and the map rules
 (corrections held until frame c+3, clears over one codeword). It also takes a
-given alignment in place of the first pattern, finds the alignment that a
-search started at a given bit takes, and marks for each lane the misaligned
-frames of a lock (32 or more words with more than half of that lane's bits
-wrong) and the frame that completes four in a row, after which that lane
-alone drops its alignment at its next expected pattern word. From a search
-started on every lane at one line it follows the alignments to a lock that
-keeps every lane: lanes whose frame starts lie beyond ``DESKEW_DEPTH`` are
-never deskewed and search again after four frames of lane 0, and a lane that
-completes four misaligned frames searches again from the word after its next
-pattern word.
+given alignment in place of the first pattern and finds the alignment that a
+search started at a given bit takes. A frame whose sixteenth bad word in a row
+is its last word keeps sync and its verdicts.
+
+The model counts the frames of a lock from its first compared frame and
+follows the two rules by which a lane leaves it. A whole frame in which 32 or
+more words have more than half of a lane's bits wrong is a misaligned frame of
+that lane, and a lane with four in a row is told to realign at the next frame
+start. A lane also confirms its frame timing with the first verdict in which
+both of its codewords decode, which means corrected or without an error seen
+by the decoder or the record. A lane without such a verdict up to the one
+taken in word 0 of lock frame 6 is told to realign there, and a confirmed lane
+keeps its timing for the rest of the lock. A lane told to realign while word 0
+is compared drops at its pattern word in the next frame. The first word not
+compared is then word 1 (UHBR) or word 2 (HBR) of that frame, one word earlier
+for each word by which the lane leads the latest lane, and the earliest of
+several such lanes ends the lock.
+
+From a search started on every lane at one line the model follows the
+alignments to a lock that keeps every lane. Lanes whose frame starts lie
+beyond ``DESKEW_DEPTH`` are never deskewed and search again after four frames
+of lane 0, and a lane told to realign searches again from the word after its
+pattern word. Each lock that a lane leaves is given with its counts, from its
+first compared frame to its end.
 
 Transmitter
 -----------
@@ -77,6 +91,8 @@ The generator refuses to write a case unless these checks pass:
   verdict is certainly lost (compared whole, with the end of lock more than
   two words before word 0 of frame c+3, or certainly cut short), or the lock
   ends at a word that the case gives exactly;
+* a lock in which the model tells a lane to realign must end, as a lost lock,
+  at exactly the word that the model gives;
 * an error in a word that is compared in some corners and not in others
   fails the case;
 * the script and every expected value, apart from checked words, come out the
@@ -117,9 +133,10 @@ later moves the first word not compared by -1, +1 or +2, because the write
 still waits for the same pclk edge. A write that clears RUN ends the compare
 at the same word as a hold made at the same moment, because the lock falls at
 the edge at which the datapath reset rises, and the two RUN clears of the skew
-run use the same wait. The relock after such a hold, and after the idle lines
-of link_down, is fixed by the stream, because alignment needs two sightings a
-frame apart and the first deskewed frame is not compared. Wrong bits on lane 0
+run use the same wait. The relock after such a hold, after the idle lines of
+link_down and after lanes are told to realign, is fixed by the stream, because
+alignment needs two sightings a frame apart and the first deskewed frame is
+not compared. Wrong bits on lane 0
 in every word around the verdict word, with mask bit 0 set, list the last
 compared word in the trigger file, so a hold that lands one word away fails
 the run. A RUN clear one word late compares word 0 of frame 11 and fires mask
@@ -134,6 +151,17 @@ each HBR play of these runs uses a landing measured for the bench (27 words
 after the word waited for, the lanes_hold play started 4 words late). A run
 whose landing moves fails on the counts that show it (BIT_ERRORS0 in
 lanes_hold, every count in lock_end_counts).
+
+A lock that lanes leave after they are told to realign ends at the word that
+the model gives, whatever the APB timing. The lanes that left align again on
+their next two pattern words, so the third frame after the one in which they
+dropped is the first deskewed frame and the block locks again at the fourth.
+The confirmation run waits for status_lock to fall within the frame after
+that word and to rise again at the relock frame. Wrong bits on lane 0 in the
+three words before the first word not compared and in the two from it show
+that word in BIT_ERRORS0 and TRIGGERS (in the lock that loses sync in every
+frame, OOS_WORDS shows it), and a relock one frame early or late changes
+every count.
 
 Checked words depend on when the lock starts and ends, so they are checked
 against a range. The range assumes that a link-domain write takes effect 5 to
@@ -319,6 +347,27 @@ that each run shows.
        aligned and lane 1 not, counts with word 0 of frame 12 compared and
        word 1 not, so the verdict of frame 9 counts
      - alignment rule
+   * - confirmation
+     - UHBR
+     - 4
+     - 2 words, bit offsets, lane 2 earliest and lane 3 latest
+     - PRBS7
+     - lane 0 uncorrectable in frames 8 to 11 and lane 3's alignment word
+       wrong in frames 13 to 16. From lock frame 0 of the locks at frames 20,
+       31, 42, 53, 64 and 75 in turn, lane 0 uncorrectable, then lanes 0 and
+       2 with lane 2's parity wrong, sync lost in every frame through lanes 1
+       to 3, lane 1 uncorrectable on interleave 0 alone, lane 3 miscorrected,
+       and lane 0 decodable only in lock frame 4. In the lock at frame 86
+       lane 0 decodable only in lock frame 3, then failing up to frame 95
+     - the first lock kept through its failing codewords and lost at lane
+       3's fourth missed pattern. In each of the next six locks the lanes
+       named drop at their pattern words in lock frame 7, with the first word
+       not compared pinned (the last word of frame 6 where lane 2 drops),
+       LINK_STATUS read while they search and the relock four frames after
+       the drop.
+       The last lock confirmed in lock frame 6 and kept. Every count of the
+       eight locks
+     - lock and sync rules
    * - lock_end_counts
      - UHBR, HBR
      - 1
@@ -385,6 +434,24 @@ that each run shows.
        restart LINK_STATUS reads 0x7F and no lane counts an error over six
        frames
      - lock on the transmitter's frames with lanes split within D
+   * - false_lock_block
+     - UHBR
+     - 1
+     - 0, lane 0 delayed by 1 word and 7 bits
+     - one table entry holding 16'h3CFC at payload bits 72 to 87, so every
+       block start carries the alignment word, unscrambled, no stuffing, two
+       idle frames ahead of the stream
+     - none
+     - four RUN restarts timed so that the search begins at random lines of
+       the frame. Each walks from block start to block start (27, 18, 20 and
+       28 locks), and every lock rises 0 to 15 words after its phase, holds
+       until two words before its end one word into lock frame 7, and falls
+       within 34 words after. The lock on frame bit 0 then holds for ten
+       frames, every error count equals the model's sum over the locks on
+       block starts, and over six more frames no error is counted and
+       LINK_STATUS reads 0x63
+     - lock on the transmitter's frames where the payload copies the
+       alignment word at every block start
    * - reset_trigger
      - UHBR, HBR
      - 1
@@ -522,8 +589,25 @@ miscorrected and uncorrectable codewords.
      - 3, 0, 0
      - 0
      - 10
+   * - confirmation
+     - 19,998 UHBR
+     - 8,366
+     - 0
+     - 7,715
+     - 1, 10, 62
+     - 853
+     - 430
+   * - false_lock_block
+     - 792 UHBR
+     - 21,154, 14,098, 15,666 and 21,938, each followed by 0
+     - 0
+     - 10,563, 7,035, 7,819 and 10,955, each followed by 0
+     - 0, 0, 270, then 0, 0, 180, then 0, 0, 200, then 0, 0, 280, with
+       none after each
+     - 0
+     - 2,569, 1,715, 1,897 and 2,667, each followed by 0
 
-The twelve runs play 147,254 words in all. Counts of the skew run add up over
+The twelve runs play 168,044 words in all. Counts of the skew run add up over
 its plays. Across the four hold plays MISCORRECTED moves by 3, 4, 4 and 4 (the
 verdict of frame 22 is counted from the hold in the verdict's cycle on) and
 TRIGGERS by 41, 42, 43 and 44 (one more compared word of lane 0 each time,
@@ -804,8 +888,11 @@ counters at the edge of a verdict, so those rows of the interface document
 rest on the RTL as read, not on a run. The verdicts pending at a link reset
 are shown only by zero counts after it, which the reset gives in any case. No
 case loses sync in the last word of a frame, carries a bad-word run across a
-frame boundary or changes the table length while RUN is set. Scan shift is
-checked by its own simulation.
+frame boundary or changes the table length while RUN is set. No case ends a
+lock by other means between the frame start at which a lane is told to
+realign and the pattern word at which it drops, no HBR case tells a lane to
+realign, and no case plays a stream whose codewords also decode at a second
+timing. Scan shift is checked by its own simulation.
 
 The release order of the link reset and the four-edge datapath hold are not
 checked to the edge. Both end a few clk_link edges after link_rst_n rises or
@@ -827,20 +914,20 @@ changes a port.
      - Place
      - Change
      - Why no run fails
-   * - 94 (control)
+   * - 95 (control)
      - ``rtl/dprx_rs_decoder.sv`` line 97
      - the datapath reset stuck at 0 in the logic of decoder 0's
        ``evaluate``
      - ``evaluate`` only steps the search registers, and the load at word
        N-4 of every frame sets them again. A verdict needs two loads after
        the reset, so nothing stepped during the reset reaches one.
-   * - 98 (control)
+   * - 99 (control)
      - ``rtl/dprx_map_engine.sv`` line 169
      - the same reset stuck at 0 in the logic of map 4's ``address``
      - A command during the reset loads ``address`` but leaves the engine
        idle, and every later read loads ``address`` again before it uses it.
 
-Three survivors of run 13, and mutant 6 of the present draw, are caught by
+Three survivors of run 13, and mutant 7 of the present draw, are caught by
 the runs that were extended for them.
 
 .. list-table::
@@ -862,17 +949,64 @@ the runs that were extended for them.
      - the error at position N-1 is published with the value of the step
        before, which is zero, so one corrected codeword is missing
        (``READ 0x0140 returned 0x0000043f, expected 0x00000440``)
-   * - 108 (control)
+   * - 109 (control)
      - ``run && frame_valid`` stuck at 1 in the logic of ``tracking``
      - link_down
      - the regenerator keeps tracking through the lost deskew and locks in
        frame 32 (``READ 0x0100 returned 0x00000007, expected 0x00000005``)
-   * - 6 (all)
+   * - 7 (all)
      - ``slice[10]`` stuck at 1 in the pattern compare of lane 1, so lane 1
        takes its pattern with frame bit 10 wrong as a hit
      - alignment_loss
      - lane 1 keeps its alignment through four missed patterns and the lock
        stays (``status_lock=1, not 0, after 2176 words``)
+
+Hand-applied mutants of the confirmation rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's draw reaches the confirmation logic of the comparator with
+one mutant (3, the deadline term stuck at 1, so that a lane is told to realign
+at every frame start that brings no decoded verdict), which workload_hbr
+catches. Each term of the rule was therefore seen failing on a mutant applied
+by hand to a scratch copy of the comparator, with confirmation,
+false_lock_block and the codewords run played. The codewords run passes on
+every one of them. Script lines are counted from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs that fail, first message
+   * - ``unconfirmed`` tied to 0
+     - confirmation, which keeps the lock at frame 20 (``status_lock=1, not
+       0, after 1599 words``, script line 6), and false_lock_block
+       (``status_lock=1, not 0, after 34 words``, script line 18)
+   * - either codeword of a lane enough to confirm (``||`` in
+       ``lane_decoded``)
+     - confirmation, which keeps the lock at frame 53 (script line 15)
+   * - deadline at lock frame 5
+     - confirmation (``status_lock=0, not 1, after 797 words``, script line
+       8) and false_lock_block (script line 17)
+   * - deadline at lock frame 7
+     - confirmation (``status_lock=1, not 0, after 1401 words``, script line
+       9) and false_lock_block (script line 18)
+   * - confirmation kept across locks (cleared only by the datapath reset)
+     - confirmation, which keeps the lock at frame 20 (script line 6)
+   * - a miscorrected verdict counted as decoded
+     - confirmation, which keeps the lock at frame 64 (script line 18)
+   * - the verdict taken in word 0 of lock frame 6 not counted
+     - confirmation, which drops the lock at frame 86 (``READ 0x0100
+       returned 0x00000381, expected 0x000003cf``)
+   * - the comparator of release 1.2
+     - confirmation and false_lock_block, as for ``unconfirmed`` tied to 0
+
+The two deadline mutants already move the drop of the lock at frame 20. A
+scratch copy of the case that keeps only the first lock and the scenarios of
+the locks at frames 75 and 86 (played as locks at frames 20 and 31) was run to
+see those two locks alone. The lock decodable only in lock frame 4 then fails
+both deadline mutants and the mutant that keeps confirmation across locks,
+and the lock decodable only in lock frame 3 fails the mutant that does not
+count the verdict of lock frame 6.
 
 Hand-applied mutants of the miscorrection trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -425,6 +425,14 @@ class Run:
                     "%s: error in frame %d is not certainly compared with its verdict" % (self.name, frame)
         result = self.block.receive(self.config(), stream.lines, self.lock_word, end,
                                     self.map_clears, self.map_reads, self.clear_word, early)
+
+        # a lane told to realign ends the lock at its next pattern word, which the case must give
+        realign = result.realign_word
+        assert realign is None or (exact == realign and early == -1), \
+            "%s: lanes %r are told to realign (misaligned frames ending in frames %r, no confirmed timing on " \
+            "lanes %r), so the lock ends at word %d" \
+            % (self.name, sorted(result.realign_frames), sorted(set(result.misaligned_end.values())),
+               sorted(result.unconfirmed), realign)
         self.results.append((stream, self.config(), self.lock_word, end, result))
         assert all(line < 1 << 16 for line in result.trigger_lines)
         self.trigger_lines.extend((self.play << 16) | line for line in result.trigger_lines)
@@ -521,6 +529,19 @@ class Run:
         self.op(WAIT_UNLOCK, bound)
         self.shift(0, bound)
         self.end_lock(early=-1, exact=end)
+
+    def realigned_lock(self, end, frame, status=None):
+        # Lanes told to realign end the lock at word end, and the stream fixes the relock at frame.
+        # The lock must fall within the frame that follows end, and it is seen to fall within
+        # LOCK_SEEN words of the last line of word end. LINK_STATUS may be read while the lanes that
+        # left search again.
+        frame_words = FRAME_WORDS[self.rate]
+        arrival = self.playing.arrival()
+        self.lost_lock(end, int((end // frame_words + 1) * frame_words + arrival + LOCK_SEEN - self.elapsed[0]))
+        self.elapsed = (end + arrival, end + arrival + LOCK_SEEN)
+        if status is not None:
+            self.read(LINK_STATUS, status, 0xFF, link=False)
+        self.relock(frame)
 
     def aimed_stream(self, rate, end, hbr_shift=0):
         # At UHBR the pclk edge on which a timed write starts fixes its first word not compared, so
@@ -1755,6 +1776,110 @@ def case_false_lock_near(run, depth):
     run.end()
 
 
+def case_false_lock_block(run, depth):
+    # The one-entry table holds the last 16 bits of the alignment word at payload bits 72 to 87, so
+    # the header of every block from 1 to 29 starts a whole alignment word, at the same frame bits
+    # in every frame. A lock on a block start compares mostly right, but no codeword decodes, so the
+    # lane never confirms that timing. It drops at its pattern word in lock frame 7 and searches
+    # again from the next block start, until it meets the transmitter's frame start. The stream
+    # opens with two idle frames, so that the fresh play of each restart aligns on frame 2.
+    rng = random.Random(116)
+    rate = model.RATES[UHBR]
+    frame_words = rate.frame_words
+    table = [0x3CFC << 72]
+    lane_delay = (1, 7)
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "table", False, table),
+                        lanes_at(lane_delay, (0, 3), (2, 11), (1, 0)), stuffed(4, set()))
+    stream.transmitter.idle(0, 2 * frame_words)
+    run.add_stream(stream)
+    lines = stream.lines
+    first_bit = lane_delay[0] * rate.bits + lane_delay[1]
+    found = model.pattern_positions(model.lane_bits(lines, 0, rate), len(lines) * rate.bits, rate)
+    blocks = [132 * block for block in range(30)]
+    assert min(found) == 2 * rate.frame_bits + first_bit, "pattern in the idle frames"
+    assert {(position - first_bit) % rate.frame_bits for position in found} == set(blocks), "table gives other patterns"
+
+    # the true lock is clean and kept, and a lock on any block start has no misaligned frame but
+    # never confirms, so it ends in lock frame 7
+    config = model.Configuration(UHBR, 1, "table", False, table, trigger_mask=1)
+    true_start = 2 * rate.frame_bits + first_bit
+    clean = model.Block()
+    result = clean.receive(config, lines[2 * frame_words:], 0, 12 * frame_words, alignment={0: first_bit})
+    assert result.realign_word is None and not any(clean.counters.error_fields().values())
+    for block in range(1, 30):
+        result = model.Block().receive(config, lines[2 * frame_words:], 0, 12 * frame_words,
+                                       alignment={0: first_bit + blocks[block]})
+        assert not result.misaligned_end, result.bad_words
+        assert result.realign_frames == {0: model.CONFIRM_FRAME + 1} and result.unconfirmed == {0}, block
+
+    run.write_table(table)
+    fields = dict(lanes=1, pattern="table", trigger_mask=1)
+    run.control = dict(run.control, **fields)
+    arrival = run.active_arrival() + SEARCH_DELAY
+
+    # restarts whose search begins at random lines of frame 8, two lines or more away from every
+    # line that holds a bit of a pattern, at least one of them ahead of a block start
+    margin = 2
+    taken = set()
+    for bit in blocks:
+        start = first_bit + bit
+        taken |= set(range(start // rate.bits - margin, (start + rate.bits - 1) // rate.bits + margin + 1))
+    places = []
+    while len(places) < 4:
+        line = rng.randrange(frame_words)
+        if line not in {place % frame_words for place in taken}:
+            places.append(line)
+    true_phase = (true_start + rate.bits - 1) // rate.bits % frame_words
+    walks = []
+    for line in places:
+        end = 8 * frame_words + line - arrival
+        steps = model.settle(config, lines, end + arrival)
+        assert steps[-1][0] == "kept" and (steps[-1][1][0] - true_start) % rate.frame_bits == 0, steps[-1]
+        assert all(step[0] == "lock" for step in steps[:-1])
+        walks.append(steps[:-1])
+    assert any(walks), places
+
+    for line, walk in zip(places, walks):
+        end = 8 * frame_words + line - arrival
+        aimed_restart(run, fields, end, frame_words)
+
+        # each lock on a block start rises at its phase and falls one word into lock frame 7, when
+        # the lane drops it at the pattern word
+        counters = model.Counters()
+        for _, starts, _, reception, lock_counters in walk:
+            phase = (starts[0] + rate.bits - 1) // rate.bits % frame_words
+            run.op(WAIT_LOCK_PHASE, 5 * frame_words, phase, LOCK_SEEN)
+            run.op(WAIT_WORDS, reception.end_word - LOCK_SEEN - 2)
+            run.op(WAIT_LOCK, 1)
+            run.op(WAIT_UNLOCK, 2 * LOCK_SEEN + 4)
+            for name, value in lock_counters.error_fields().items():
+                if name[-1].isdigit():
+                    counters.add(name[:-1], value, int(name[-1]))
+                else:
+                    counters.add(name, value)
+
+        # the lock on the transmitter's frames outlasts any lock on a block start, and the counts
+        # are those of the block starts alone
+        run.op(WAIT_LOCK_PHASE, 5 * frame_words, true_phase, LOCK_SEEN)
+        run.op(WAIT_WORDS, (model.CONFIRM_FRAME + 4) * frame_words)
+        run.op(WAIT_LOCK, 1)
+        run.write(COMMAND, SNAPSHOT)
+        for name, value in counters.error_fields().items():
+            run.read(counter_address(name), value)
+
+        # no error over six frames of the lock
+        run.read(LINK_STATUS, 0x63, 0xFF, link=False)
+        run.write(COMMAND, CLEAR_COUNTERS)
+        run.op(WAIT_WORDS, 6 * frame_words)
+        run.write(COMMAND, SNAPSHOT)
+        for name in counters.error_fields():
+            run.read(counter_address(name), 0)
+        span = APB_ARRIVAL[1] - APB_ARRIVAL[0]
+        run.read_range(CHECKED_LO, 6 * frame_words - int(span) - 1, 6 * frame_words + int(APB_LINK[1]) + 1)
+    run.write_control(run=False)
+    run.end()
+
+
 def case_reset_trigger(run, depth):
     # lane 0 alone with a wrong bit in every other word, mask bit 0, and a link reset that falls
     # after an err_trigger pulse while locked, at a random word
@@ -1814,6 +1939,105 @@ def case_alignment_loss(run, depth):
     run.end()
 
 
+def case_confirmation(run, depth):
+    # Every lane confirms the first lock, which lane 3 ends by missing its pattern in frames 13 to
+    # 16, after lane 0 has carried uncorrectable codewords in frames 8 to 11. The locks that follow
+    # are fixed by the stream, and in each of them the lanes below have no verdict in which both
+    # codewords decode until the one taken in word 0 of lock frame 6, so they drop at their pattern
+    # words in lock frame 7 and the block locks again four frames later:
+    #   lock 20: lane 0 uncorrectable from lock frame 0 on, through the next lock
+    #   lock 31: lanes 0 and 2, lane 2 with wrong parity and leading the latest lane by two words
+    #   lock 42: sync lost in every frame through lanes 1 to 3, lane 0 clean
+    #   lock 53: lane 1 with interleave 0 uncorrectable and interleave 1 clean
+    #   lock 64: lane 3 miscorrected on both interleaves
+    #   lock 75: lane 0 uncorrectable but in lock frame 4
+    # In the lock at frame 86 lane 0 is uncorrectable but in lock frame 3, so its verdict in word 0
+    # of lock frame 6 confirms the timing, and the lock is kept through the errors that follow.
+    rng = random.Random(118)
+    frame_words = FRAME_WORDS[UHBR]
+    last_error = 95
+    frames = last_error + 6
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
+                        lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(frames, {10, 44, 97}))
+    arrival = [(lane.delay_words * 20 + lane.offset_bits + 19) // 20 for lane in stream.transmitter.lanes]
+    lead = [max(arrival) - value for value in arrival]
+    positions = data_positions(UHBR)
+    length = model.RATES[UHBR].codeword
+
+    def failing(frame, lane, interleave, wanted="no root", places=None):
+        places = places or rng.sample(positions, 3)
+        stream.codeword(frame, lane, interleave, find_pattern(stream, frame, interleave, places, rng, wanted))
+
+    def both_failing(frames, lane):
+        for frame in frames:
+            for interleave in range(2):
+                failing(frame, lane, interleave)
+
+    # wrong bits on lane 0 in the three words before the first word not compared and in the two
+    # words from it show that word
+    def pin(end):
+        for word in range(end - 3, end + 2):
+            frame, index = divmod(word, frame_words)
+            stream.flip(frame, 0, 2 * index + 1, 0x002)
+
+    # held after confirmation, then the lock lost at lane 3's fourth missed pattern
+    both_failing(range(8, 12), 0)
+    for frame in range(13, 17):
+        stream.flip(frame, 3, 1, 0x001)
+    first_end = 16 * frame_words + 1
+    pin(first_end)
+
+    # one lane, then two
+    both_failing(range(20, 38), 0)
+    for frame in range(31, 38):
+        for interleave in range(2):
+            failing(frame, 2, interleave, places=list(range(length - 4, length)))
+
+    # sync lost in every frame, through sixteen bad words of lanes 1 to 3
+    for frame in range(42, 49):
+        for word in range(60, 76):
+            for lane in (1, 2, 3):
+                stream.flip(frame, lane, 2 * word, 0x3FF)
+                stream.flip(frame, lane, 2 * word + 1, 0x3FF)
+
+    # one interleave, then miscorrected codewords
+    for frame in range(53, 60):
+        failing(frame, 1, 0)
+    for frame in range(64, 71):
+        failing(frame, 3, 0, "two roots")
+        stream.codeword(frame, 3, 1, codeword_pattern(stream, frame, 1, rng))
+
+    # lane 0 decodes only in lock frame 4, and then only in lock frame 3
+    both_failing([75, 76, 77, 78, 80, 81], 0)
+    both_failing([86, 87, 88] + list(range(90, last_error + 1)), 0)
+
+    # drops, with the first word not compared from the earliest lane that drops, and relocks
+    locks = [(20, [0], 0x1C), (31, [0, 2], 0x14), (42, [0, 1, 2, 3], 0x00), (53, [1], 0x1A), (64, [3], 0x0E),
+             (75, [0], 0x1C)]
+    drops = []
+    for lock, lanes, status in locks:
+        drop = lock + model.CONFIRM_FRAME + 1
+        end = drop * frame_words + 1 - max(lead[lane] for lane in lanes)
+        if lock != 42:
+            pin(end)
+        drops.append((end, drop + 4, status))
+    run.unlocked_frames = {28, 29, 30}
+    run.add_stream(stream)
+
+    run.write_control(run=True, pattern="prbs7", trigger_mask=1)
+    run.stream(UHBR)
+    run.wait_lock(8)
+    run.lost_lock(first_end, 17 * frame_words - int(run.elapsed[0]))
+    run.read(LINK_STATUS, 0x0E, 0xFF, link=False)
+    run.relock(20)
+    for end, relock, status in drops:
+        run.realigned_lock(end, relock, status=status)
+    run.wait_until_compared(frames - 1)
+    run.write_control(run=False)
+    run.check_counters()
+    run.end()
+
+
 CASES = [
     ("workload", case_workload),
     ("workload_hbr", case_workload_hbr),
@@ -1833,7 +2057,9 @@ CASES = [
     ("reset_trigger", case_reset_trigger),
     ("false_lock_lanes", case_false_lock_lanes),
     ("false_lock_near", case_false_lock_near),
+    ("false_lock_block", case_false_lock_block),
     ("alignment_loss", case_alignment_loss),
+    ("confirmation", case_confirmation),
 ]
 
 
