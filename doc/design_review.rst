@@ -211,3 +211,70 @@ and the bench measured it at the largest skew. One fault was shown.
        The count without a trigger is left to a datapath hold and to a RUN
        clear. The RTL is unchanged.
      - skew run, sixth play (lock lost with word 0 of frame 39)
+
+Frame timing confirmation
+-------------------------
+
+The rule that confirms a lane's frame timing by decoded codewords (see the
+specification, Lock and sync) changes the alignment rules of R4 and was
+reviewed the same way, in two rounds, from the requirements, the
+specification and the RTL, with streams built from the specification and
+played at the ports. The first round read an earlier form of the rule, in
+which a frame that lost sync, or whose two verdicts of a lane both failed,
+was a misaligned frame of that lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Counted as misaligned frames, failed verdicts dropped a lane on the
+       transmitter's own timing. A transmitter with wrong parity, three
+       symbol errors in every codeword, or random bit errors at 5e-3 on one
+       of four lanes relocked again and again (9 locks in 100 frames,
+       UNCORRECTABLE 98 where 194 codewords failed), so the analyzer missed
+       a third of the failures that it exists to count.
+     - high
+     - A lane confirms its timing once in each lock, by the verdicts taken
+       in frames 3 to 6, and a confirmed lane keeps it whatever its later
+       verdicts. A link whose codewords fail from the first frame of a lock
+       still relocks, and the specification says so.
+     - confirmation case (lanes run): errors after confirmation held,
+       errors from the lock start relocking
+   * - F2
+     - A false timing whose frames lose sync every other frame (17 bad
+       words in a row) kept the lock for good, because frames without
+       verdicts broke the run of four.
+     - high
+     - Confirmation needs a verdict in which the lane's codewords decode,
+       and frames that lose sync give none, so the lane leaves.
+     - confirmation case (lanes run): sync lost in every frame
+   * - F3
+     - A table that makes the frame, parity included, repeat every 33 words
+       locked on a shifted timing with no error and mapped every position
+       at the shifted place.
+     - low
+     - None is possible, because the stream is the same at both timings.
+       The specification names such streams.
+     - none
+   * - F4
+     - With one decoded codeword enough, the same table with one payload
+       bit changed confirmed a false timing through its unchanged
+       interleave and counted about 44 bit errors a frame on a clean link.
+     - medium
+     - Both codewords of the lane must decode in one verdict.
+     - confirmation case (lanes run): one interleave decodable
+   * - F5
+     - The specification still said that every lane without misaligned
+       frames keeps its alignment, and its table of verdicts at the end of
+       a lock did not name the drop of an unconfirmed lane. Links that lose
+       sync in every frame, or whose pattern table differs from the
+       transmitter's, never confirm and were not named.
+     - low
+     - The specification states each of them.
+     - confirmation case (lanes run); false_lock_block case (false_lock run)
