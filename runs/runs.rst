@@ -234,6 +234,15 @@ included.
      - 0 in detailed routing; deck clean
      - cell area 8,027.1
      - this page, :doc:`signoff`
+   * - 23 (``base_eco``)
+     - sign-off passed; every own check passed
+     - +72.1 (hbr +97.0, shift +427.8)
+     - 0
+     - +11.5 (FF), every mode
+     - 0
+     - 0 in detailed routing; deck clean
+     - cell area 8,030.1
+     - this page, :doc:`signoff`
 
 Run 10 was the first to route clean: with every SRAM pin on an M4 track,
 detailed routing ended with no violation after five passes (8,109, 803, 345,
@@ -499,3 +508,82 @@ The own checks started once the views were written, and the rate-switch
 simulation, the longest of them, took 33 minutes. The whole run took 1 hour
 53 minutes and ended with exit status 0. The gating table of the clock checks
 document is that of run 22.
+
+Release 1.3 comes from a false lock that release 1.2 did not end. A pattern
+table of one entry that holds the last 16 bits of the alignment word at
+payload bits 72 to 87 puts the whole word at every UHBR block start, at the
+same frame bits in every frame. On the RTL of release 1.2, RUN restarts in a
+throwaway sweep of every frame phase ended on a block start 384 times in 396
+on one lane (for example LINK_STATUS 0x63 and, over the 58 frames after the
+lock, 6,462 bit errors and 110 uncorrectable codewords out of 11,474 words
+checked on a link without error). The false frames compare mostly right, 3 to
+4 bad words a frame, so no frame was misaligned. The directed case
+false_lock_block shows it on that RTL::
+
+   BENCH FAIL status_lock=1, not 0, after 34 words (script line 18, 94016.600 ns, word edge 3808)
+
+Each lane now confirms its frame timing in every lock with a verdict in which
+both of its codewords decode (commit 873fd81). Two reviews of the rule from
+the specification and the RTL changed it twice before the layout: counting
+failed verdicts and sync loss as misaligned frames (commit c922ee6) relocked
+on the transmitter's timing under failing codewords, and one decoded codeword
+(commit ee400fa) let a table that repeats one interleave within the frame
+confirm a false timing (see the design review). A ``make signoff`` of each of
+those two commits was stopped in detailed routing when the rule changed.
+
+Run 23 is ``make signoff`` on a clean checkout of commit 873fd81, at 12 flow
+threads, with bench, mutant and sweep simulations beside it. Synthesis gave
+51,460 cells in sign-off's count, and ``base`` reached its GDS in 38 minutes
+(detailed routing at 15,072, 1,226, 615, 1 and 0 violations, no global route
+overflow). The window round found the port registers 17.4 ps wide at FF and
+moved four of them. The other rounds buffered 8 input ports, found nothing
+to repair in hbr setup, repaired hold in uhbr (197 buffers), hbr (2) and shift
+(148), and put 8 balance buffers after the apb test mux (1.1 ps between the
+apb and link trees at FF). The route on their guides ended at 0 violations
+(15,229, 1,235, 683, 14 and 0), and the closing rounds found nothing to repair
+(setup +72.10 ps uhbr and +96.99 ps hbr, hold +11.54 ps, +5.10 ps in shift).
+``base_eco`` was complete 1 hour 27 minutes in and the views 1 hour 30
+minutes in, with every model within 3.4 ps of the database.
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --record`` ended at
+SIGNOFF PASS (28 checks passed) and wrote the figures in
+``runs/signoff.csv``. The worst setup path at SS in uhbr, +72.1 ps against
++109.7 ps in run 22, runs from ``u_comparator.oos_word`` to
+``u_counters.count[613]``, outside the logic that the release changed. Every
+own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 22
+     - Run 23
+   * - four-state reset simulation
+     - 12 runs, none unknown
+     - 12 runs, none unknown
+   * - scan shift
+     - 8 chains of 1,125 flops, 3 lockup latches
+     - 8 chains of 1,126 to 1,127 flops (9,015), 3 lockup latches
+   * - rate switch with SDF
+     - BENCH PASS at SS and FF, three locks (rate mux delay 55.0 / 32.0 ps)
+     - BENCH PASS at SS and FF, three locks (rate mux delay 55.0 / 32.0 ps)
+   * - insertion at SS, uhbr / hbr
+     - 325.2 / 329.2 ps
+     - 314.4 / 318.6 ps
+   * - skew at SS / FF
+     - 46.8 / 50.8 ps
+     - 43.6 / 44.8 ps
+   * - port-register window at SS / FF
+     - 13.9 / 10.1 ps
+     - 17.0 / 13.0 ps
+   * - SLVT share
+     - 6.99%
+     - 6.93%
+   * - gating table
+     - every margin positive
+     - every margin positive
+
+The own checks started once the views were written, and the rate-switch
+simulation, the longest of them, took 43 minutes. The whole run took 2 hours
+18 minutes and ended with exit status 0. The gating table of the clock checks document is that of
+run 23.

@@ -333,6 +333,37 @@ and 98. Equivalence rests on random simulation for 8 of 28,542 compare points
 (the Chien search's ``root_value[3]`` of several decoders). The deck ran on 48
 of the 238 windows. The own checks' results are in :doc:`runs`.
 
+Run 23, release 1.3
+-------------------
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --record -j 8`` on
+run 23's database, from ``make signoff`` on a clean checkout of commit
+873fd81::
+
+   PASS  lock, placement, size, structure, grid, design, lvs, electrical,
+         parasitics, corners, crossings, bench, routing, coverage, macros,
+         power, equiv, constrained, clocks, exceptions, sdc, drc, ir,
+         gatesim, mutants, rtl, goals
+   PASS  slack        72 of 72 items passed, 351 s
+   N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels,
+         faults, record (15 figures written, not compared)
+   figures: bench_checked_mbps=80000 bench_checked_mbps_hbr=32401 synth_cells=51460
+            die_area_um2=22754 core_area_um2=21464 cell_area_um2=8030.1
+            wire_length_um=2.9052e+05 power_mw=94.065 period_ns=1
+            setup_slack_ns=0.072096 hold_slack_ns=0.011539 timed_endpoints=65693
+   SIGNOFF PASS cerredo_dprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack by mode at SS: setup +72.1 ps (uhbr, ``u_comparator.oos_word`` to
+``u_counters.count[613]``), +97.0 ps (hbr) and +427.8 ps (shift); hold
++11.5 ps at FF in every mode, on a syndrome register of decoder 3. IR drop
+VDD 2.05% and VSS 1.80%. The mutant run caught 30 of 30 (one more proved
+equivalent) and 18 of 20, with survivors 95 and 99. Equivalence rests on
+random simulation for 7 of 28,587 compare points (the Chien search's
+``root_value[3]`` of several decoders). The deck ran on 48 of the 238
+windows. This run's bench is that of commit 873fd81, without the cases
+false_lock_block and confirmation, which the release run plays. The own
+checks' results are in :doc:`runs`.
+
 Release run of 1.2
 ------------------
 
