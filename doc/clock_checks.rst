@@ -203,8 +203,8 @@ timing. The legs (``u_clocks.u_rate_mux.u_uhbr_gate.u_cell`` and
 number of clocked pins behind the gate with the pins where the trace stopped,
 and the arrival of the clock at the gate for each check. ``GATING_DOC`` names
 the document that receives the table, so a trial database can be checked
-without rewriting this one. The table below is that of run 22, the database
-that release 1.2 signs off.
+without rewriting this one. The table below is that of run 23, the released
+database.
 
 .. gating table begins
 
@@ -214,33 +214,33 @@ The check passes on this database.
 ==========================================  =============  =====  =============  ============  =============  ============
 Gate                                        Kind           Mode   Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 ==========================================  =============  =====  =============  ============  =============  ============
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   572.0          494.7         872.1          264.8
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    565.0          494.7         865.1          264.8
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   678.9          412.4         926.0          221.3
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    671.9          412.4         919.0          221.3
 ``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   shift  no register    no register   no register    no register
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   320.5          513.8         628.5          276.5
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    313.5          513.8         621.5          276.5
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   315.3          516.8         625.8          279.5
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    308.3          516.8         618.8          279.5
 ``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   shift  no register    no register   no register    no register
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   661.5          217.6         782.3          124.8
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    889.0          217.6         1009.8         124.8
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9391.5         217.6         9512.3         124.8
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   656.3          220.8         778.3          128.0
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    883.8          220.8         1005.8         128.0
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9386.3         220.8         9508.3         128.0
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   661.5          216.1         784.5          123.7
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    889.0          216.1         1012.0         123.7
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9391.5         216.1         9514.5         123.7
-``u_map_gate.u_cell``                       map gate       uhbr   625.5          239.2         758.3          132.7
-``u_map_gate.u_cell``                       map gate       hbr    853.0          239.2         985.8          132.7
-``u_map_gate.u_cell``                       map gate       shift  9355.5         239.2         9488.3         132.7
-``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   627.3          237.9         760.4          131.5
-``lane1_u_map_gate.u_cell``                 map gate copy  hbr    854.8          237.9         987.9          131.5
-``lane1_u_map_gate.u_cell``                 map gate copy  shift  9357.3         237.9         9490.4         131.5
-``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   622.3          246.2         759.0          136.6
-``lane2_u_map_gate.u_cell``                 map gate copy  hbr    849.8          246.2         986.5          136.6
-``lane2_u_map_gate.u_cell``                 map gate copy  shift  9352.3         246.2         9489.0         136.6
-``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   630.1          239.6         767.0          130.5
-``lane3_u_map_gate.u_cell``                 map gate copy  hbr    857.6          239.6         994.5          130.5
-``lane3_u_map_gate.u_cell``                 map gate copy  shift  9360.1         239.6         9497.0         130.5
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   652.2          227.4         773.9          130.3
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    879.7          227.4         1001.4         130.3
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9382.2         227.4         9503.9         130.3
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   658.8          221.9         780.9          126.0
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    886.3          221.9         1008.4         126.0
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9388.8         221.9         9510.9         126.0
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   665.5          215.9         789.0          120.6
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    893.0          215.9         1016.5         120.6
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9395.5         215.9         9519.0         120.6
+``u_map_gate.u_cell``                       map gate       uhbr   641.0          225.6         760.4          125.9
+``u_map_gate.u_cell``                       map gate       hbr    868.5          225.6         987.9          125.9
+``u_map_gate.u_cell``                       map gate       shift  9371.0         225.6         9490.4         125.9
+``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   625.4          244.2         750.6          139.0
+``lane1_u_map_gate.u_cell``                 map gate copy  hbr    852.9          244.2         978.1          139.0
+``lane1_u_map_gate.u_cell``                 map gate copy  shift  9355.4         244.2         9480.6         139.0
+``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   633.4          237.6         758.7          134.3
+``lane2_u_map_gate.u_cell``                 map gate copy  hbr    860.9          237.6         986.2          134.3
+``lane2_u_map_gate.u_cell``                 map gate copy  shift  9363.4         237.6         9488.7         134.3
+``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   642.2          229.8         769.2          127.4
+``lane3_u_map_gate.u_cell``                 map gate copy  hbr    869.7          229.8         996.7          127.4
+``lane3_u_map_gate.u_cell``                 map gate copy  shift  9372.2         229.8         9499.2         127.4
 ==========================================  =============  =====  =============  ============  =============  ============
 
 A cell marked no register belongs to a gate whose output reaches no clocked pin in that mode, because the case analysis stops it at ``u_clocks.u_link_mux.u_cell/A1``.

@@ -9,8 +9,8 @@ pins are on the west, north and east edges, and the supplies are straps on M8
 and M9. Every view is written from one database, so the abstract, the
 netlists, the parasitics and the timing models describe the same layout.
 
-Figures come from run 22 unless another run is named. Run 22 is the database
-``base_eco`` built by ``make signoff`` on a clean checkout of commit 420e351,
+Figures come from run 23 unless another run is named. Run 23 is the database
+``base_eco`` built by ``make signoff`` on a clean checkout of commit 873fd81,
 and it passed the sign-off run (SIGNOFF PASS, 28 checks).
 
 Placement
@@ -63,7 +63,8 @@ corner, kept for the PHY's LC-PLL. It has no rows, no cells and no M1 to M5
 metal, and its M1 to M5 obstruction reaches out to the die corner, 35.64 um on
 each side. The block's own metal inside it is on M6 to M9 only. Its signals
 may cross on M6 and M7, and its supply straps cross on M8 and M9 with the V8
-cuts where they meet. On run 22 the keep-out holds no signal wire, six M8
+cuts where they meet. On run 23 two signal nets cross the keep-out, each with
+one M6 wire, one M7 wire and the via between them. It also holds six M8
 straps and thirteen M9 straps, the easternmost of which lies only partly
 inside.
 
@@ -93,11 +94,11 @@ obstructions:
        own out.
    * - M8
      - every M8 pad of the supply via stacks, each about 0.19 x 0.04 um
-       (11,230 rectangles on run 22)
+       (11,230 rectangles on run 23)
      - These are the block's only M8 shapes outside the straps. The top may
        route M8 between them.
    * - M9
-     - none on run 22
+     - none on run 23
      - Every M9 shape of the block lies within a strap.
    * - LVTN, LVTP, SLVTN, SLVTP
      - the whole outline
@@ -154,11 +155,11 @@ The top must hold its own drop, up to those straps, to the remainder.
    :header-rows: 1
 
    * - Rail
-     - Block (run 22)
+     - Block (run 23)
      - Left to the top
    * - VDD
-     - 2.09% (14.6 mV)
-     - 0.91%
+     - 2.05% (14.4 mV)
+     - 0.95%
    * - VSS
      - 1.80% (12.6 mV)
      - 1.20%
@@ -300,8 +301,8 @@ load.
 
 The specification's clock tree budget keeps the registers on port paths (the
 PHY input registers and the trigger and status registers) within 25 ps of
-their mean clock arrival at SS and FF. On run 22 the port-register window is
-13.9 ps at SS and 10.1 ps at FF in both uhbr and hbr, and the budget is met at
+their mean clock arrival at SS and FF. On run 23 the port-register window is
+17.0 ps at SS and 13.0 ps at FF in both uhbr and hbr, and the budget is met at
 both corners.
 
 Test mode and scan
@@ -326,53 +327,53 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
    :header-rows: 1
 
    * - Chain
-     - Flops (run 22)
+     - Flops (run 23)
      - Clock trees, in shift order (flops)
      - Lockup latches
      - scan_out
    * - 0
-     - 1,125
+     - 1,126
      - HBR rate mux control (4), UHBR rate mux control (4), APB (119), link
-       (998)
+       (999)
      - 3
-     - inverted
+     - not inverted
    * - 1
-     - 1,125
+     - 1,127
      - link
      - 0
      - inverted
    * - 2
-     - 1,125
+     - 1,127
      - link
      - 0
      - inverted
    * - 3
-     - 1,125
+     - 1,127
      - link
      - 0
      - inverted
    * - 4
-     - 1,125
+     - 1,127
      - link
      - 0
      - inverted
    * - 5
-     - 1,125
+     - 1,127
      - link
      - 0
      - inverted
    * - 6
-     - 1,125
+     - 1,127
      - link
      - 0
      - inverted
    * - 7
-     - 1,125
+     - 1,127
      - link
      - 0
      - inverted
 
-The chains hold 9,000 flops in all (run 22). Twelve registers stay off them,
+The chains hold 9,015 flops in all (run 23). Twelve registers stay off them,
 because they have an asynchronous reset and ASAP7 has no scan flop with one:
 both stages of the APB, link and leg reset synchronizers, the two leg
 enable flops of the rate mux, and both stages of the hold acknowledge
@@ -446,17 +447,17 @@ where its clock-to-trigger arc must be faster at FF than at SS.
    :header-rows: 1
 
    * - Clock to err_trigger, rising
-     - SS (run 22)
-     - FF (run 22)
+     - SS (run 23)
+     - FF (run 23)
    * - uhbr, from clk_uhbr
-     - 435.7 ps
-     - 275.0 ps
+     - 418.6 ps
+     - 266.2 ps
    * - hbr, from clk_hbr
-     - 439.5 ps
-     - 276.8 ps
+     - 422.5 ps
+     - 268.1 ps
    * - shift, from scan_clk
-     - 423.4 ps
-     - 272.3 ps
+     - 408.3 ps
+     - 265.0 ps
 
 Each model is written in an OpenROAD session of its own, with only its
 corner's libraries loaded, from its mode's constraints without
@@ -514,7 +515,7 @@ exceeds 5 ps.
 .. list-table::
    :header-rows: 1
 
-   * - Port figure in ps (run 22)
+   * - Port figure in ps (run 23)
      - SS database
      - SS model
      - SS difference
@@ -522,130 +523,130 @@ exceeds 5 ps.
      - FF model
      - FF difference
    * - uhbr, err_trigger from clk_uhbr
-     - 464.8
-     - 461.4
+     - 447.6
+     - 444.2
      - -3.4
-     - 289.4
-     - 286.7
+     - 280.7
+     - 277.9
      - -2.8
    * - uhbr, status_lock from clk_uhbr
-     - 487.6
-     - 487.1
+     - 488.5
+     - 488.0
      - -0.5
-     - 299.2
-     - 298.8
+     - 299.6
+     - 299.1
      - -0.5
    * - uhbr, apb_psel setup at pclk
-     - 305.2
-     - 305.2
+     - 345.8
+     - 345.8
      - 0.0
-     - 124.0
-     - 124.0
+     - 145.9
+     - 145.9
      - 0.0
    * - uhbr, apb_psel hold at pclk
-     - 72.4
-     - 72.4
+     - 86.9
+     - 86.9
      - 0.0
-     - 76.4
-     - 76.4
+     - 86.3
+     - 86.3
      - 0.0
    * - uhbr, phy_rx_data[0] setup at clk_uhbr
-     - 294.0
-     - 294.0
+     - 297.4
+     - 297.4
      - 0.0
-     - 100.4
-     - 100.4
+     - 103.7
+     - 103.7
      - 0.0
    * - uhbr, phy_rx_data[0] hold at clk_uhbr
-     - -128.6
-     - -128.6
+     - -132.0
+     - -132.0
      - 0.0
-     - -37.7
-     - -37.7
+     - -41.0
+     - -41.0
      - 0.0
    * - hbr, err_trigger from clk_hbr
-     - 468.6
-     - 465.2
+     - 451.5
+     - 448.2
      - -3.4
-     - 291.2
-     - 288.5
+     - 282.6
+     - 279.8
      - -2.8
    * - hbr, status_lock from clk_hbr
-     - 491.4
-     - 490.9
+     - 492.4
+     - 491.9
      - -0.5
+     - 301.5
      - 301.0
-     - 300.5
      - -0.5
    * - hbr, apb_psel setup at pclk
-     - 305.2
-     - 305.2
+     - 345.8
+     - 345.8
      - 0.0
-     - 124.0
-     - 124.0
+     - 145.9
+     - 145.9
      - 0.0
    * - hbr, apb_psel hold at pclk
-     - 72.4
-     - 72.4
+     - 86.9
+     - 86.9
      - 0.0
-     - 76.4
-     - 76.4
+     - 86.3
+     - 86.3
      - 0.0
    * - hbr, phy_rx_data[0] setup at clk_hbr
-     - 290.7
-     - 290.7
+     - 293.9
+     - 293.9
      - 0.0
-     - 98.9
-     - 98.9
+     - 102.1
+     - 102.1
      - 0.0
    * - hbr, phy_rx_data[0] hold at clk_hbr
-     - -124.8
-     - -124.8
+     - -128.0
+     - -128.0
      - 0.0
-     - -35.9
-     - -35.9
+     - -39.1
+     - -39.1
      - 0.0
    * - shift, err_trigger from scan_clk
-     - 452.5
-     - 449.0
+     - 437.3
+     - 433.9
      - -3.4
-     - 286.7
-     - 284.0
+     - 279.4
+     - 276.7
      - -2.8
    * - shift, status_lock from scan_clk
-     - 475.2
-     - 474.7
+     - 478.2
+     - 477.6
      - -0.5
-     - 296.5
-     - 296.1
+     - 298.3
+     - 297.9
      - -0.5
    * - shift, apb_psel setup at scan_clk
-     - 288.7
-     - 288.7
+     - 330.1
+     - 330.1
      - 0.0
-     - 109.5
-     - 109.5
+     - 131.5
+     - 131.5
      - 0.0
    * - shift, apb_psel hold at scan_clk
-     - 89.7
-     - 89.7
+     - 103.4
+     - 103.4
      - 0.0
-     - 91.4
-     - 91.4
+     - 101.1
+     - 101.1
      - 0.0
    * - shift, phy_rx_data[0] setup at scan_clk
-     - 305.4
-     - 305.4
+     - 306.8
+     - 306.8
      - 0.0
-     - 102.7
-     - 102.7
+     - 104.6
+     - 104.6
      - 0.0
    * - shift, phy_rx_data[0] hold at scan_clk
-     - -141.0
-     - -141.0
+     - -142.3
+     - -142.3
      - 0.0
-     - -40.4
-     - -40.4
+     - -42.3
+     - -42.3
      - 0.0
 
 Setup and hold agree to 0.1 ps. The model gives clock-to-output up to 3.4 ps
@@ -660,7 +661,7 @@ value already contains the insertion delay.
 The netlists leave out fill, tap and decap cells. Where the database gives a net
 the name of an instance, which Verilog does not allow, the net is written with
 the suffix ``_net``, in the netlists and in the SPEF alike, so the two agree
-with each other but not with the database on these names. Run 22 has no such
+with each other but not with the database on these names. Run 23 has no such
 net, because the scan stitch names the output net of each lockup latch apart
 from the latch (``scan_lockup_q_0_0`` beside ``scan_lockup_0_0``).
 
