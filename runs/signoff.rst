@@ -333,6 +333,20 @@ and 98. Equivalence rests on random simulation for 8 of 28,542 compare points
 (the Chien search's ``root_value[3]`` of several decoders). The deck ran on 48
 of the 238 windows. The own checks' results are in :doc:`runs`.
 
+Release run of 1.2
+------------------
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --release -j 12`` on
+run 22's database at commit b785ac0, whose ``runs/signoff.csv`` holds the
+figures that run 22 wrote (13 minutes)::
+
+   PASS  bench        18 of 18 items passed, 77 s
+   PASS  drc          3 of 3 items passed, 676 s
+   PASS  mutants      2 of 2 items passed, 758 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cerredo_dprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Run 23, release 1.3
 -------------------
 
@@ -364,16 +378,21 @@ windows. This run's bench is that of commit 873fd81, without the cases
 false_lock_block and confirmation, which the release run plays. The own
 checks' results are in :doc:`runs`.
 
-Release run of 1.2
+Release run of 1.3
 ------------------
 
 ``signoff run signoff/cerredo_dprx.toml -D run=base_eco --release -j 12`` on
-run 22's database at commit b785ac0, whose ``runs/signoff.csv`` holds the
-figures that run 22 wrote (13 minutes)::
+run 23's database at commit a7622fe, whose ``runs/signoff.csv`` holds the
+figures that run 23 wrote and whose bench holds the cases false_lock_block
+and confirmation (14 minutes)::
 
-   PASS  bench        18 of 18 items passed, 77 s
-   PASS  drc          3 of 3 items passed, 676 s
-   PASS  mutants      2 of 2 items passed, 758 s
+   PASS  bench        18 of 18 items passed, 76 s
+   PASS  coverage     3 of 3 items passed, 89 s
+   PASS  drc          3 of 3 items passed, 674 s
+   PASS  mutants      2 of 2 items passed, 790 s
    PASS  goals        2 of 2 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS cerredo_dprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Coverage is 99.38% of lines and 98.91% of branches, and the mutant run caught
+30 of 30 (one more proved equivalent) and 18 of 20, with survivors 95 and 99.
