@@ -852,6 +852,10 @@ about 30 minutes more.
      - CHECK PASS: BENCH PASS at SS and FF (rate mux delay 55.0 ps at SS,
        32.0 ps at FF), locks at 2,050, 7,805 and 12,610 ns
      - 33 min
+   * - ``make check-rate-switch``, run 23
+     - CHECK PASS: BENCH PASS at SS and FF (rate mux delay 55.0 ps at SS,
+       32.0 ps at FF), locks at 2,050, 7,805 and 12,610 ns
+     - 43 min
 
 Two earlier attempts failed and led to the present check. In the first, every
 run stopped at 20 ns with ``apb_pready=x while presetn is asserted``. Icarus
