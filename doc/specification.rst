@@ -216,10 +216,10 @@ the first word of each frame. It loses alignment after four frames in a row
 without the pattern at the expected word, and then searches again. A payload
 that holds the pattern at a fixed frame position gives a second position that
 recurs in every frame and is never missed, so the pattern alone does not
-confirm a frame timing. Each lane must confirm its timing with decoded
-codewords early in every lock, and leaves a position that compares badly after
-four misaligned frames (see Lock and sync). Lanes aligned on positions that
-cannot be deskewed leave them through the search timeout (see Deskew).
+prove a frame timing. A lane leaves such a position after four misaligned
+frames in a row, frames that compare badly or that carry no frame control code
+on that lane (see Lock and sync). Lanes aligned on positions that cannot be
+deskewed leave them through the search timeout (see Deskew).
 
 Deskew
 ------
@@ -276,55 +276,46 @@ A run whose sixteenth bad word is the last word of a frame loses no word to
 sync, and the frame keeps its verdicts.
 
 A word is bad for a lane when more than half of that lane's compared bits are
-wrong (more than 10 at UHBR, more than 5 at HBR). A locked frame in which at
-least 32 compared words are bad for an active lane is a misaligned frame of
-that lane. Each lane's count runs from word 0 to the last word of each frame
-and restarts with every new lock. At the start of the frame that follows the
-fourth misaligned frame of a lane in a row, that lane is told to drop its
-alignment. It does so at its next expected pattern word, which is in the frame
-after, and then searches again from the word after that one. That frame is
-still compared, and the lock then ends as on a lost alignment.
+wrong (more than 10 at UHBR, more than 5 at HBR). A locked frame is a
+misaligned frame of an active lane when at least 32 of its compared words are
+bad for that lane, or when neither of that lane's two frame control copies
+holds a frame control code (either code, at HBR in either disparity). Each
+lane's count runs from word 0 to the last word of each frame and restarts with
+every new lock. At the start of the frame that follows the fourth misaligned
+frame of a lane in a row, that lane is told to drop its alignment. It does so
+at its next expected pattern word, which is in the frame after, and then
+searches again from the word after that one. That frame is still compared, and
+the lock then ends as on a lost alignment. Lanes whose frames are not
+misaligned keep their alignment, whatever the verdicts of their codewords and
+whether their frames lose sync.
 
-A lane also confirms its frame timing in every lock. Frames are numbered from
-0, the first compared frame of the lock, and the verdicts of frame c are taken
-in word 0 of frame c+3. A codeword decodes when its verdict is corrected, or
-when neither the decoder nor the record finds an error. An active lane
-confirms its timing with the first verdict in which both of its codewords
-decode. A lane that has not confirmed its timing with the verdicts taken in
-word 0 of frames 3 to 6 is told to drop its alignment at the start of frame 6,
-and drops it as a lane with four misaligned frames does. Once confirmed, a
-lane keeps its timing for the rest of the lock whatever its verdicts, so
-errors that begin after the first frames of a lock are counted without a
-break. A lane that confirms its timing and never has four misaligned frames in
-a row keeps its alignment.
-
-The transmitter's codewords decode at its own timing. At another timing each
-interleave takes its symbols from two transmitted frames, and its codeword
-decodes only when at most two of its symbols differ from the expected stream.
-A table that repeats within the frame can compare mostly right at such a
-timing, but the alignment, frame control and parity symbols of the
-transmitted frame then fall among the payload, so the codewords fail and the
-lane leaves the timing. Each false position costs about ten frames (two
-patterns found, the lock and frames 0 to 6), and the lane visits the positions
-in turn. A table that carries the pattern at every UHBR block start therefore
-takes up to about 300 frames to reach the transmitter's timing. The counts
-keep what the false locks compared, so they are cleared once the lock is seen
-to stay.
+The frame control copies tell a false frame timing from the transmitter's. At
+a false timing both copies of a lane are payload, and the payload restarts in
+every frame, so they hold the same bits in every frame and a frame control
+code only where the payload carries one there. At the transmitter's timing a
+frame loses the code of a lane only when both of that lane's copies are hit by
+errors. A table that repeats within the frame can compare mostly right at a
+false timing, so its frames are misaligned through the frame control copies
+alone. Each false position costs about eight frames (two patterns found, the
+first deskewed frame, and frames 0 to 4 of the lock), and the lane visits the
+positions in turn. A table that carries the pattern at every UHBR block start
+therefore takes up to about 240 frames to reach the transmitter's timing. The
+counts keep what the false locks compared, so they are cleared once the lock
+is seen to stay.
 
 Two kinds of link are not held on the transmitter's timing:
 
-- A stream that differs from itself shifted by a whole number of words in at
-  most two symbols of each codeword (a table that makes the frame, parity
-  included, repeat within it, or nearly so) has a second timing at which both
-  codewords decode. The block can stay on that timing, where it counts the
-  differences as errors and maps each position at the shifted place.
-- A link whose codewords on a lane do not both decode in any of frames 0 to 3
-  of a lock never confirms its timing, so the block locks for about seven
-  frames at a time and searches again in between. A transmitter that sends
-  wrong parity, more than two symbol errors in a codeword of every frame, a
-  pattern table that differs from the transmitter's, and a link that loses
-  sync in every frame (such frames get no verdict) all do this. Sync is judged
-  over all lanes, so the clean lanes of such a link drop with it.
+- A stream that, at another timing shifted by a whole number of words, shows
+  the pattern, a frame control code in a copy of every lane and fewer than 32
+  bad words in a frame on every lane (a table that carries the alignment word
+  and a frame control code two words after it, and repeats within the frame)
+  has a second timing whose frames are not misaligned. The block can stay on
+  that timing, where it counts the differences as errors and maps each
+  position at the shifted place.
+- A lane whose two frame control copies are both hit in four frames in a row,
+  or that has 32 bad words in each of four frames in a row, drops its
+  alignment on the transmitter's timing. The lock then ends for every lane and
+  the block searches again.
 
 Comparison and counts
 ---------------------
@@ -524,8 +515,7 @@ within two words of word 0:
      - no, the count register is cleared with RUN
      - no
    * - lock lost through the deskew (a lane that loses its alignment after
-       four missed patterns, after four misaligned frames of its own, or
-       without a confirmed timing)
+       four missed patterns or after four misaligned frames of its own)
      - word 1 at UHBR and word 2 at HBR for the latest lane, and one word
        earlier for each word by which the lane leads the latest lane (where
        several lanes lose it, the earliest of them)

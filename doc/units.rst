@@ -181,8 +181,7 @@ nonzero under the word's compare.
      - status, as in the specification
    * - realign[n]
      - pulse, a flop output, in the cycle after word 0 at stage 4 ends the
-       fourth misaligned frame of lane n in a row, or starts frame 6 of a
-       lock in which lane n has not confirmed its frame timing
+       fourth misaligned frame of lane n in a row
    * - err_trigger
      - the output register, stage 5
    * - map_stream

@@ -424,54 +424,39 @@ module dprx_comparator
     );
   end
 
-  // frame timing confirmation
-  // the alignment word recurs at every copy that the payload holds at a fixed frame position, and a
-  // table that repeats within the frame compares mostly right there. The transmitter's codewords decode
-  // only at its own timing, so a lane that gets no verdict in which both of its codewords decode in
-  // frames 3 to 6 of a lock is sent searching again at the start of frame 6
-  logic [7:0] verdict_seen;
-  logic [7:0] decoded;
-  logic [3:0] lane_decoded;
-  logic [3:0] confirmed;
-  logic [3:0] unconfirmed;
-  logic [2:0] lock_frames;
+  // frame control codes of each lane
+  // a false timing takes its frame control copies from the payload, which restarts in every frame, so
+  // they hold a frame control code in every frame or in none, while the transmitter's timing loses the
+  // code of a lane only in a frame that hits both of that lane's copies
+  logic [3:0] control_code;
+  logic [3:0] control_seen;
+  logic [3:0] lane_control;
+  logic       control_word;
 
-  for (genvar m = 0; m < 8; m++) begin : gen_decoded
+  assign control_word = rate_uhbr ? word_index == 9'd2 : control_first;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_control_code
+    assign control_code[lane] = |copy_for[lane] || |copy_against[lane];
+
     always_ff @(posedge clk) begin
-      verdict_seen[m] <= result_taken[m];
+      control_seen[lane] <= control_word && control_code[lane];
     end
-
-    assign decoded[m] = verdict_seen[m] && !miscorrected[m] && !uncorrectable[m];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || !locked) begin
-      lock_frames <= 3'd0;
-    end else if (start && lock_frames != 3'd7) begin
-      lock_frames <= lock_frames + 3'd1;
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : gen_confirmed
-    always_ff @(posedge clk) begin
-      lane_decoded[lane] <= decoded[2 * lane] && decoded[2 * lane + 1];
-    end
-
-    assign unconfirmed[lane] = active[lane] && lock_frames == 3'd6 && !confirmed[lane] && !lane_decoded[lane];
 
     always_ff @(posedge clk) begin
       if (rst || !locked) begin
-        confirmed[lane] <= 1'b0;
-      end else if (lane_decoded[lane]) begin
-        confirmed[lane] <= 1'b1;
+        lane_control[lane] <= 1'b1;
+      end else if (start) begin
+        lane_control[lane] <= 1'b0;
+      end else if (control_seen[lane]) begin
+        lane_control[lane] <= 1'b1;
       end
     end
   end
 
   // misaligned frames of each lane
   // a lane locked on a copy of the pattern that the payload holds at a fixed frame position never
-  // misses it, so the fourth frame in a row with 32 or more bad words of that lane sends that lane
-  // alone searching again
+  // misses it, so the fourth frame in a row with 32 or more bad words of that lane, or without a frame
+  // control code of that lane, sends that lane alone searching again
   logic [3:0]      lane_last_bad;
   logic [3:0][5:0] lane_bad_words;
   logic [3:0][1:0] lane_misaligned_frames;
@@ -479,7 +464,7 @@ module dprx_comparator
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_misaligned
     assign lane_last_bad[lane] = lane_bad[lane] && checked_word;
-    assign lane_misaligned[lane] = lane_bad_words[lane][5] || (lane_bad_words[lane] == 6'd31 && lane_last_bad[lane]);
+    assign lane_misaligned[lane] = lane_bad_words[lane][5] || (lane_bad_words[lane] == 6'd31 && lane_last_bad[lane]) || (active[lane] && !lane_control[lane]);
 
     always_ff @(posedge clk) begin
       if (rst || !locked) begin
@@ -487,7 +472,7 @@ module dprx_comparator
         lane_misaligned_frames[lane] <= 2'd0;
         realign[lane] <= 1'b0;
       end else begin
-        realign[lane] <= start && ((lane_misaligned[lane] && lane_misaligned_frames[lane] == 2'd3) || unconfirmed[lane]);
+        realign[lane] <= start && lane_misaligned[lane] && lane_misaligned_frames[lane] == 2'd3;
         if (start) begin
           lane_bad_words[lane] <= 6'd0;
           lane_misaligned_frames[lane] <= lane_misaligned[lane] ? lane_misaligned_frames[lane] + 2'd1 : 2'd0;
