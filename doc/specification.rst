@@ -277,11 +277,13 @@ sync, and the frame keeps its verdicts.
 
 A word is bad for a lane when more than half of that lane's compared bits are
 wrong (more than 10 at UHBR, more than 5 at HBR). A locked frame is a
-misaligned frame of an active lane when at least 32 of its compared words are
-bad for that lane, or when neither of that lane's two frame control copies
-holds a frame control code (either code, at HBR in either disparity). Each
-lane's count runs from word 0 to the last word of each frame and restarts with
-every new lock. At the start of the frame that follows the fourth misaligned
+misaligned frame of an active lane when at least 32 of its words are bad for
+that lane, or when neither of that lane's two frame control copies holds a
+frame control code (either code, at HBR in either disparity). The bad words
+are counted over every word of the frame, compared or lost to sync, so a
+false timing that loses sync early in every frame is still judged on the rest
+of it. Each lane's count runs from word 0 to the last word of each frame and
+restarts with every new lock. At the start of the frame that follows the fourth misaligned
 frame of a lane in a row, that lane is told to drop its alignment. It does so
 at its next expected pattern word, which is in the frame after, and then
 searches again from the word after that one. That frame is still compared, and
@@ -290,11 +292,10 @@ misaligned keep their alignment, whatever the verdicts of their codewords and
 whether their frames lose sync.
 
 The frame control copies tell a false frame timing from the transmitter's. At
-a false timing both copies of a lane are payload, and the payload restarts in
-every frame, so they hold the same bits in every frame and a frame control
-code only where the payload carries one there. At the transmitter's timing a
-frame loses the code of a lane only when both of that lane's copies are hit by
-errors. A table that repeats within the frame can compare mostly right at a
+a false timing the copies of a lane are other symbols of the transmitted
+frame, mostly payload, and hold a frame control code only where the stream
+carries one there. At the transmitter's timing a frame loses the code of a
+lane only when both of that lane's copies are hit by errors. A table that repeats within the frame can compare mostly right at a
 false timing, so its frames are misaligned through the frame control copies
 alone. Each false position costs about eight frames (two patterns found, the
 first deskewed frame, and frames 0 to 4 of the lock), and the lane visits the
@@ -314,8 +315,9 @@ Two kinds of link are not held on the transmitter's timing:
   position at the shifted place.
 - A lane whose two frame control copies are both hit in four frames in a row,
   or that has 32 bad words in each of four frames in a row, drops its
-  alignment on the transmitter's timing. The lock then ends for every lane and
-  the block searches again.
+  alignment on the transmitter's timing, even where most of those words are
+  lost to sync (a burst of 40 bad words on one lane alone). The lock then
+  ends for every lane and the block searches again.
 
 Comparison and counts
 ---------------------

@@ -425,9 +425,9 @@ module dprx_comparator
   end
 
   // frame control codes of each lane
-  // a false timing takes its frame control copies from the payload, which restarts in every frame, so
-  // they hold a frame control code in every frame or in none, while the transmitter's timing loses the
-  // code of a lane only in a frame that hits both of that lane's copies
+  // a false timing takes its frame control copies from other symbols of the transmitted frame, which
+  // hold a frame control code only where the stream carries one, while the transmitter's timing loses
+  // the code of a lane only in a frame that hits both of that lane's copies
   logic [3:0] control_code;
   logic [3:0] control_seen;
   logic [3:0] lane_control;
@@ -455,15 +455,16 @@ module dprx_comparator
 
   // misaligned frames of each lane
   // a lane locked on a copy of the pattern that the payload holds at a fixed frame position never
-  // misses it, so the fourth frame in a row with 32 or more bad words of that lane, or without a frame
-  // control code of that lane, sends that lane alone searching again
+  // misses it, so the fourth frame in a row with 32 or more bad words of that lane (words lost to sync
+  // included, since a false timing can lose sync early in every frame) or without a frame control code
+  // of that lane sends that lane alone searching again
   logic [3:0]      lane_last_bad;
   logic [3:0][5:0] lane_bad_words;
   logic [3:0][1:0] lane_misaligned_frames;
   logic [3:0]      lane_misaligned;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_misaligned
-    assign lane_last_bad[lane] = lane_bad[lane] && checked_word;
+    assign lane_last_bad[lane] = lane_bad[lane] && (checked_word || oos_word);
     assign lane_misaligned[lane] = lane_bad_words[lane][5] || (lane_bad_words[lane] == 6'd31 && lane_last_bad[lane]) || (active[lane] && !lane_control[lane]);
 
     always_ff @(posedge clk) begin
