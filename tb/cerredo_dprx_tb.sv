@@ -43,6 +43,7 @@ module cerredo_dprx_tb;
   localparam logic [7:0] OP_WAIT_PCLK = 8'h13;
   localparam logic [7:0] OP_WAIT_UNLOCK = 8'h14;
   localparam logic [7:0] OP_WAIT_LOCK_PHASE = 8'h15;
+  localparam logic [7:0] OP_HOLD_LOCK = 8'h16;
   localparam logic [7:0] OP_LINK_RESET = 8'h20;
   localparam logic [7:0] OP_APB_RESET = 8'h21;
   localparam logic [7:0] OP_CLOCK_STOP = 8'h22;
@@ -457,7 +458,7 @@ module cerredo_dprx_tb;
     case (op)
       OP_WRITE, OP_WRITE_ERR, OP_READ, OP_READ_ERR, OP_READ_RANGE: return apb_ns;
       OP_READ_DIFFERENCE: return 2 * apb_ns;
-      OP_WAIT_WORDS, OP_WAIT_LOCK, OP_WAIT_UNLOCK, OP_WAIT_LOCK_PHASE: return (a + 2) * word_ns;
+      OP_WAIT_WORDS, OP_WAIT_LOCK, OP_WAIT_UNLOCK, OP_WAIT_LOCK_PHASE, OP_HOLD_LOCK: return (a + 2) * word_ns;
       OP_WAIT_PCLK, OP_LINK_RESET, OP_APB_RESET: return (a + 2) * PCLK_PERIOD;
       OP_LINK_RESET_QUIET: return (a + 2) * PCLK_PERIOD + (b + c + 2) * word_ns;
       OP_MEASURE_END: return 2 * apb_ns;
@@ -566,6 +567,27 @@ module cerredo_dprx_tb;
       words++;
     end
     $display("%0.3f ns: status_lock=%b after %0d words", $realtime, state, words);
+  endtask
+
+  // status_lock must stay high from now until count words later
+  task automatic hold_lock(input int count);
+    int words;
+    words = 0;
+    forever begin
+      if (status_lock !== 1'b1) begin
+        fail($sformatf("status_lock=%b after %0d of %0d words that must stay locked", status_lock, words, count));
+        return;
+      end
+      if (words == count)
+        break;
+      if (!played_clock_running()) begin
+        fail("waiting on a stopped word clock");
+        return;
+      end
+      @(played_tick);
+      words++;
+    end
+    $display("%0.3f ns: status_lock=1 for %0d words", $realtime, count);
   endtask
 
   task automatic set_clocks(input logic [1:0] mask, input logic running);
@@ -770,6 +792,9 @@ module cerredo_dprx_tb;
 
       OP_WAIT_LOCK_PHASE:
         wait_lock_phase(a, b, c);
+
+      OP_HOLD_LOCK:
+        hold_lock(a);
 
       OP_LINK_RESET: begin
         @(posedge pclk);
