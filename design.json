@@ -90,7 +90,7 @@
       "+test=link_reset,apb_reset",
       "+test=codewords,codewords_hbr",
       "+test=skew",
-      "+test=lanes,lane_gating,alignment_loss,confirmation",
+      "+test=lanes,lane_gating,alignment_loss,frame_timing",
       "+test=maps,link_down",
       "+test=lock_end_counts",
       "+test=lanes_hold",

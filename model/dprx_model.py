@@ -6,7 +6,6 @@ BAD_RUN = 16
 MISALIGNED_WORDS = 32
 MISALIGNED_FRAMES = 4
 VERDICT_FRAMES = 3
-CONFIRM_FRAME = 6
 DESKEW_TIMEOUT_FRAMES = 4
 COUNT_LIMIT = (1 << 32) - 1
 CHECKED_LIMIT = (1 << 48) - 1
@@ -384,8 +383,8 @@ def settle(config, lines, search_line, rounds=32):
     # that recurs a frame later. Lanes whose frame starts lie beyond the deskew depth are never
     # deskewed, so at the DESKEW_TIMEOUT_FRAMES-th frame start of lane 0 after the last lane aligns
     # every lane searches again from the next word. A lane told to realign in a lock (after
-    # MISALIGNED_FRAMES misaligned frames, or without a confirmed timing) searches again from the word
-    # after its next pattern word, and the others keep theirs. Returns the steps, each ("split",
+    # MISALIGNED_FRAMES misaligned frames) searches again from the word after its next pattern word,
+    # and the others keep theirs. Returns the steps, each ("split",
     # starts), ("lock", starts, leaving lanes, reception, counters) or ("kept", starts) for the final
     # lock, where the reception and the counters are those of the lock to its end, taken from the
     # frame of the alignment on. The times of the searches that follow the first, and the frames
@@ -397,8 +396,8 @@ def settle(config, lines, search_line, rounds=32):
     lanes = list(range(config.lanes))
     lines = list(lines)
 
-    # a lock is judged up to the frame after the confirmation deadline, where an unconfirmed lane drops
-    judged = CONFIRM_FRAME + 2
+    # a lock is judged up to the frame in which a lane with misaligned frames from lock frame 0 drops
+    judged = MISALIGNED_FRAMES + 2
     while len(lines) < search_line + (rounds * (DESKEW_TIMEOUT_FRAMES + judged + 4) + 4) * rate.frame_words:
         lines.extend(lines[-rate.frame_words:])
     starts = {lane: search_alignment(lines, lane, rate, search_line * width) for lane in lanes}
@@ -524,7 +523,7 @@ class Reception:
         self.bad_words = {}
         self.misaligned = {}
         self.misaligned_end = {}
-        self.unconfirmed = set()
+        self.no_control = {}
         self.realign_frames = {}
         self.realign_word = None
 
@@ -559,14 +558,13 @@ class Block:
         # takes (2 for a datapath hold with RUN set, 0 when RUN is cleared, -1 for a lost deskew).
         # alignment gives each lane's first frame bit where the lanes did not align on their first
         # pattern. first_word starts the lock, whose frames are counted from it. bad_words holds each
-        # lane's count of its own bad words in every whole frame, and misaligned the lanes with
-        # MISALIGNED_WORDS of them or more. The frame that completes MISALIGNED_FRAMES misaligned
-        # frames in a row is kept in misaligned_end under the lane. A lane confirms its timing with
-        # the first verdict in which both of its codewords decode, and unconfirmed holds the lanes
-        # that have no such verdict up to the one taken in word 0 of lock frame CONFIRM_FRAME. Either
-        # rule tells the lane to realign, and realign_frames gives the frame of the pattern word at
-        # which it drops. The earliest such word ends the compare as a lock lost through the deskew
-        # and is kept in realign_word.
+        # lane's count of its own bad words in every whole frame, no_control the lanes of each frame
+        # neither of whose frame control copies holds a frame control code, and misaligned the lanes
+        # of each whole frame with MISALIGNED_WORDS bad words or more or without a control code. The
+        # frame that completes MISALIGNED_FRAMES misaligned frames in a row is kept in misaligned_end
+        # under the lane, which is then told to realign, and realign_frames gives the frame of the
+        # pattern word at which it drops. The earliest such word ends the compare as a lock lost
+        # through the deskew and is kept in realign_word.
         rate = config.rate
         width = rate.bits
         frame_words = rate.frame_words
@@ -612,9 +610,11 @@ class Block:
         frames = {}
         stuffing_codes, plain_codes = _stuff_votes(config)
 
+        # the vote of the frame and the lanes whose copies hold no frame control code
         def expected_frame(f):
             votes_for = 0
             votes_against = 0
+            no_control = []
             for lane in active:
                 if rate.name == UHBR:
                     word = received(lane, f * frame_words + 2)
@@ -623,10 +623,12 @@ class Block:
                     copies = [received(lane, f * frame_words + 4), received(lane, f * frame_words + 5)]
                 votes_for += sum(copy in stuffing_codes for copy in copies)
                 votes_against += sum(copy in plain_codes for copy in copies)
+                if not any(copy in stuffing_codes or copy in plain_codes for copy in copies):
+                    no_control.append(lane)
             stuff = votes_for > votes_against
             if stuff not in frames:
                 frames[stuff] = ExpectedFrame(config, stuff)
-            return stuff, frames[stuff]
+            return stuff, frames[stuff], no_control
 
         records = {}
         pending = {}
@@ -636,8 +638,6 @@ class Block:
         cleared = set()
         parity_words = 2 * PARITY_COUNT // rate.symbols
         misaligned_run = {lane: 0 for lane in active}
-        confirmed = set()
-        lock_frame = first_word // frame_words
 
         # a lane told at a frame start drops at its pattern word in the next frame, word 1 (UHBR) or
         # 2 (HBR) of the latest lane, one word earlier for each word of lead
@@ -654,23 +654,17 @@ class Block:
         for f in range(first_word // frame_words, (end_word - 1) // frame_words + 1):
             if f * frame_words >= end_word:
                 break
-            stuff, frame = expected_frame(f)
+            stuff, frame, no_control = expected_frame(f)
             result.stuffing[f] = stuff
+            result.no_control[f] = no_control
             for lane in active:
                 for interleave in range(2):
                     records[(f, lane, interleave)] = CodewordRecord(rate.codeword)
 
-            # verdicts of frame f - 3 come with its word 0, and the lanes that have confirmed no timing
-            # by lock frame CONFIRM_FRAME are told to realign
+            # verdicts of frame f - 3 come with its word 0
             miscorrections = 0
             if (f - VERDICT_FRAMES) * frame_words >= first_word:
-                miscorrections, decoded = self._verdicts(config, f - VERDICT_FRAMES, records, pending, result)
-                confirmed |= decoded
-            if f - lock_frame == CONFIRM_FRAME:
-                for lane in active:
-                    if lane not in confirmed:
-                        result.unconfirmed.add(lane)
-                        realign(lane, f + 1)
+                miscorrections = self._verdicts(config, f - VERDICT_FRAMES, records, pending, result)
 
             in_sync = True
             bad_run = 0
@@ -747,7 +741,8 @@ class Block:
             whole = in_sync and (f + 1) * frame_words <= end_word
             if (f + 1) * frame_words <= end_word:
                 result.bad_words[f] = bad_words
-                result.misaligned[f] = [lane for lane in active if bad_words[lane] >= MISALIGNED_WORDS]
+                result.misaligned[f] = [lane for lane in active
+                                        if bad_words[lane] >= MISALIGNED_WORDS or lane in no_control]
                 for lane in active:
                     misaligned_run[lane] = misaligned_run[lane] + 1 if lane in result.misaligned[f] else 0
                     if misaligned_run[lane] == MISALIGNED_FRAMES and lane not in result.misaligned_end:
@@ -764,7 +759,7 @@ class Block:
         # so an end shortly before word 0 still counts it, with no trigger
         after = (end_word - 1) // frame_words + 1
         if (after - VERDICT_FRAMES) * frame_words >= first_word and end_word >= after * frame_words - early:
-            result.uncompared_verdicts, _ = self._verdicts(config, after - VERDICT_FRAMES, records, {}, result)
+            result.uncompared_verdicts = self._verdicts(config, after - VERDICT_FRAMES, records, {}, result)
         result.end_word = end_word
 
         assert not requests, "map reads never served: %r" % requests
@@ -800,12 +795,8 @@ class Block:
                 requests.remove(request)
 
     def _verdicts(self, config, c, records, pending, result):
-        # returns the miscorrections and the lanes whose two codewords both decode, corrected or
-        # without an error on either side
         miscorrections = 0
-        decoded_lanes = set()
         for lane in range(config.lanes):
-            decodes = 0
             for interleave in range(2):
                 record = records.get((c, lane, interleave))
                 if record is None or not record.whole:
@@ -822,8 +813,5 @@ class Block:
                 if outcome:
                     self.counters.add(outcome, 1)
                 miscorrections += outcome == "miscorrected"
-                decodes += outcome in ("corrected", None)
                 result.verdicts.append((c, lane, interleave, decoded.verdict, record.wrong, outcome))
-            if decodes == 2:
-                decoded_lanes.add(lane)
-        return miscorrections, decoded_lanes
+        return miscorrections

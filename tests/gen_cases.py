@@ -57,6 +57,7 @@ WAIT_LOCK = 0x12
 WAIT_PCLK = 0x13
 WAIT_UNLOCK = 0x14
 WAIT_LOCK_PHASE = 0x15
+HOLD_LOCK = 0x16
 LINK_RESET = 0x20
 APB_RESET = 0x21
 CLOCK_STOP = 0x22
@@ -236,6 +237,14 @@ class Run:
 
     def wait_words(self, count):
         self.op(WAIT_WORDS, count)
+        self.shift(count, count + 1)
+
+    def hold_lock(self, word):
+        # status_lock stays high from the end of the last op to two lines ahead of this deskewed
+        # word on the latest lane, however late that op ends
+        count = int(word + self.playing.arrival() - self.elapsed[1]) - 2
+        assert count > 0, "%s: no words to hold the lock over" % self.name
+        self.op(HOLD_LOCK, count)
         self.shift(count, count + 1)
 
     # configuration
@@ -429,10 +438,8 @@ class Run:
         # a lane told to realign ends the lock at its next pattern word, which the case must give
         realign = result.realign_word
         assert realign is None or (exact == realign and early == -1), \
-            "%s: lanes %r are told to realign (misaligned frames ending in frames %r, no confirmed timing on " \
-            "lanes %r), so the lock ends at word %d" \
-            % (self.name, sorted(result.realign_frames), sorted(set(result.misaligned_end.values())),
-               sorted(result.unconfirmed), realign)
+            "%s: lanes %r are told to realign (misaligned frames ending in frames %r), so the lock ends at word %d" \
+            % (self.name, sorted(result.realign_frames), sorted(set(result.misaligned_end.values())), realign)
         self.results.append((stream, self.config(), self.lock_word, end, result))
         assert all(line < 1 << 16 for line in result.trigger_lines)
         self.trigger_lines.extend((self.play << 16) | line for line in result.trigger_lines)
@@ -1576,13 +1583,16 @@ def case_false_lock(run, depth):
     true_phase = 0
     false_phase = 100
 
-    # a lock on word 100 has four misaligned frames, one on word 0 none
+    # a lock on word 100 has four misaligned frames, each with 32 bad words and no frame control
+    # code, and one on word 0 none
     config = model.Configuration(UHBR, 1, "table", False, table)
     false_lock = model.Block().receive(config, lines, 0, 6 * frame_words, alignment={0: 2000})
     assert false_lock.misaligned_end == {0: model.MISALIGNED_FRAMES - 1}, false_lock.bad_words
     assert min(words[0] for words in false_lock.bad_words.values()) >= model.MISALIGNED_WORDS, false_lock.bad_words
+    assert all(lanes == [0] for lanes in false_lock.no_control.values()), false_lock.no_control
     true_lock = model.Block().receive(config, lines, 0, 6 * frame_words, alignment={0: 0})
     assert not true_lock.misaligned_end and not any(words[0] for words in true_lock.bad_words.values())
+    assert not any(true_lock.no_control.values())
     assert not any(true_lock.wrong_symbols)
 
     run.write_table(table)
@@ -1779,10 +1789,11 @@ def case_false_lock_near(run, depth):
 def case_false_lock_block(run, depth):
     # The one-entry table holds the last 16 bits of the alignment word at payload bits 72 to 87, so
     # the header of every block from 1 to 29 starts a whole alignment word, at the same frame bits
-    # in every frame. A lock on a block start compares mostly right, but no codeword decodes, so the
-    # lane never confirms that timing. It drops at its pattern word in lock frame 7 and searches
-    # again from the next block start, until it meets the transmitter's frame start. The stream
-    # opens with two idle frames, so that the fresh play of each restart aligns on frame 2.
+    # in every frame. A lock on a block start compares mostly right, but its frame control copies
+    # are payload and hold no frame control code, so every frame of the lock is misaligned. The lane
+    # drops at its pattern word in lock frame 5 and searches again from the next block start, until
+    # it meets the transmitter's frame start. The stream opens with two idle frames, so that the
+    # fresh play of each restart aligns on frame 2.
     rng = random.Random(116)
     rate = model.RATES[UHBR]
     frame_words = rate.frame_words
@@ -1799,18 +1810,21 @@ def case_false_lock_block(run, depth):
     assert min(found) == 2 * rate.frame_bits + first_bit, "pattern in the idle frames"
     assert {(position - first_bit) % rate.frame_bits for position in found} == set(blocks), "table gives other patterns"
 
-    # the true lock is clean and kept, and a lock on any block start has no misaligned frame but
-    # never confirms, so it ends in lock frame 7
+    # the true lock is clean and kept, and a lock on any block start has fewer than 32 bad words in
+    # every frame but no frame control code, so it ends in lock frame 5
     config = model.Configuration(UHBR, 1, "table", False, table, trigger_mask=1)
     true_start = 2 * rate.frame_bits + first_bit
     clean = model.Block()
     result = clean.receive(config, lines[2 * frame_words:], 0, 12 * frame_words, alignment={0: first_bit})
-    assert result.realign_word is None and not any(clean.counters.error_fields().values())
+    assert result.realign_word is None and not any(result.no_control.values())
+    assert not any(clean.counters.error_fields().values())
     for block in range(1, 30):
         result = model.Block().receive(config, lines[2 * frame_words:], 0, 12 * frame_words,
                                        alignment={0: first_bit + blocks[block]})
-        assert not result.misaligned_end, result.bad_words
-        assert result.realign_frames == {0: model.CONFIRM_FRAME + 1} and result.unconfirmed == {0}, block
+        assert all(words[0] < model.MISALIGNED_WORDS for words in result.bad_words.values()), result.bad_words
+        assert all(lanes == [0] for lanes in result.no_control.values()), block
+        assert result.misaligned_end == {0: model.MISALIGNED_FRAMES - 1}, block
+        assert result.realign_frames == {0: model.MISALIGNED_FRAMES + 1}, block
 
     run.write_table(table)
     fields = dict(lanes=1, pattern="table", trigger_mask=1)
@@ -1843,7 +1857,7 @@ def case_false_lock_block(run, depth):
         end = 8 * frame_words + line - arrival
         aimed_restart(run, fields, end, frame_words)
 
-        # each lock on a block start rises at its phase and falls one word into lock frame 7, when
+        # each lock on a block start rises at its phase and falls one word into lock frame 5, when
         # the lane drops it at the pattern word
         counters = model.Counters()
         for _, starts, _, reception, lock_counters in walk:
@@ -1861,7 +1875,7 @@ def case_false_lock_block(run, depth):
         # the lock on the transmitter's frames outlasts any lock on a block start, and the counts
         # are those of the block starts alone
         run.op(WAIT_LOCK_PHASE, 5 * frame_words, true_phase, LOCK_SEEN)
-        run.op(WAIT_WORDS, (model.CONFIRM_FRAME + 4) * frame_words)
+        run.op(WAIT_WORDS, 2 * (model.MISALIGNED_FRAMES + 1) * frame_words)
         run.op(WAIT_LOCK, 1)
         run.write(COMMAND, SNAPSHOT)
         for name, value in counters.error_fields().items():
@@ -1939,102 +1953,174 @@ def case_alignment_loss(run, depth):
     run.end()
 
 
-def case_confirmation(run, depth):
-    # Every lane confirms the first lock, which lane 3 ends by missing its pattern in frames 13 to
-    # 16, after lane 0 has carried uncorrectable codewords in frames 8 to 11. The locks that follow
-    # are fixed by the stream, and in each of them the lanes below have no verdict in which both
-    # codewords decode until the one taken in word 0 of lock frame 6, so they drop at their pattern
-    # words in lock frame 7 and the block locks again four frames later:
-    #   lock 20: lane 0 uncorrectable from lock frame 0 on, through the next lock
-    #   lock 31: lanes 0 and 2, lane 2 with wrong parity and leading the latest lane by two words
-    #   lock 42: sync lost in every frame through lanes 1 to 3, lane 0 clean
-    #   lock 53: lane 1 with interleave 0 uncorrectable and interleave 1 clean
-    #   lock 64: lane 3 miscorrected on both interleaves
-    #   lock 75: lane 0 uncorrectable but in lock frame 4
-    # In the lock at frame 86 lane 0 is uncorrectable but in lock frame 3, so its verdict in word 0
-    # of lock frame 6 confirms the timing, and the lock is kept through the errors that follow.
-    rng = random.Random(118)
-    frame_words = FRAME_WORDS[UHBR]
-    last_error = 95
-    frames = last_error + 6
-    stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
-                        lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(frames, {10, 44, 97}))
-    arrival = [(lane.delay_words * 20 + lane.offset_bits + 19) // 20 for lane in stream.transmitter.lanes]
-    lead = [max(arrival) - value for value in arrival]
-    positions = data_positions(UHBR)
-    length = model.RATES[UHBR].codeword
+def lane_leads(stream, lanes):
+    # words by which each active lane's frame start leads the latest lane's
+    width = model.RATES[stream.rate].bits
+    arrival = [(lane.delay_words * width + lane.offset_bits + width - 1) // width
+               for lane in stream.transmitter.lanes[:lanes]]
+    return [max(arrival) - value for value in arrival]
 
-    def failing(frame, lane, interleave, wanted="no root", places=None):
-        places = places or rng.sample(positions, 3)
-        stream.codeword(frame, lane, interleave, find_pattern(stream, frame, interleave, places, rng, wanted))
 
-    def both_failing(frames, lane):
-        for frame in frames:
-            for interleave in range(2):
-                failing(frame, lane, interleave)
+def drop_word(rate, frame, lead):
+    # first word not compared when a lane told to realign drops at its pattern word in this frame
+    return frame * FRAME_WORDS[rate] + (1 if rate == UHBR else 2) - lead
 
-    # wrong bits on lane 0 in the three words before the first word not compared and in the two
-    # words from it show that word
-    def pin(end):
-        for word in range(end - 3, end + 2):
-            frame, index = divmod(word, frame_words)
-            stream.flip(frame, 0, 2 * index + 1, 0x002)
 
-    # held after confirmation, then the lock lost at lane 3's fourth missed pattern
-    both_failing(range(8, 12), 0)
-    for frame in range(13, 17):
-        stream.flip(frame, 3, 1, 0x001)
-    first_end = 16 * frame_words + 1
-    pin(first_end)
+def control_hits(stream, hits):
+    # one wrong bit in each frame control copy named by (frame, lane, copy), so that it holds no
+    # frame control code
+    codes = set().union(*model._stuff_votes(model.Configuration(stream.rate)))
+    for frame, lane, copy in sorted(hits):
+        sent = stream.transmitter.frame_symbols(stream.transmitter.stuffing[frame])[4 + copy]
+        assert sent in codes and sent ^ 0x001 not in codes
+        stream.flip(frame, lane, 4 + copy, 0x001)
 
-    # one lane, then two
-    both_failing(range(20, 38), 0)
-    for frame in range(31, 38):
-        for interleave in range(2):
-            failing(frame, 2, interleave, places=list(range(length - 4, length)))
 
-    # sync lost in every frame, through sixteen bad words of lanes 1 to 3
-    for frame in range(42, 49):
-        for word in range(60, 76):
-            for lane in (1, 2, 3):
-                stream.flip(frame, lane, 2 * word, 0x3FF)
-                stream.flip(frame, lane, 2 * word + 1, 0x3FF)
+def pin_ends(stream, ends):
+    # wrong bits on lane 0 in the three words before each first word not compared and in the two
+    # from it show that word
+    rate = model.RATES[stream.rate]
+    words = set()
+    for end in ends:
+        words |= set(range(end - 3, end + 2))
+    for word in sorted(words):
+        frame, index = divmod(word, rate.frame_words)
+        stream.flip(frame, 0, rate.symbols * (index + 1) - 1, 0x002)
 
-    # one interleave, then miscorrected codewords
-    for frame in range(53, 60):
-        failing(frame, 1, 0)
-    for frame in range(64, 71):
-        failing(frame, 3, 0, "two roots")
-        stream.codeword(frame, 3, 1, codeword_pattern(stream, frame, 1, rng))
 
-    # lane 0 decodes only in lock frame 4, and then only in lock frame 3
-    both_failing([75, 76, 77, 78, 80, 81], 0)
-    both_failing([86, 87, 88] + list(range(90, last_error + 1)), 0)
-
-    # drops, with the first word not compared from the earliest lane that drops, and relocks
-    locks = [(20, [0], 0x1C), (31, [0, 2], 0x14), (42, [0, 1, 2, 3], 0x00), (53, [1], 0x1A), (64, [3], 0x0E),
-             (75, [0], 0x1C)]
-    drops = []
-    for lock, lanes, status in locks:
-        drop = lock + model.CONFIRM_FRAME + 1
-        end = drop * frame_words + 1 - max(lead[lane] for lane in lanes)
-        if lock != 42:
-            pin(end)
-        drops.append((end, drop + 4, status))
-    run.unlocked_frames = {28, 29, 30}
-    run.add_stream(stream)
-
-    run.write_control(run=True, pattern="prbs7", trigger_mask=1)
-    run.stream(UHBR)
-    run.wait_lock(8)
-    run.lost_lock(first_end, 17 * frame_words - int(run.elapsed[0]))
-    run.read(LINK_STATUS, 0x0E, 0xFF, link=False)
-    run.relock(20)
-    for end, relock, status in drops:
-        run.realigned_lock(end, relock, status=status)
-    run.wait_until_compared(frames - 1)
+def relocked_play(run, end, relock, status, last_frame):
+    # the first lock ends where the lane told to realign drops, and the lock that follows holds
+    # until the clean frames at the end of the stream are compared
+    run.check_lock(8 if run.rate == UHBR else 7)
+    run.hold_lock(end)
+    run.realigned_lock(end, relock, status=status)
+    run.hold_lock(last_frame * FRAME_WORDS[run.rate])
+    run.wait_until_compared(last_frame)
     run.write_control(run=False)
     run.check_counters()
+
+
+def case_frame_timing(run, depth):
+    # Lanes keep the transmitter's frame timing through failing codewords and lost sync from lock
+    # frame 0 on, and through frames in which one frame control copy is hit or both are hit in three
+    # frames in a row. Both copies hit in four frames in a row send that lane searching at its
+    # pattern word in the frame after the next, which ends the lock for every lane, and the block
+    # locks again four frames later. Each stream is played with four lanes (two at HBR) and then
+    # with lane 0 alone.
+    rng = random.Random(118)
+    fast = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
+                      lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(58, {10, 40, 41, 42, 43}))
+    slow = CaseStream(HBR, transmitter.Source(HBR, "prbs7", False),
+                      lanes_at((0, 4), (1, 3), (0, 7), (1, 0)), stuffed(38, {8, 9, 10, 11}))
+    positions = data_positions(UHBR)
+
+    def failing(frame, lane, interleave, wanted="no root"):
+        places = rng.sample(positions, 3)
+        fast.codeword(frame, lane, interleave, find_pattern(fast, frame, interleave, places, rng, wanted))
+
+    # uhbr, one copy hit in every frame: copy 0 of lane 2, copy 1 of lanes 0 and 1
+    hits = set()
+    hits |= {(frame, 2, 0) for frame in range(8, 49)}
+    hits |= {(frame, 0, 1) for frame in range(8, 49)}
+    hits |= {(frame, 1, 1) for frame in range(24, 49)}
+
+    # first lock: lane 0 uncorrectable in frames 8 to 11, then both copies of lane 3 hit in frames
+    # 12 to 15, so lane 3 drops in frame 17
+    for frame in range(8, 12):
+        for interleave in range(2):
+            failing(frame, 0, interleave)
+    hits |= {(frame, 3, copy) for frame in range(12, 16) for copy in range(2)}
+
+    # lock at frame 21: lane 0 uncorrectable and lane 3 miscorrected from lock frame 0, both copies
+    # of lane 1 hit in lock frames 0 to 2, and both copies of lane 2 in frames 28 to 31, so lane 2
+    # drops in frame 33
+    for frame in range(21, 33):
+        for interleave in range(2):
+            failing(frame, 0, interleave)
+        failing(frame, 3, 0, "two roots")
+        fast.codeword(frame, 3, 1, codeword_pattern(fast, frame, 1, rng))
+    hits |= {(frame, 1, copy) for frame in range(21, 24) for copy in range(2)}
+    hits |= {(frame, 2, copy) for frame in range(28, 32) for copy in range(2)}
+
+    # lock at frame 37: sync lost in frames 37 to 43 through lanes 1 to 3, stuffing in frames 40 to
+    # 43, and both copies of lane 0 hit in lock frames 0 to 2 and in frames 44 to 47, so lane 0
+    # drops in frame 49
+    for frame in range(37, 44):
+        for word in range(60, 76):
+            for lane in (1, 2, 3):
+                fast.flip(frame, lane, 2 * word, 0x3FF)
+                fast.flip(frame, lane, 2 * word + 1, 0x3FF)
+    hits |= {(frame, 0, copy) for frame in list(range(37, 40)) + list(range(44, 48)) for copy in range(2)}
+    control_hits(fast, hits)
+
+    # lane 0 alone drops in frame 49 too, one word later than with the lane that it leads
+    lead = lane_leads(fast, 4)
+    fast_ends = [drop_word(UHBR, 17, lead[3]), drop_word(UHBR, 33, lead[2]), drop_word(UHBR, 49, lead[0])]
+    fast_alone = drop_word(UHBR, 49, 0)
+    pin_ends(fast, fast_ends + [fast_alone])
+
+    # hbr, one copy hit in every frame: copy 1 of lane 0 and copy 0 of lane 1, with the other copy
+    # holding K28.3 of negative and of positive disparity in frames 8 to 11, and K28.0 of positive
+    # disparity in copy 0 of lane 0 in frames 12 to 15
+    hits = set()
+    hits |= {(frame, 0, 1) for frame in range(7, 29)}
+    hits |= {(frame, 1, 0) for frame in range(7, 29)}
+    for frame in range(12, 16):
+        sent = slow.transmitter.frame_symbols(False)[4]
+        slow.flip(frame, 0, 4, sent ^ hbr_group(model.K28_0, False, True))
+
+    # both copies of lane 1 hit in frames 12 to 15, so lane 1 drops in frame 17, and both copies of
+    # lane 0 in lock frames 0 to 2 of the lock at frame 21 and in frames 25 to 28, so lane 0 drops in
+    # frame 30
+    hits |= {(frame, 1, copy) for frame in range(12, 16) for copy in range(2)}
+    hits |= {(frame, 0, copy) for frame in list(range(21, 24)) + list(range(25, 29)) for copy in range(2)}
+    control_hits(slow, hits)
+    lead = lane_leads(slow, 2)
+    slow_ends = [drop_word(HBR, 17, lead[1]), drop_word(HBR, 30, lead[0])]
+    slow_alone = drop_word(HBR, 30, 0)
+    pin_ends(slow, slow_ends + [slow_alone])
+    run.add_stream(fast)
+    run.add_stream(slow)
+
+    # uhbr, four lanes, then lane 0 alone
+    run.unlocked_frames = {18, 19, 20, 34, 35, 36}
+    run.write_control(run=True, pattern="prbs7", trigger_mask=1)
+    run.stream(UHBR)
+    run.check_lock(8)
+    for end, relock, status in zip(fast_ends, (21, 37, 53), (0x0E, 0x16, 0x1C)):
+        run.hold_lock(end)
+        run.realigned_lock(end, relock, status=status)
+    run.hold_lock(56 * FRAME_WORDS[UHBR])
+    run.wait_until_compared(57)
+    run.write_control(run=False)
+    run.check_counters()
+
+    run.unlocked_frames = set()
+    run.write_control(lanes=1)
+    run.stream(UHBR)
+    run.write_control(run=True)
+    relocked_play(run, fast_alone, 53, 0x00, 57)
+
+    # hbr, two lanes, then lane 0 alone
+    run.unlocked_frames = {18, 19, 20}
+    run.write_control(lanes=2)
+    run.switch_rate(HBR)
+    run.write_control(run=True)
+    run.stream(HBR)
+    run.check_lock(7)
+    for end, relock, status in zip(slow_ends, (21, 34), (0x02, 0x04)):
+        run.hold_lock(end)
+        run.realigned_lock(end, relock, status=status)
+    run.hold_lock(36 * FRAME_WORDS[HBR])
+    run.wait_until_compared(37)
+    run.write_control(run=False)
+    run.check_counters()
+
+    run.unlocked_frames = set()
+    run.write_control(lanes=1)
+    run.stream(HBR)
+    run.write_control(run=True)
+    relocked_play(run, slow_alone, 34, 0x00, 37)
     run.end()
 
 
@@ -2059,7 +2145,7 @@ CASES = [
     ("false_lock_near", case_false_lock_near),
     ("false_lock_block", case_false_lock_block),
     ("alignment_loss", case_alignment_loss),
-    ("confirmation", case_confirmation),
+    ("frame_timing", case_frame_timing),
 ]
 
 
