@@ -93,7 +93,7 @@
       "+test=lanes,lane_gating,alignment_loss,frame_timing",
       "+test=maps,link_down",
       "+test=lock_end_counts",
-      "+test=lanes_hold",
+      "+test=lanes_hold,failing_codewords,failing_verdicts,bit_error_rate",
       "+test=false_lock,false_lock_lanes,false_lock_near,false_lock_block",
       "+test=reset_trigger"
     ],

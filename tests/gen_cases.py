@@ -184,6 +184,7 @@ class Run:
         self.results = []
         self.deferred = []
         self.clear_word = None
+        self.clear_window = None
         self.untracked_from = None
         self.partial = False
         self.snapshots = []
@@ -389,8 +390,8 @@ class Run:
     def timed_clear_counters(self):
         low, high = self.arrival_window()
         arrival = self.playing.arrival()
-        self.clear_word = self.pick("request", int(low - arrival - COMPARE_DELAY[1]),
-                                    int(high - arrival - COMPARE_DELAY[0]))
+        self.clear_window = (int(low - arrival - COMPARE_DELAY[1]), int(high - arrival - COMPARE_DELAY[0]))
+        self.clear_word = self.pick("request", *self.clear_window)
         self.checked_slack = 0
         self.write(COMMAND, CLEAR_COUNTERS)
 
@@ -420,8 +421,24 @@ class Run:
                     assert (frame + 1) * frame_words <= self.lock_word, \
                         "%s: frame %d may be compared" % (self.name, frame)
                     continue
-                assert self.first_error <= frame and word < first, \
-                    "%s: error in frame %d is not certainly compared" % (self.name, frame)
+
+                # a counter clear wipes an error before it, and the verdict too when that comes first,
+                # but the maps keep what it added
+                cleared = False
+                if self.clear_window is not None and not self.control["map_enable"]:
+                    verdict = (frame + model.VERDICT_FRAMES) * frame_words
+                    clear_first, clear_last = self.clear_window
+                    assert not clear_first <= word <= clear_last and not clear_first <= verdict <= clear_last, \
+                        "%s: error in frame %d may meet the counter clear" % (self.name, frame)
+                    if verdict < clear_first:
+                        continue
+                    cleared = word < clear_first
+                if cleared:
+                    assert self.lock_word <= frame * frame_words and word < first, \
+                        "%s: cleared error in frame %d is not certainly compared" % (self.name, frame)
+                else:
+                    assert self.first_error <= frame and word < first, \
+                        "%s: error in frame %d is not certainly compared" % (self.name, frame)
                 if exact is not None:
                     continue
                 if frame in stream.pending_frames:
@@ -447,7 +464,8 @@ class Run:
             value = result.map_reads[key]
             code, a, _, c = self.ops[position]
             self.ops[position] = (code, a, (value >> (32 * index)) & 0xFFFFFFFF, c)
-        assert all(word >= self.first_error * frame_words for word in result.trigger_words)
+        cleared = self.clear_window[0] if self.clear_window is not None else 0
+        assert all(word >= self.first_error * frame_words or word < cleared for word in result.trigger_words)
         self.lock_word = None
         self.anchor = None
         self.partial = False
@@ -455,6 +473,7 @@ class Run:
         self.map_reads = []
         self.deferred = []
         self.clear_word = None
+        self.clear_window = None
         return result
 
     # reads of counters and maps
@@ -595,6 +614,7 @@ class Run:
         self.map_reads = []
         self.deferred = []
         self.clear_word = None
+        self.clear_window = None
 
     def clear_counters(self):
         assert self.lock_word is None and not self.control["run"]
@@ -1988,6 +2008,18 @@ def pin_ends(stream, ends):
         stream.flip(frame, 0, rate.symbols * (index + 1) - 1, 0x002)
 
 
+def realign_first_lock(stream, lane, lead):
+    # both frame control copies of a lane hit in four frames from the first error frame end the
+    # first lock, and the block locks again at a frame that the stream fixes
+    first = 8 if stream.rate == UHBR else 7
+    control_hits(stream, {(frame, lane, copy) for frame in range(first, first + model.MISALIGNED_FRAMES)
+                          for copy in range(2)})
+    drop = first + model.MISALIGNED_FRAMES + 1
+    end = drop_word(stream.rate, drop, lead)
+    pin_ends(stream, [end])
+    return end, drop + 4
+
+
 def relocked_play(run, end, relock, status, last_frame):
     # the first lock ends where the lane told to realign drops, and the lock that follows holds
     # until the clean frames at the end of the stream are compared
@@ -1996,6 +2028,19 @@ def relocked_play(run, end, relock, status, last_frame):
     run.realigned_lock(end, relock, status=status)
     run.hold_lock(last_frame * FRAME_WORDS[run.rate])
     run.wait_until_compared(last_frame)
+    run.write_control(run=False)
+    run.check_counters()
+
+
+def cleared_play(run, clear_frame, last_error):
+    # errors from the first frame on, so the counts start at a CLEAR_COUNTERS that lands between
+    # the last error of its frame and word 0 of the next, once the lock stands
+    frame_words = FRAME_WORDS[run.rate]
+    run.check_lock(8 if run.rate == UHBR else 7)
+    run.wait_until_word(clear_frame * frame_words + (110 if run.rate == UHBR else 220))
+    run.timed_clear_counters()
+    run.hold_lock((last_error + 4) * frame_words)
+    run.wait_until_compared(last_error + 4)
     run.write_control(run=False)
     run.check_counters()
 
@@ -2124,6 +2169,97 @@ def case_frame_timing(run, depth):
     run.end()
 
 
+def case_failing_codewords(run, depth):
+    # Lane 0 alone with bit 0 wrong in the symbols at codeword positions 20, 60 and 100 of
+    # interleave 0 (frame symbols 40, 120 and 200) in every frame from the first, which the decoder
+    # gives up on. The counters are cleared once the lock stands, and the lock must hold over the
+    # 47 UHBR frames (12 at HBR) that follow.
+    plays = {UHBR: (9, 9 + 47), HBR: (8, 8 + 12)}
+    for rate in (UHBR, HBR):
+        clear_frame, last_error = plays[rate]
+        stream = CaseStream(rate, transmitter.Source(rate, "prbs7", False),
+                            lanes_at((0, 0), (0, 0), (0, 0), (0, 0)), stuffed(last_error + 5, set()))
+        length = model.RATES[rate].codeword
+        errors = [(position, 0x001) for position in (20, 60, 100)]
+        received = [0] * length
+        for position, value in errors:
+            received[position] = value
+        assert model.decode(received).verdict == model.FAILED
+        for frame in range(last_error + 1):
+            stream.codeword(frame, 0, 0, errors)
+        run.add_stream(stream)
+
+        if rate == HBR:
+            run.switch_rate(HBR)
+        run.write_control(run=True, lanes=1, pattern="prbs7", trigger_mask=0)
+        run.stream(rate)
+        cleared_play(run, clear_frame, last_error)
+    run.end()
+
+
+def case_failing_verdicts(run, depth):
+    # At HBR, two lanes with a miscorrecting pattern of three errors in interleave 0 of lane 1 from
+    # lock frame 0 of a lock that the stream fixes, with mask bit 2 alone, so every verdict of the
+    # lock counts MISCORRECTED and raises err_trigger. At UHBR, lane 0 alone with words 4 to 19
+    # wrong in every bit from lock frame 0, so the rest of every frame is lost to sync and no
+    # codeword gets a verdict.
+    rng = random.Random(119)
+    slow = CaseStream(HBR, transmitter.Source(HBR, "prbs7", False),
+                      lanes_at((1, 2), (0, 5), (0, 0), (1, 0)), stuffed(33, {20}))
+    slow_end, slow_lock = realign_first_lock(slow, 0, lane_leads(slow, 2)[0])
+    for frame in range(slow_lock, slow_lock + 12):
+        places = rng.sample(data_positions(HBR), 3)
+        slow.codeword(frame, 1, 0, find_pattern(slow, frame, 0, places, rng, "two roots"))
+
+    fast = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
+                      lanes_at((0, 0), (1, 0), (0, 9), (1, 3)), stuffed(33, {24}))
+    fast_end, fast_lock = realign_first_lock(fast, 0, 0)
+    for frame in range(fast_lock, fast_lock + 12):
+        for symbol in range(8, 40):
+            fast.flip(frame, 0, symbol, 0x3FF)
+    run.add_stream(slow)
+    run.add_stream(fast)
+
+    run.switch_rate(HBR)
+    run.write_control(run=True, lanes=2, pattern="prbs7", trigger_mask=4)
+    run.stream(HBR)
+    relocked_play(run, slow_end, slow_lock, 0x04, 32)
+
+    run.switch_rate(UHBR)
+    run.write_control(run=True, lanes=1, trigger_mask=0)
+    run.stream(UHBR)
+    relocked_play(run, fast_end, fast_lock, 0x00, 32)
+    run.end()
+
+
+def case_bit_error_rate(run, depth):
+    # Four lanes at UHBR with random bit errors at a rate of 3e-3 on lane 2 from lock frame 0 of a
+    # lock that the stream fixes, over twelve frames. Lane 2 never misses its alignment word in two
+    # frames in a row, so only the compare sees the errors.
+    rng = random.Random(120)
+    rate = model.RATES[UHBR]
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs31", True),
+                        lanes_at((1, 6), (0, 0), (0, 12), (1, 1)), stuffed(33, {18, 25}))
+    lead = lane_leads(stream, 4)
+    end, lock = realign_first_lock(stream, 2, lead[2])
+    missed = []
+    for frame in range(lock, lock + 12):
+        masks = {}
+        for bit in range(rate.frame_bits):
+            if rng.random() < 3e-3:
+                masks[bit // 10] = masks.get(bit // 10, 0) | 1 << (bit % 10)
+        for symbol, mask in sorted(masks.items()):
+            stream.flip(frame, 2, symbol, mask)
+        missed.append(0 in masks or 1 in masks)
+    assert not any(missed[i] and missed[i + 1] for i in range(len(missed) - 1)), missed
+    run.add_stream(stream)
+
+    run.write_control(run=True, lanes=4, pattern="prbs31", scramble=True, trigger_mask=3)
+    run.stream(UHBR)
+    relocked_play(run, end, lock, 0x16, 32)
+    run.end()
+
+
 CASES = [
     ("workload", case_workload),
     ("workload_hbr", case_workload_hbr),
@@ -2146,6 +2282,9 @@ CASES = [
     ("false_lock_block", case_false_lock_block),
     ("alignment_loss", case_alignment_loss),
     ("frame_timing", case_frame_timing),
+    ("failing_codewords", case_failing_codewords),
+    ("failing_verdicts", case_failing_verdicts),
+    ("bit_error_rate", case_bit_error_rate),
 ]
 
 
