@@ -2048,13 +2048,13 @@ def cleared_play(run, clear_frame, last_error):
 def case_frame_timing(run, depth):
     # Lanes keep the transmitter's frame timing through failing codewords and lost sync from lock
     # frame 0 on, and through frames in which one frame control copy is hit or both are hit in three
-    # frames in a row. Both copies hit in four frames in a row send that lane searching at its
-    # pattern word in the frame after the next, which ends the lock for every lane, and the block
-    # locks again four frames later. Each stream is played with four lanes (two at HBR) and then
+    # frames in a row. Both copies hit in four frames in a row, or 32 bad words in each of four
+    # frames, send that lane searching at its pattern word in the frame after the next, which ends
+    # the lock for every lane, and the block locks again four frames later. Each stream is played with four lanes (two at HBR) and then
     # with lane 0 alone.
     rng = random.Random(118)
     fast = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
-                      lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(58, {10, 40, 41, 42, 43}))
+                      lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(71, {10, 40, 41, 42, 43}))
     slow = CaseStream(HBR, transmitter.Source(HBR, "prbs7", False),
                       lanes_at((0, 4), (1, 3), (0, 7), (1, 0)), stuffed(38, {8, 9, 10, 11}))
     positions = data_positions(UHBR)
@@ -2098,9 +2098,19 @@ def case_frame_timing(run, depth):
     hits |= {(frame, 0, copy) for frame in list(range(37, 40)) + list(range(44, 48)) for copy in range(2)}
     control_hits(fast, hits)
 
+    # lock at frame 53: every bit of lane 1 wrong in 31 words of each of frames 53 to 56, and then
+    # in the last 32 words of each of frames 57 to 60, so lane 1 drops in frame 62 through its bad
+    # words alone. One lane of four is too few bits to lose sync.
+    for frame, words in [(frame, range(100, 131)) for frame in range(53, 57)] + \
+                         [(frame, range(166, 198)) for frame in range(57, 61)]:
+        for word in words:
+            fast.flip(frame, 1, 2 * word, 0x3FF)
+            fast.flip(frame, 1, 2 * word + 1, 0x3FF)
+
     # lane 0 alone drops in frame 49 too, one word later than with the lane that it leads
     lead = lane_leads(fast, 4)
-    fast_ends = [drop_word(UHBR, 17, lead[3]), drop_word(UHBR, 33, lead[2]), drop_word(UHBR, 49, lead[0])]
+    fast_ends = [drop_word(UHBR, 17, lead[3]), drop_word(UHBR, 33, lead[2]), drop_word(UHBR, 49, lead[0]),
+                 drop_word(UHBR, 62, lead[1])]
     fast_alone = drop_word(UHBR, 49, 0)
     pin_ends(fast, fast_ends + [fast_alone])
 
@@ -2132,11 +2142,11 @@ def case_frame_timing(run, depth):
     run.write_control(run=True, pattern="prbs7", trigger_mask=1)
     run.stream(UHBR)
     run.check_lock(8)
-    for end, relock, status in zip(fast_ends, (21, 37, 53), (0x0E, 0x16, 0x1C)):
+    for end, relock, status in zip(fast_ends, (21, 37, 53, 66), (0x0E, 0x16, 0x1C, 0x1A)):
         run.hold_lock(end)
         run.realigned_lock(end, relock, status=status)
-    run.hold_lock(56 * FRAME_WORDS[UHBR])
-    run.wait_until_compared(57)
+    run.hold_lock(69 * FRAME_WORDS[UHBR])
+    run.wait_until_compared(70)
     run.write_control(run=False)
     run.check_counters()
 
@@ -2144,7 +2154,7 @@ def case_frame_timing(run, depth):
     run.write_control(lanes=1)
     run.stream(UHBR)
     run.write_control(run=True)
-    relocked_play(run, fast_alone, 53, 0x00, 57)
+    relocked_play(run, fast_alone, 53, 0x00, 70)
 
     # hbr, two lanes, then lane 0 alone
     run.unlocked_frames = {18, 19, 20}
