@@ -32,19 +32,19 @@ given alignment in place of the first pattern and finds the alignment that a
 search started at a given bit takes. A frame whose sixteenth bad word in a row
 is its last word keeps sync and its verdicts.
 
-The model counts the frames of a lock from its first compared frame and
-follows the two rules by which a lane leaves it. A whole frame in which 32 or
-more words have more than half of a lane's bits wrong is a misaligned frame of
-that lane, and a lane with four in a row is told to realign at the next frame
-start. A lane also confirms its frame timing with the first verdict in which
-both of its codewords decode, which means corrected or without an error seen
-by the decoder or the record. A lane without such a verdict up to the one
-taken in word 0 of lock frame 6 is told to realign there, and a confirmed lane
-keeps its timing for the rest of the lock. A lane told to realign while word 0
-is compared drops at its pattern word in the next frame. The first word not
-compared is then word 1 (UHBR) or word 2 (HBR) of that frame, one word earlier
-for each word by which the lane leads the latest lane, and the earliest of
-several such lanes ends the lock.
+The model counts the frames of a lock from its first compared frame. A whole
+frame is a misaligned frame of an active lane when 32 or more of its words
+have more than half of that lane's bits wrong, or when neither of the lane's
+two frame control copies (frame symbols 4 and 5) holds the stuffing or the
+no-stuffing code, at HBR in either disparity. The verdicts of the lane's
+codewords and a loss of sync play no part. A lane with four misaligned frames
+in a row is told to realign at the next frame start if its word 0 is
+compared, and drops at its pattern word in the frame after. The first word
+not compared is then word 1 (UHBR) or word 2 (HBR) of that frame, one word
+earlier for each word by which the lane leads the latest lane, and the
+earliest of several such lanes ends the lock. A lane whose frames are
+misaligned from lock frame 0 on therefore ends the lock one word into lock
+frame 5 (two words at HBR).
 
 From a search started on every lane at one line the model follows the
 alignments to a lock that keeps every lane. Lanes whose frame starts lie
@@ -93,6 +93,11 @@ The generator refuses to write a case unless these checks pass:
   ends at a word that the case gives exactly;
 * a lock in which the model tells a lane to realign must end, as a lost lock,
   at exactly the word that the model gives;
+* after a timed CLEAR_COUNTERS, an error whose word and verdict both come
+  before the earliest word that the clear can reach is not counted, an error
+  whose word comes before it and whose verdict comes after the latest such
+  word must lie in a frame that is compared whole, and no error word or
+  verdict word may fall between the two;
 * an error in a word that is compared in some corners and not in others
   fails the case;
 * the script and every expected value, apart from checked words, come out the
@@ -155,13 +160,26 @@ lanes_hold, every count in lock_end_counts).
 A lock that lanes leave after they are told to realign ends at the word that
 the model gives, whatever the APB timing. The lanes that left align again on
 their next two pattern words, so the third frame after the one in which they
-dropped is the first deskewed frame and the block locks again at the fourth.
-The confirmation run waits for status_lock to fall within the frame after
-that word and to rise again at the relock frame. Wrong bits on lane 0 in the
-three words before the first word not compared and in the two from it show
-that word in BIT_ERRORS0 and TRIGGERS (in the lock that loses sync in every
-frame, OOS_WORDS shows it), and a relock one frame early or late changes
-every count.
+dropped is the first deskewed frame and the block locks again at the fourth,
+at both rates. The frame_timing run and the relocks of failing_verdicts and
+bit_error_rate wait for status_lock to fall within the frame after that word
+and to rise again at the relock frame. Wrong bits on lane 0 in the three
+words before the first word not compared and in the two from it show that
+word in BIT_ERRORS0 and TRIGGERS. A relock later than the relock frame fails
+the WAIT_LOCK that waits for it, and in the first two relocks of frame_timing
+a relock one frame earlier would count the errors of the frame before it. A
+HOLD_LOCK op before each drop requires status_lock to stay high from
+the lock until two lines ahead of that word, however late the op before it
+ended, so a lock that ends early fails in the word in which it falls.
+
+The failing_codewords run carries its errors from the first frame of the
+stream, so the lock cannot start ahead of them. Its CLEAR_COUNTERS follows an
+exact wait, as a hold does, and takes effect at a deskewed word from 7 words
+before to 79 words after the word waited for at UHBR (8 before to 63 after at
+HBR). The case places that span between the last error of a frame and word 0
+of the next, two frames after the latest lock frame that the wait allows, so
+every verdict taken after the clear belongs to a frame compared whole and
+every count from the clear on is exact.
 
 Checked words depend on when the lock starts and ends, so they are checked
 against a range. The range assumes that a link-domain write takes effect 5 to
@@ -347,26 +365,72 @@ that each run shows.
        aligned and lane 1 not, counts with word 0 of frame 12 compared and
        word 1 not, so the verdict of frame 9 counts
      - alignment rule
-   * - confirmation
+   * - frame_timing
+     - UHBR, HBR
+     - 4 then 1 (UHBR), 2 then 1 (HBR)
+     - 2 words, bit offsets, lane 2 earliest and lane 3 latest (UHBR); 1
+       word (HBR)
+     - PRBS7
+     - UHBR: copy 0 of lane 2 and copy 1 of lane 0 hit in every frame 8 to
+       48, copy 1 of lane 1 in frames 24 to 48, lane 0 uncorrectable in
+       frames 8 to 11, both copies of lane 3 hit in frames 12 to 15. From lock
+       frame 0 of the lock at frame 21, lane 0 uncorrectable and lane 3
+       miscorrected on both interleaves, both copies of lane 1 hit in lock
+       frames 0 to 2 and of lane 2 in frames 28 to 31. From lock frame 0 of
+       the lock at frame 37, sync lost in frames 37 to 43 through lanes 1 to
+       3, stuffing in frames 40 to 43, both copies of lane 0 hit in lock
+       frames 0 to 2 and in frames 44 to 47. In the lock at frame 53, every
+       bit of lane 1 wrong in 31 words of each of frames 53 to 56 and in the
+       last 32 words of each of frames 57 to 60. HBR: copy 1 of lane 0 and copy
+       0 of lane 1 hit in every frame 7 to 28, stuffing in frames 8 to 11,
+       K28.0 of positive disparity in copy 0 of lane 0 in frames 12 to 15,
+       both copies of lane 1 hit in frames 12 to 15, both copies of lane 0 in
+       lock frames 0 to 2 of the lock at frame 21 and in frames 25 to 28
+     - HOLD_LOCK over each lock up to its end. With four lanes, lane 3 drops
+       in frame 17, lane 2 in frame 33 (the last word of frame 32 is the
+       first not compared), lane 0 in frame 49 and lane 1 through its bad
+       words alone in frame 62, each ending the lock for every lane, with
+       LINK_STATUS read while the lane searches and the relock four frames
+       after the drop. With lane 0 alone the first lock holds to lane 0's
+       drop in frame 49. At HBR lane 1 drops in frame 17 and lane 0 in frame
+       30 with two lanes, lane 0 in frame 30 alone. Every count of the twelve
+       locks
+     - lock and sync rules
+   * - failing_codewords
+     - UHBR, HBR
+     - 1
+     - 0
+     - PRBS7
+     - bit 0 wrong in the symbols at codeword positions 20, 60 and 100 of
+       interleave 0 (frame symbols 40, 120 and 200) of lane 0 in every frame
+       from the first, a codeword that the decoder gives up on
+     - CLEAR_COUNTERS once the lock stands, HOLD_LOCK over the 47 UHBR frames
+       (12 HBR frames) that follow, then every count, with one UNCORRECTABLE
+       verdict for each frame from the second before the clear's frame on
+     - lock and sync rules
+   * - failing_verdicts
+     - HBR, UHBR
+     - 2 (HBR), 1 (UHBR)
+     - 1 word, bit offsets (HBR)
+     - PRBS7
+     - both copies of lane 0 hit in the first four error frames, so the
+       lock that follows starts at a frame fixed by the stream. From its lock
+       frame 0, a miscorrecting pattern of three errors in interleave 0 of
+       lane 1 in each of 12 HBR frames with mask bit 2 alone, and at UHBR
+       every bit of lane 0's words 4 to 19 wrong in each of 12 frames
+     - HOLD_LOCK over both locks of each play. HBR: MISCORRECTED and
+       TRIGGERS 12 each, one for every verdict of the lock. UHBR: 178
+       out-of-sync words in each frame and no verdict
+     - lock and sync rules
+   * - bit_error_rate
      - UHBR
      - 4
-     - 2 words, bit offsets, lane 2 earliest and lane 3 latest
-     - PRBS7
-     - lane 0 uncorrectable in frames 8 to 11 and lane 3's alignment word
-       wrong in frames 13 to 16. From lock frame 0 of the locks at frames 20,
-       31, 42, 53, 64 and 75 in turn, lane 0 uncorrectable, then lanes 0 and
-       2 with lane 2's parity wrong, sync lost in every frame through lanes 1
-       to 3, lane 1 uncorrectable on interleave 0 alone, lane 3 miscorrected,
-       and lane 0 decodable only in lock frame 4. In the lock at frame 86
-       lane 0 decodable only in lock frame 3, then failing up to frame 95
-     - the first lock kept through its failing codewords and lost at lane
-       3's fourth missed pattern. In each of the next six locks the lanes
-       named drop at their pattern words in lock frame 7, with the first word
-       not compared pinned (the last word of frame 6 where lane 2 drops),
-       LINK_STATUS read while they search and the relock four frames after
-       the drop.
-       The last lock confirmed in lock frame 6 and kept. Every count of the
-       eight locks
+     - 2 words, bit offsets
+     - PRBS31, scrambled
+     - both copies of lane 2 hit in frames 8 to 11, then random bit errors at
+       a rate of 3e-3 on lane 2 in frames 17 to 28, lock frames 0 to 11 of
+       the lock that follows (158 wrong bits)
+     - HOLD_LOCK over both locks, every count, mask bits 0 and 1
      - lock and sync rules
    * - lock_end_counts
      - UHBR, HBR
@@ -445,7 +509,8 @@ that each run shows.
      - four RUN restarts timed so that the search begins at random lines of
        the frame. Each walks from block start to block start (27, 18, 20 and
        28 locks), and every lock rises 0 to 15 words after its phase, holds
-       until two words before its end one word into lock frame 7, and falls
+       until two words before its end one word into lock frame 5, where the
+       frame control copies have left four frames misaligned, and falls
        within 34 words after. The lock on frame bit 0 then holds for ten
        frames, every error count equals the model's sum over the locks on
        block starts, and over six more frames no error is counted and
@@ -589,25 +654,49 @@ miscorrected and uncorrectable codewords.
      - 3, 0, 0
      - 0
      - 10
-   * - confirmation
-     - 19,998 UHBR
-     - 8,366
+   * - frame_timing
+     - 14,058 UHBR, 19,304 HBR
+     - 12,809, 13,350, 13,443, 13,521
+     - 0, 0, 54, 93
+     - 11,818, 12,268, 12,268, 12,268
+     - 47, 18, 38, then 75, 18, 73, then 117, 18, 73, then 148, 18, 74
+     - 854 each
+     - 596, 751, 793, 835
+   * - failing_codewords
+     - 12,078 UHBR, 12,700 HBR
+     - 141, 36
+     - 0, 36
+     - 141, 36
+     - 0, 0, 50, then 0, 0, 15
      - 0
-     - 7,715
-     - 1, 10, 62
-     - 853
-     - 430
+     - 0
+   * - failing_verdicts
+     - 16,764 HBR, 6,534 UHBR
+     - 191, 4,042
+     - 10 each
+     - 36, 3,692
+     - 6, 12, 0, then 12, 12, 0
+     - 0, 2,136
+     - 12 each
+   * - bit_error_rate
+     - 6,534 UHBR
+     - 161
+     - 0
+     - 137
+     - 4, 0, 24
+     - 0
+     - 151
    * - false_lock_block
      - 792 UHBR
-     - 21,154, 14,098, 15,666 and 21,938, each followed by 0
+     - 15,110, 10,070, 11,190 and 15,670, each followed by 0
      - 0
-     - 10,563, 7,035, 7,819 and 10,955, each followed by 0
-     - 0, 0, 270, then 0, 0, 180, then 0, 0, 200, then 0, 0, 280, with
+     - 7,545, 5,025, 5,585 and 7,825, each followed by 0
+     - 0, 0, 162, then 0, 0, 108, then 0, 0, 120, then 0, 0, 168, with
        none after each
      - 0
-     - 2,569, 1,715, 1,897 and 2,667, each followed by 0
+     - 1,835, 1,225, 1,355 and 1,905, each followed by 0
 
-The twelve runs play 168,044 words in all. Counts of the skew run add up over
+The twelve runs play 236,018 words in all. Counts of the skew run add up over
 its plays. Across the four hold plays MISCORRECTED moves by 3, 4, 4 and 4 (the
 verdict of frame 22 is counted from the hold in the verdict's cycle on) and
 TRIGGERS by 41, 42, 43 and 44 (one more compared word of lane 0 each time,
@@ -894,9 +983,15 @@ are shown only by zero counts after it, which the reset gives in any case. No
 case loses sync in the last word of a frame, carries a bad-word run across a
 frame boundary or changes the table length while RUN is set. No case ends a
 lock by other means between the frame start at which a lane is told to
-realign and the pattern word at which it drops, no HBR case tells a lane to
-realign, and no case plays a stream whose codewords also decode at a second
-timing. Scan shift is checked by its own simulation.
+realign and the pattern word at which it drops, and no HBR case sends a lane
+searching through its bad words. No case plays a stream that also shows the
+pattern, a frame control code in a copy of every lane and fewer than 32 bad
+words at a second timing, which the specification lists among the links not
+held on the transmitter's timing. Scan shift is checked by its own
+simulation. The cases of the misaligned-frame rule (frame_timing,
+failing_codewords, failing_verdicts, bit_error_rate and the present
+false_lock_block) have been played on the RTL only, not on a netlist, and the
+sign-off's gate-level runs were not made with them.
 
 The release order of the link reset and the four-edge datapath hold are not
 checked to the edge. Both end a few clk_link edges after link_rst_n rises or
@@ -906,10 +1001,38 @@ clock edge and APB writes reach the link domain through synchronizers. A
 datapath reset one or two edges shorter still lasts two edges or more, and it
 only moves the start of the alignment search by those edges.
 
-Two mutants of the sign-off's mutant run survive the benches, both in the
-control draw (30 of 30 caught in all, with the disparity reset constant of
-the symbol decoder proved equivalent, and 18 of 20 in control). Neither
-changes a port.
+Sign-off and mutant runs
+------------------------
+
+``signoff run signoff/cerredo_dprx.toml --only
+lock,design,bench,coverage,mutants --out build/signoff-bench -j 4`` was run on
+the sources of commit f0a684e, whose cases and testbench this document
+describes. It gave SIGNOFF PARTIAL, with every check that it ran passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock
+     - 2 of 2 items passed
+   * - design
+     - 14 of 14 items passed
+   * - bench
+     - 18 of 18 items passed, the twelve runs among them, in 42 s with four
+       jobs on a shared machine. The twelve runs take 9.2 s one after another
+       (8.6 s for the runs of release 1.3 on its RTL).
+   * - coverage
+     - lines 99.376 % (1,433 of 1,442), branches 98.907 % (724 of 732)
+   * - mutants
+     - all 30 of 30 caught (one more proved equivalent), control 18 of 20
+       caught
+
+The draw reaches the frame control logic of the comparator with one mutant
+(105, the value that a frame start loads into ``lane_control`` inverted, so
+that no frame of a lock is misaligned through its copies), which
+reset_trigger is the first run to catch. Two mutants survive, both in the
+control draw and neither in the comparator. Neither changes a port.
 
 .. list-table::
    :header-rows: 1
@@ -918,20 +1041,20 @@ changes a port.
      - Place
      - Change
      - Why no run fails
-   * - 95 (control)
+   * - 94 (control)
      - ``rtl/dprx_rs_decoder.sv`` line 97
      - the datapath reset stuck at 0 in the logic of decoder 0's
        ``evaluate``
      - ``evaluate`` only steps the search registers, and the load at word
        N-4 of every frame sets them again. A verdict needs two loads after
        the reset, so nothing stepped during the reset reaches one.
-   * - 99 (control)
+   * - 98 (control)
      - ``rtl/dprx_map_engine.sv`` line 169
      - the same reset stuck at 0 in the logic of map 4's ``address``
      - A command during the reset loads ``address`` but leaves the engine
        idle, and every later read loads ``address`` again before it uses it.
 
-Three survivors of run 13, and mutant 7 of the present draw, are caught by
+Three survivors of run 13, and mutant 7 of an earlier draw, are caught by
 the runs that were extended for them.
 
 .. list-table::
@@ -965,52 +1088,87 @@ the runs that were extended for them.
      - lane 1 keeps its alignment through four missed patterns and the lock
        stays (``status_lock=1, not 0, after 2176 words``)
 
-Hand-applied mutants of the confirmation rule
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Runs on the RTL of earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's draw reaches the confirmation logic of the comparator with
-one mutant (3, the deadline term stuck at 1, so that a lane is told to realign
-at every frame start that brings no decoded verdict), which workload_hbr
-catches. Each term of the rule was therefore seen failing on a mutant applied
-by hand to a scratch copy of the comparator, with confirmation,
-false_lock_block and the codewords run played. The codewords run passes on
-every one of them. Script lines are counted from 0.
+The present testbench and cases were played on scratch copies of ``rtl/`` as
+of release 1.3 (commit 918210b) and release 1.2 (commit 71b70f2), one case at
+a time. Script lines are counted from 0, and word edges from the last STREAM
+op.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cases that fail, first message
+   * - release 1.3
+     - failing_codewords: ``BENCH FAIL status_lock=0 after 18 of 9584 words
+       that must stay locked (script line 6, 2163.600 ns, word edge 1987)``,
+       the lock falling at lock frame 7, just after the counter clear.
+       frame_timing, failing_verdicts and bit_error_rate fail at the first
+       drop through the frame control copies (``status_lock=1, not 0``,
+       script lines 5, 6 and 5), and false_lock_block at its first lock on a
+       block start (``status_lock=1, not 0, after 34 words``, script line
+       18). The other 19 cases pass.
+   * - release 1.2
+     - frame_timing, failing_verdicts, bit_error_rate and false_lock_block,
+       with the messages of release 1.3. failing_codewords passes, because
+       release 1.2 keeps its lock through failing codewords.
+
+Hand-applied mutants of the misaligned-frame rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each term of the rule was seen failing on a mutant applied by hand to a
+scratch copy of the comparator, with all 24 cases played one at a time. A
+mutant that names no other case passes every other case.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Runs that fail, first message
-   * - ``unconfirmed`` tied to 0
-     - confirmation, which keeps the lock at frame 20 (``status_lock=1, not
-       0, after 1599 words``, script line 6), and false_lock_block
-       (``status_lock=1, not 0, after 34 words``, script line 18)
-   * - either codeword of a lane enough to confirm (``||`` in
-       ``lane_decoded``)
-     - confirmation, which keeps the lock at frame 53 (script line 15)
-   * - deadline at lock frame 5
-     - confirmation (``status_lock=0, not 1, after 797 words``, script line
-       8) and false_lock_block (script line 17)
-   * - deadline at lock frame 7
-     - confirmation (``status_lock=1, not 0, after 1401 words``, script line
-       9) and false_lock_block (script line 18)
-   * - confirmation kept across locks (cleared only by the datapath reset)
-     - confirmation, which keeps the lock at frame 20 (script line 6)
-   * - a miscorrected verdict counted as decoded
-     - confirmation, which keeps the lock at frame 64 (script line 18)
-   * - the verdict taken in word 0 of lock frame 6 not counted
-     - confirmation, which drops the lock at frame 86 (``READ 0x0100
-       returned 0x00000381, expected 0x000003cf``)
-   * - the comparator of release 1.2
-     - confirmation and false_lock_block, as for ``unconfirmed`` tied to 0
+     - Cases that fail, first message
+   * - frame control term removed from ``lane_misaligned``
+     - as release 1.3 above, but failing_codewords passes
+   * - ``lane_control`` reset to 0 instead of 1, so the frame before a lock
+       counts as misaligned
+     - frame_timing (``status_lock=0 after 792 of 2358 words that must stay
+       locked``, script line 8, the lock at frame 21 with both copies of
+       lane 1 hit in lock frames 0 to 2) and false_lock_block (``status_lock=0,
+       not 1, after 1 words``, script line 17)
+   * - both copies must hold a code, in place of either copy
+     - frame_timing (``status_lock=0 after 998 of 1782 words that must stay
+       locked``, script line 4, the first lock with one copy of lanes 0 and 2
+       hit)
+   * - only the no-stuffing code accepted
+     - frame_timing (``status_lock=0 after 990 of 2359 words that must stay
+       locked``, script line 12, stuffing in frames 40 to 43)
+   * - HBR strobe one word early (copies taken from words 3 and 4)
+     - frame_timing (``status_lock=0 after 2551 of 5081 words that must stay
+       locked``, script line 89, copy 0 of lane 1 hit in every frame)
+   * - HBR strobe one word late (copies taken from words 5 and 6)
+     - frame_timing (``status_lock=0 after 2550 of 5081 words that must stay
+       locked``, script line 89, copy 1 of lane 0 hit in every frame)
+   * - UHBR strobe on word 1, and on word 3
+     - every case but workload_hbr, codewords_hbr and lanes, which play HBR
+       alone (frame_timing: ``status_lock=0 after 8 of 1782 words that must
+       stay locked``, script line 4)
+   * - bad-word term removed from ``lane_misaligned``
+     - frame_timing (``status_lock=1, not 0, after 230 words``, script line
+       17, lane 1's bad words in frames 57 to 60)
+   * - a 32nd bad word in the last word of a frame not counted
+     - frame_timing, as for the bad-word term
+   * - the comparator of release 1.3 with the frame control term added, so
+       that the confirmation stands beside the new rule
+     - frame_timing (``status_lock=0 after 1386 of 2358 words that must stay
+       locked``, script line 8, the lock at frame 21), failing_codewords (as
+       on release 1.3), failing_verdicts (``status_lock=0 after 3557 of 8111
+       words that must stay locked``, script line 9) and bit_error_rate
+       (``status_lock=0 after 1386 of 2953 words that must stay locked``,
+       script line 8)
 
-The two deadline mutants already move the drop of the lock at frame 20. A
-scratch copy of the case that keeps only the first lock and the scenarios of
-the locks at frames 75 and 86 (played as locks at frames 20 and 31) was run to
-see those two locks alone. The lock decodable only in lock frame 4 then fails
-both deadline mutants and the mutant that keeps confirmation across locks,
-and the lock decodable only in lock frame 3 fails the mutant that does not
-count the verdict of lock frame 6.
+The two bad-word mutants passed every case until frame_timing gained the lock
+at frame 53, because every false timing of the other cases also lacks a frame
+control code.
 
 Hand-applied mutants of the miscorrection trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1147,6 +1305,10 @@ line, and the first line of each is a comment naming the generator.
      - wait until status_lock is low and then rises, failing after a word
        clock cycles, and fail unless it rises 0 to c lines after stream line b
        modulo the frame
+   * - 16
+     - HOLD_LOCK
+     - wait a cycles of the word clock being played, and fail if status_lock
+       is low at the start or after any of them
    * - 20
      - LINK_RESET
      - hold link_rst_n low for a pclk cycles
