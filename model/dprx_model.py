@@ -521,6 +521,7 @@ class Reception:
         self.wrong_symbols = set()
         self.uncompared_verdicts = 0
         self.bad_words = {}
+        self.lost_bad_words = {}
         self.misaligned = {}
         self.misaligned_end = {}
         self.no_control = {}
@@ -558,13 +559,14 @@ class Block:
         # takes (2 for a datapath hold with RUN set, 0 when RUN is cleared, -1 for a lost deskew).
         # alignment gives each lane's first frame bit where the lanes did not align on their first
         # pattern. first_word starts the lock, whose frames are counted from it. bad_words holds each
-        # lane's count of its own bad words in every whole frame, no_control the lanes of each frame
-        # neither of whose frame control copies holds a frame control code, and misaligned the lanes
-        # of each whole frame with MISALIGNED_WORDS bad words or more or without a control code. The
-        # frame that completes MISALIGNED_FRAMES misaligned frames in a row is kept in misaligned_end
-        # under the lane, which is then told to realign, and realign_frames gives the frame of the
-        # pattern word at which it drops. The earliest such word ends the compare as a lock lost
-        # through the deskew and is kept in realign_word.
+        # lane's count of its own bad words in every whole frame, compared or lost to sync,
+        # lost_bad_words those of them lost to sync, no_control the lanes of each frame neither of
+        # whose frame control copies holds a frame control code, and misaligned the lanes of each
+        # whole frame with MISALIGNED_WORDS bad words or more or without a control code. The frame
+        # that completes MISALIGNED_FRAMES misaligned frames in a row is kept in misaligned_end under
+        # the lane, which is then told to realign, and realign_frames gives the frame of the pattern
+        # word at which it drops. The earliest such word ends the compare as a lock lost through the
+        # deskew and is kept in realign_word.
         rate = config.rate
         width = rate.bits
         frame_words = rate.frame_words
@@ -669,6 +671,7 @@ class Block:
             in_sync = True
             bad_run = 0
             bad_words = {lane: 0 for lane in active}
+            lost_bad_words = {lane: 0 for lane in active}
             negative = {lane: True for lane in active}
             for k in range(frame_words):
                 j = f * frame_words + k
@@ -685,13 +688,18 @@ class Block:
                         code_error[lane] = 0 if words[lane] in CODE_COLUMNS[negative[lane]] else 1
                         negative[lane] = dprx_8b10b.received_disparity(words[lane], negative[lane])
 
+                # words lost to sync still count toward each lane's bad words
+                expected = frame.word(k)
                 if not in_sync:
                     self.counters.add("oos_words", 1)
+                    for lane in active:
+                        bad = 2 * bin(words[lane] ^ expected).count("1") > width
+                        bad_words[lane] += bad
+                        lost_bad_words[lane] += bad
                     continue
 
                 # compare
                 self.counters.add("checked", 1)
-                expected = frame.word(k)
                 wrong_total = 0
                 fire_bit = False
                 fire_codeword = False
@@ -741,6 +749,7 @@ class Block:
             whole = in_sync and (f + 1) * frame_words <= end_word
             if (f + 1) * frame_words <= end_word:
                 result.bad_words[f] = bad_words
+                result.lost_bad_words[f] = lost_bad_words
                 result.misaligned[f] = [lane for lane in active
                                         if bad_words[lane] >= MISALIGNED_WORDS or lane in no_control]
                 for lane in active:
