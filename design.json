@@ -94,7 +94,7 @@
       "+test=maps,link_down",
       "+test=lock_end_counts",
       "+test=lanes_hold,failing_codewords,failing_verdicts,bit_error_rate",
-      "+test=false_lock,false_lock_lanes,false_lock_near,false_lock_block",
+      "+test=false_lock,false_lock_lanes,false_lock_near,false_lock_block,false_lock_sync",
       "+test=reset_trigger"
     ],
     "timescale": "1ns/1ps"

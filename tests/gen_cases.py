@@ -1914,6 +1914,144 @@ def case_false_lock_block(run, depth):
     run.end()
 
 
+def case_false_lock_sync(run, depth):
+    # The 40-entry table puts the alignment word at frame word 100 of a frame without stuffing, the
+    # no-stuffing code in the first frame control copy of that timing (frame word 102), and the
+    # complement of the frame's own words 3 to 20 in words 103 to 120. A lock on word 100 sees a
+    # frame control code in every frame and loses sync within its first 20 words, so its frames
+    # reach 32 bad words only through the words lost to sync. The stream opens with two idle frames,
+    # so that the fresh play of each restart aligns on frame 2.
+    rng = random.Random(121)
+    rate = model.RATES[UHBR]
+    frame_words = rate.frame_words
+    false_word = 100
+    bits = [rng.getrandbits(1) for _ in range(128 * 40)]
+    frame = model.ExpectedFrame(model.Configuration(UHBR, 1, "table", False, [0]), False)
+    payload = {}
+    for bit in range(rate.frame_bits):
+        if frame.payload_mask[bit]:
+            payload[bit] = len(payload)
+
+    def sent(bit):
+        if bit in payload:
+            return bits[payload[bit]]
+        return (frame.symbols[bit // 10] >> (bit % 10)) & 1
+
+    # alignment word and no-stuffing code at the false timing
+    base = false_word * rate.bits
+    for i in range(rate.bits):
+        bits[payload[base + i]] = (model.alignment_pattern(rate) >> i) & 1
+    for i in range(10):
+        bits[payload[base + 2 * rate.bits + i]] = (model.UHBR_NO_STUFF >> i) & 1
+
+    # words 3 to 20 of the false timing wrong in every bit, set on whichever side is payload
+    for bit in range(3 * rate.bits, 21 * rate.bits):
+        if base + bit in payload:
+            bits[payload[base + bit]] = 1 - sent(bit)
+        else:
+            bits[payload[bit]] = 1 - sent(base + bit)
+    table = [sum(bits[128 * entry + i] << i for i in range(128)) for entry in range(40)]
+
+    lane_delay = (0, 3)
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "table", False, table),
+                        lanes_at(lane_delay, (1, 5), (0, 8), (1, 1)), stuffed(4, set()))
+    stream.transmitter.idle(0, 2 * frame_words)
+    run.add_stream(stream)
+    lines = stream.lines
+    first_bit = lane_delay[0] * rate.bits + lane_delay[1]
+    found = model.pattern_positions(model.lane_bits(lines, 0, rate), len(lines) * rate.bits, rate)
+    assert min(found) == 2 * rate.frame_bits + first_bit, "pattern in the idle frames"
+    assert {(position - first_bit) % rate.frame_bits for position in found} == {0, base}, "table gives other patterns"
+
+    # the true lock is clean and kept, and the false lock loses sync by word 20 of every frame, holds a
+    # frame control code, has fewer than 32 compared bad words and ends in lock frame 5
+    config = model.Configuration(UHBR, 1, "table", False, table, trigger_mask=1)
+    clean = model.Block()
+    result = clean.receive(config, lines[2 * frame_words:], 0, 12 * frame_words, alignment={0: first_bit})
+    assert result.realign_word is None and not any(result.no_control.values())
+    assert not any(clean.counters.error_fields().values())
+    result = model.Block().receive(config, lines[2 * frame_words:], 0, 12 * frame_words,
+                                   alignment={0: first_bit + base})
+    frames = sorted(result.bad_words)
+    assert frames and sorted(result.out_of_sync) == frames, result.out_of_sync
+    assert all(word <= 20 for word in result.out_of_sync.values()), result.out_of_sync
+    assert not any(result.no_control.values()), result.no_control
+    for f in frames:
+        compared = result.bad_words[f][0] - result.lost_bad_words[f][0]
+        assert compared < model.MISALIGNED_WORDS <= result.bad_words[f][0], (f, result.bad_words[f])
+    assert result.misaligned_end == {0: model.MISALIGNED_FRAMES - 1}
+    assert result.realign_frames == {0: model.MISALIGNED_FRAMES + 1}
+
+    run.write_table(table)
+    fields = dict(lanes=1, pattern="table", trigger_mask=1)
+    run.control = dict(run.control, **fields)
+    arrival = run.active_arrival() + SEARCH_DELAY
+
+    # restarts whose search begins at random lines of frame 8, two lines or more away from every
+    # line that holds a bit of a pattern, three of them meeting the false timing first and one the
+    # transmitter's
+    margin = 2
+    taken = set()
+    for start in (first_bit, first_bit + base):
+        taken |= set(range(start // rate.bits - margin, (start + rate.bits - 1) // rate.bits + margin + 1))
+    places = []
+    walks = []
+    wanted = {True: 3, False: 1}
+    while any(wanted.values()):
+        line = rng.randrange(frame_words)
+        if line in {place % frame_words for place in taken}:
+            continue
+        steps = model.settle(config, lines, 8 * frame_words + line)
+        assert steps[-1][0] == "kept" and (steps[-1][1][0] - first_bit) % rate.frame_bits == 0, steps[-1]
+        assert all(step[0] == "lock" and (step[1][0] - first_bit - base) % rate.frame_bits == 0
+                   for step in steps[:-1]), steps
+        walk = steps[:-1]
+        if wanted[bool(walk)]:
+            wanted[bool(walk)] -= 1
+            places.append(line)
+            walks.append(walk)
+    true_phase = (first_bit + rate.bits - 1) // rate.bits % frame_words
+
+    for line, walk in zip(places, walks):
+        end = 8 * frame_words + line - arrival
+        aimed_restart(run, fields, end, frame_words)
+
+        # a lock on word 100 rises at its phase and falls one word into lock frame 5
+        counters = model.Counters()
+        for _, starts, _, reception, lock_counters in walk:
+            phase = (starts[0] + rate.bits - 1) // rate.bits % frame_words
+            run.op(WAIT_LOCK_PHASE, 5 * frame_words, phase, LOCK_SEEN)
+            run.op(WAIT_WORDS, reception.end_word - LOCK_SEEN - 2)
+            run.op(WAIT_LOCK, 1)
+            run.op(WAIT_UNLOCK, 2 * LOCK_SEEN + 4)
+            for name, value in lock_counters.error_fields().items():
+                if name[-1].isdigit():
+                    counters.add(name[:-1], value, int(name[-1]))
+                else:
+                    counters.add(name, value)
+
+        # the lock on the transmitter's frames holds, with the counts of the false lock alone
+        run.op(WAIT_LOCK_PHASE, 5 * frame_words, true_phase, LOCK_SEEN)
+        run.op(WAIT_WORDS, 2 * (model.MISALIGNED_FRAMES + 1) * frame_words)
+        run.op(WAIT_LOCK, 1)
+        run.write(COMMAND, SNAPSHOT)
+        for name, value in counters.error_fields().items():
+            run.read(counter_address(name), value)
+        run.snapshots.append(counters.error_fields())
+
+        # no error over six frames of the lock
+        run.read(LINK_STATUS, 0x63, 0xFF, link=False)
+        run.write(COMMAND, CLEAR_COUNTERS)
+        run.op(WAIT_WORDS, 6 * frame_words)
+        run.write(COMMAND, SNAPSHOT)
+        for name in counters.error_fields():
+            run.read(counter_address(name), 0)
+        span = APB_ARRIVAL[1] - APB_ARRIVAL[0]
+        run.read_range(CHECKED_LO, 6 * frame_words - int(span) - 1, 6 * frame_words + int(APB_LINK[1]) + 1)
+    run.write_control(run=False)
+    run.end()
+
+
 def case_reset_trigger(run, depth):
     # lane 0 alone with a wrong bit in every other word, mask bit 0, and a link reset that falls
     # after an err_trigger pulse while locked, at a random word
@@ -2290,6 +2428,7 @@ CASES = [
     ("false_lock_lanes", case_false_lock_lanes),
     ("false_lock_near", case_false_lock_near),
     ("false_lock_block", case_false_lock_block),
+    ("false_lock_sync", case_false_lock_sync),
     ("alignment_loss", case_alignment_loss),
     ("frame_timing", case_frame_timing),
     ("failing_codewords", case_failing_codewords),
