@@ -2189,10 +2189,10 @@ def case_frame_timing(run, depth):
     # frames in a row. Both copies hit in four frames in a row, or 32 bad words in each of four
     # frames, send that lane searching at its pattern word in the frame after the next, which ends
     # the lock for every lane, and the block locks again four frames later. Each stream is played with four lanes (two at HBR) and then
-    # with lane 0 alone.
+    # with lane 0 alone, whose UHBR play goes on past frame 70 with bursts that lose sync.
     rng = random.Random(118)
     fast = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
-                      lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(71, {10, 40, 41, 42, 43}))
+                      lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(96, {10, 40, 41, 42, 43}))
     slow = CaseStream(HBR, transmitter.Source(HBR, "prbs7", False),
                       lanes_at((0, 4), (1, 3), (0, 7), (1, 0)), stuffed(38, {8, 9, 10, 11}))
     positions = data_positions(UHBR)
@@ -2245,12 +2245,22 @@ def case_frame_timing(run, depth):
             fast.flip(frame, 1, 2 * word, 0x3FF)
             fast.flip(frame, 1, 2 * word + 1, 0x3FF)
 
+    # Lane 0 alone, after the four-lane play has ended: a burst of 40 bad words from word 100 in
+    # frames 74 to 77, which loses sync at word 116, so that 24 of the 40 are lost to sync and lane 0
+    # drops in frame 79, and after the relock at frame 83 a burst of 20 in frames 84 to 89, whose 16
+    # compared and 4 lost bad words keep the lock.
+    for frames, words in ((range(74, 78), range(100, 140)), (range(84, 90), range(100, 120))):
+        for frame in frames:
+            for word in words:
+                fast.flip(frame, 0, 2 * word, 0x3FF)
+                fast.flip(frame, 0, 2 * word + 1, 0x3FF)
+
     # lane 0 alone drops in frame 49 too, one word later than with the lane that it leads
     lead = lane_leads(fast, 4)
     fast_ends = [drop_word(UHBR, 17, lead[3]), drop_word(UHBR, 33, lead[2]), drop_word(UHBR, 49, lead[0]),
                  drop_word(UHBR, 62, lead[1])]
-    fast_alone = drop_word(UHBR, 49, 0)
-    pin_ends(fast, fast_ends + [fast_alone])
+    fast_alone = [drop_word(UHBR, 49, 0), drop_word(UHBR, 79, 0)]
+    pin_ends(fast, fast_ends + fast_alone)
 
     # hbr, one copy hit in every frame: copy 1 of lane 0 and copy 0 of lane 1, with the other copy
     # holding K28.3 of negative and of positive disparity in frames 8 to 11, and K28.0 of positive
@@ -2292,7 +2302,17 @@ def case_frame_timing(run, depth):
     run.write_control(lanes=1)
     run.stream(UHBR)
     run.write_control(run=True)
-    relocked_play(run, fast_alone, 53, 0x00, 70)
+    run.check_lock(8)
+    for end, relock in zip(fast_alone, (53, 83)):
+        run.hold_lock(end)
+        run.realigned_lock(end, relock, status=0x00)
+    run.hold_lock(94 * FRAME_WORDS[UHBR])
+    run.wait_until_compared(95)
+    run.write_control(run=False)
+    run.check_counters()
+    dropped, held = run.results[-2][4], run.results[-1][4]
+    assert all(dropped.bad_words[frame][0] == 40 and dropped.lost_bad_words[frame][0] == 24 for frame in range(74, 78))
+    assert all(held.bad_words[frame][0] == 20 and held.lost_bad_words[frame][0] == 4 for frame in range(84, 90))
 
     # hbr, two lanes, then lane 0 alone
     run.unlocked_frames = {18, 19, 20}
