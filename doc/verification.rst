@@ -36,15 +36,18 @@ The model counts the frames of a lock from its first compared frame. A whole
 frame is a misaligned frame of an active lane when 32 or more of its words
 have more than half of that lane's bits wrong, or when neither of the lane's
 two frame control copies (frame symbols 4 and 5) holds the stuffing or the
-no-stuffing code, at HBR in either disparity. The verdicts of the lane's
-codewords and a loss of sync play no part. A lane with four misaligned frames
-in a row is told to realign at the next frame start if its word 0 is
-compared, and drops at its pattern word in the frame after. The first word
-not compared is then word 1 (UHBR) or word 2 (HBR) of that frame, one word
-earlier for each word by which the lane leads the latest lane, and the
-earliest of several such lanes ends the lock. A lane whose frames are
-misaligned from lock frame 0 on therefore ends the lock one word into lock
-frame 5 (two words at HBR).
+no-stuffing code, at HBR in either disparity. The bad words are counted over
+every word of the frame, and a word lost to sync is taken against the word
+that the regenerator gives for it. The frame control copies come before any
+loss of sync, which needs 16 words. The verdicts of the lane's codewords play
+no part, and a loss of sync matters only through the bad words that follow it.
+A lane with four misaligned frames in a row is told to realign at the next
+frame start if its word 0 is compared, and drops at its pattern word in the
+frame after. The first word not compared is then word 1 (UHBR) or word 2 (HBR)
+of that frame, one word earlier for each word by which the lane leads the
+latest lane, and the earliest of several such lanes ends the lock. A lane
+whose frames are misaligned from lock frame 0 on therefore ends the lock one
+word into lock frame 5 (two words at HBR).
 
 From a search started on every lane at one line the model follows the
 alignments to a lock that keeps every lane. Lanes whose frame starts lie
@@ -385,16 +388,22 @@ that each run shows.
        0 of lane 1 hit in every frame 7 to 28, stuffing in frames 8 to 11,
        K28.0 of positive disparity in copy 0 of lane 0 in frames 12 to 15,
        both copies of lane 1 hit in frames 12 to 15, both copies of lane 0 in
-       lock frames 0 to 2 of the lock at frame 21 and in frames 25 to 28
+       lock frames 0 to 2 of the lock at frame 21 and in frames 25 to 28.
+       Played with lane 0 alone only (the UHBR stream runs to frame 95):
+       every bit of lane 0 wrong in words 100 to 139 of frames 74 to 77 and
+       in words 100 to 119 of frames 84 to 89
      - HOLD_LOCK over each lock up to its end. With four lanes, lane 3 drops
        in frame 17, lane 2 in frame 33 (the last word of frame 32 is the
        first not compared), lane 0 in frame 49 and lane 1 through its bad
        words alone in frame 62, each ending the lock for every lane, with
        LINK_STATUS read while the lane searches and the relock four frames
        after the drop. With lane 0 alone the first lock holds to lane 0's
-       drop in frame 49. At HBR lane 1 drops in frame 17 and lane 0 in frame
-       30 with two lanes, lane 0 in frame 30 alone. Every count of the twelve
-       locks
+       drop in frame 49. The lock at frame 53 ends with lane 0's drop in
+       frame 79, after four frames whose 40 bad words lose sync at word 116,
+       so that 24 of them are lost to sync, and the lock at frame 83 holds
+       through six frames of 16 compared and 4 lost bad words. At HBR lane 1
+       drops in frame 17 and lane 0 in frame 30 with two lanes, lane 0 in
+       frame 30 alone. Every count of the thirteen locks
      - lock and sync rules
    * - failing_codewords
      - UHBR, HBR
@@ -517,6 +526,27 @@ that each run shows.
        LINK_STATUS reads 0x63
      - lock on the transmitter's frames where the payload copies the
        alignment word at every block start
+   * - false_lock_sync
+     - UHBR
+     - 1
+     - 0, lane 0 delayed by 3 bits
+     - table of 40 entries holding the alignment word at frame word 100, the
+       no-stuffing code in frame symbol 204 (the first frame control copy of
+       that timing) and the complement of the frame's words 3 to 20 in words
+       103 to 120, unscrambled, no stuffing, two idle frames ahead of the
+       stream
+     - none
+     - four RUN restarts timed so that the search begins at lines 112, 92,
+       37 and 47 of the frame. The last three lock on word 100, where every
+       frame holds a frame control code and loses sync at word 19 with 16
+       compared bad words, and 93 more are lost to sync. Each such lock rises
+       0 to 15 words after its phase, holds until two words before its end
+       one word into lock frame 5 and falls within 34 words after. The lock
+       on frame bit 0 then holds for ten frames, every error count equals
+       the model's figure for the lock on word 100, and over six more frames
+       no error is counted and LINK_STATUS reads 0x63
+     - lock on the transmitter's frames where a false timing holds a frame
+       control code and loses sync early in every frame
    * - reset_trigger
      - UHBR, HBR
      - 1
@@ -655,13 +685,13 @@ miscorrected and uncorrectable codewords.
      - 0
      - 10
    * - frame_timing
-     - 14,058 UHBR, 19,304 HBR
-     - 12,809, 13,350, 13,443, 13,521
+     - 19,008 UHBR, 19,304 HBR
+     - 12,809, 16,553, 16,646, 16,724
      - 0, 0, 54, 93
-     - 11,818, 12,268, 12,268, 12,268
+     - 11,818, 15,388, 15,388, 15,388
      - 47, 18, 38, then 75, 18, 73, then 117, 18, 73, then 148, 18, 74
-     - 854 each
-     - 596, 751, 793, 835
+     - 854, 1,674, 1,674, 1,674
+     - 596, 914, 956, 998
    * - failing_codewords
      - 12,078 UHBR, 12,700 HBR
      - 141, 36
@@ -695,8 +725,16 @@ miscorrected and uncorrectable codewords.
        none after each
      - 0
      - 1,835, 1,225, 1,355 and 1,905, each followed by 0
+   * - false_lock_sync
+     - 792 UHBR
+     - 0, then 1,665 three times, each followed by 0
+     - 0
+     - 0, then 1,560 three times, each followed by 0
+     - none
+     - 0, then 895 three times, each followed by 0
+     - 0, then 90 three times, each followed by 0
 
-The twelve runs play 236,018 words in all. Counts of the skew run add up over
+The twelve runs play 241,760 words in all. Counts of the skew run add up over
 its plays. Across the four hold plays MISCORRECTED moves by 3, 4, 4 and 4 (the
 verdict of frame 22 is counted from the hold in the verdict's cycle on) and
 TRIGGERS by 41, 42, 43 and 44 (one more compared word of lane 0 each time,
@@ -982,16 +1020,19 @@ rest on the RTL as read, not on a run. The verdicts pending at a link reset
 are shown only by zero counts after it, which the reset gives in any case. No
 case loses sync in the last word of a frame, carries a bad-word run across a
 frame boundary or changes the table length while RUN is set. No case ends a
-lock by other means between the frame start at which a lane is told to
-realign and the pattern word at which it drops, and no HBR case sends a lane
-searching through its bad words. No case plays a stream that also shows the
-pattern, a frame control code in a copy of every lane and fewer than 32 bad
-words at a second timing, which the specification lists among the links not
-held on the transmitter's timing. Scan shift is checked by its own
-simulation. The cases of the misaligned-frame rule (frame_timing,
-failing_codewords, failing_verdicts, bit_error_rate and the present
-false_lock_block) have been played on the RTL only, not on a netlist, and the
-sign-off's gate-level runs were not made with them.
+lock by other means between the frame start at which a lane is told to realign
+and the pattern word at which it drops, and no HBR case sends a lane searching
+through its bad words or counts bad words lost to sync. No mutant has been
+seen to fail on the 20-word bursts of frame_timing alone, because the one that
+counts every word lost to sync as bad already fails at the lock at frame 37.
+No case plays a stream that also shows the pattern, a frame control code in a
+copy of every lane and fewer than 32 bad words at a second timing, which the
+specification lists among the links not held on the transmitter's timing. Scan
+shift is checked by its own simulation. The cases of the misaligned-frame rule
+(frame_timing, failing_codewords, failing_verdicts, bit_error_rate,
+false_lock_sync and the present false_lock_block) have been played on the RTL
+only, not on a netlist, and the sign-off's gate-level runs were not made with
+them.
 
 The release order of the link reset and the four-edge datapath hold are not
 checked to the edge. Both end a few clk_link edges after link_rst_n rises or
@@ -1005,9 +1046,10 @@ Sign-off and mutant runs
 ------------------------
 
 ``signoff run signoff/cerredo_dprx.toml --only
-lock,design,bench,coverage,mutants --out build/signoff-bench -j 4`` was run on
-the sources of commit f0a684e, whose cases and testbench this document
-describes. It gave SIGNOFF PARTIAL, with every check that it ran passing.
+lock,design,bench,coverage,mutants --out build/signoff-bench2 -j 4`` was run on
+the sources of commit 25790eb, whose model, cases and testbench this document
+describes. It gave SIGNOFF PARTIAL in 4 min 14 s, with every check that it
+ran passing.
 
 .. list-table::
    :header-rows: 1
@@ -1019,9 +1061,8 @@ describes. It gave SIGNOFF PARTIAL, with every check that it ran passing.
    * - design
      - 14 of 14 items passed
    * - bench
-     - 18 of 18 items passed, the twelve runs among them, in 42 s with four
-       jobs on a shared machine. The twelve runs take 9.2 s one after another
-       (8.6 s for the runs of release 1.3 on its RTL).
+     - 18 of 18 items passed, the twelve runs among them, in 38 s with four
+       jobs on a shared machine. The twelve runs take 9.7 s one after another.
    * - coverage
      - lines 99.376 % (1,433 of 1,442), branches 98.907 % (724 of 732)
    * - mutants
@@ -1031,8 +1072,10 @@ describes. It gave SIGNOFF PARTIAL, with every check that it ran passing.
 The draw reaches the frame control logic of the comparator with one mutant
 (105, the value that a frame start loads into ``lane_control`` inverted, so
 that no frame of a lock is misaligned through its copies), which
-reset_trigger is the first run to catch. Two mutants survive, both in the
-control draw and neither in the comparator. Neither changes a port.
+reset_trigger is the first run to catch. It does not reach the count of bad
+words (``lane_last_bad``), which the hand-applied mutants below cover. Two
+mutants survive, both in the control draw and neither in the comparator.
+Neither changes a port.
 
 .. list-table::
    :header-rows: 1
@@ -1092,35 +1135,49 @@ Runs on the RTL of earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The present testbench and cases were played on scratch copies of ``rtl/`` as
-of release 1.3 (commit 918210b) and release 1.2 (commit 71b70f2), one case at
-a time. Script lines are counted from 0, and word edges from the last STREAM
-op.
+of commit 51cb60d (the comparator before bad words lost to sync counted),
+release 1.3 (commit 918210b) and release 1.2 (commit 71b70f2), one case at a
+time. On the two releases only false_lock_sync and frame_timing were played
+again after they changed, and the other 23 cases stand as played before.
+Script lines are counted from 0, and word edges from the last STREAM op.
 
 .. list-table::
    :header-rows: 1
 
    * - RTL
      - Cases that fail, first message
+   * - commit 51cb60d
+     - false_lock_sync: ``BENCH FAIL status_lock=1, not 0, after 34 words
+       (script line 234, 25947.600 ns, word edge 3293)``, the first lock on
+       word 100 still standing one word into lock frame 5. frame_timing:
+       ``BENCH FAIL status_lock=1, not 0, after 229 words (script line 57,
+       31998.600 ns, word edge 15862)``, lane 0 alone keeping the lock at
+       frame 53 through the 40-word bursts. The other 23 cases pass.
    * - release 1.3
      - failing_codewords: ``BENCH FAIL status_lock=0 after 18 of 9584 words
        that must stay locked (script line 6, 2163.600 ns, word edge 1987)``,
        the lock falling at lock frame 7, just after the counter clear.
        frame_timing, failing_verdicts and bit_error_rate fail at the first
        drop through the frame control copies (``status_lock=1, not 0``,
-       script lines 5, 6 and 5), and false_lock_block at its first lock on a
+       script lines 5, 6 and 5), false_lock_block at its first lock on a
        block start (``status_lock=1, not 0, after 34 words``, script line
-       18). The other 19 cases pass.
+       18), and false_lock_sync at its first lock on word 100 (as on commit
+       51cb60d). The other 19 cases pass.
    * - release 1.2
-     - frame_timing, failing_verdicts, bit_error_rate and false_lock_block,
-       with the messages of release 1.3. failing_codewords passes, because
+     - frame_timing, failing_verdicts, bit_error_rate, false_lock_block and
+       false_lock_sync, with the messages of release 1.3. failing_codewords passes, because
        release 1.2 keeps its lock through failing codewords.
 
 Hand-applied mutants of the misaligned-frame rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each term of the rule was seen failing on a mutant applied by hand to a
-scratch copy of the comparator, with all 24 cases played one at a time. A
-mutant that names no other case passes every other case.
+scratch copy of the comparator, with the cases played one at a time. The
+first two mutants below change the comparator of commit 69cb21c and were
+played with all 25 cases. The others change the comparator of commit 51cb60d
+and were played with the 24 cases that stood before false_lock_sync and the
+lane 0 bursts of frame_timing, and have not been played again since. A mutant
+that names no other case passes every other case.
 
 .. list-table::
    :header-rows: 1
@@ -1152,6 +1209,16 @@ mutant that names no other case passes every other case.
      - every case but workload_hbr, codewords_hbr and lanes, which play HBR
        alone (frame_timing: ``status_lock=0 after 8 of 1782 words that must
        stay locked``, script line 4)
+   * - bad words counted over compared words only (``lane_last_bad =
+       lane_bad && checked_word``, the form of commit 51cb60d)
+     - false_lock_sync and frame_timing, with the messages of commit 51cb60d
+       above
+   * - every word lost to sync counted as a bad word (``lane_last_bad =
+       (lane_bad && checked_word) || oos_word``)
+     - frame_timing (``status_lock=0 after 989 of 2359 words that must stay
+       locked``, script line 12, the lock at frame 37 whose frames lose sync
+       through lanes 1 to 3) and failing_verdicts (``status_lock=0 after 991
+       of 2953 words that must stay locked``, script line 45)
    * - bad-word term removed from ``lane_misaligned``
      - frame_timing (``status_lock=1, not 0, after 230 words``, script line
        17, lane 1's bad words in frames 57 to 60)
