@@ -90,11 +90,11 @@
       "+test=link_reset,apb_reset",
       "+test=codewords,codewords_hbr",
       "+test=skew",
-      "+test=lanes,lane_gating,alignment_loss,confirmation",
+      "+test=lanes,lane_gating,alignment_loss,frame_timing",
       "+test=maps,link_down",
       "+test=lock_end_counts",
-      "+test=lanes_hold",
-      "+test=false_lock,false_lock_lanes,false_lock_near,false_lock_block",
+      "+test=lanes_hold,failing_codewords,failing_verdicts,bit_error_rate",
+      "+test=false_lock,false_lock_lanes,false_lock_near,false_lock_block,false_lock_sync",
       "+test=reset_trigger"
     ],
     "timescale": "1ns/1ps"

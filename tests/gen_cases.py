@@ -57,6 +57,7 @@ WAIT_LOCK = 0x12
 WAIT_PCLK = 0x13
 WAIT_UNLOCK = 0x14
 WAIT_LOCK_PHASE = 0x15
+HOLD_LOCK = 0x16
 LINK_RESET = 0x20
 APB_RESET = 0x21
 CLOCK_STOP = 0x22
@@ -183,6 +184,7 @@ class Run:
         self.results = []
         self.deferred = []
         self.clear_word = None
+        self.clear_window = None
         self.untracked_from = None
         self.partial = False
         self.snapshots = []
@@ -236,6 +238,14 @@ class Run:
 
     def wait_words(self, count):
         self.op(WAIT_WORDS, count)
+        self.shift(count, count + 1)
+
+    def hold_lock(self, word):
+        # status_lock stays high from the end of the last op to two lines ahead of this deskewed
+        # word on the latest lane, however late that op ends
+        count = int(word + self.playing.arrival() - self.elapsed[1]) - 2
+        assert count > 0, "%s: no words to hold the lock over" % self.name
+        self.op(HOLD_LOCK, count)
         self.shift(count, count + 1)
 
     # configuration
@@ -380,8 +390,8 @@ class Run:
     def timed_clear_counters(self):
         low, high = self.arrival_window()
         arrival = self.playing.arrival()
-        self.clear_word = self.pick("request", int(low - arrival - COMPARE_DELAY[1]),
-                                    int(high - arrival - COMPARE_DELAY[0]))
+        self.clear_window = (int(low - arrival - COMPARE_DELAY[1]), int(high - arrival - COMPARE_DELAY[0]))
+        self.clear_word = self.pick("request", *self.clear_window)
         self.checked_slack = 0
         self.write(COMMAND, CLEAR_COUNTERS)
 
@@ -411,8 +421,24 @@ class Run:
                     assert (frame + 1) * frame_words <= self.lock_word, \
                         "%s: frame %d may be compared" % (self.name, frame)
                     continue
-                assert self.first_error <= frame and word < first, \
-                    "%s: error in frame %d is not certainly compared" % (self.name, frame)
+
+                # a counter clear wipes an error before it, and the verdict too when that comes first,
+                # but the maps keep what it added
+                cleared = False
+                if self.clear_window is not None and not self.control["map_enable"]:
+                    verdict = (frame + model.VERDICT_FRAMES) * frame_words
+                    clear_first, clear_last = self.clear_window
+                    assert not clear_first <= word <= clear_last and not clear_first <= verdict <= clear_last, \
+                        "%s: error in frame %d may meet the counter clear" % (self.name, frame)
+                    if verdict < clear_first:
+                        continue
+                    cleared = word < clear_first
+                if cleared:
+                    assert self.lock_word <= frame * frame_words and word < first, \
+                        "%s: cleared error in frame %d is not certainly compared" % (self.name, frame)
+                else:
+                    assert self.first_error <= frame and word < first, \
+                        "%s: error in frame %d is not certainly compared" % (self.name, frame)
                 if exact is not None:
                     continue
                 if frame in stream.pending_frames:
@@ -429,10 +455,8 @@ class Run:
         # a lane told to realign ends the lock at its next pattern word, which the case must give
         realign = result.realign_word
         assert realign is None or (exact == realign and early == -1), \
-            "%s: lanes %r are told to realign (misaligned frames ending in frames %r, no confirmed timing on " \
-            "lanes %r), so the lock ends at word %d" \
-            % (self.name, sorted(result.realign_frames), sorted(set(result.misaligned_end.values())),
-               sorted(result.unconfirmed), realign)
+            "%s: lanes %r are told to realign (misaligned frames ending in frames %r), so the lock ends at word %d" \
+            % (self.name, sorted(result.realign_frames), sorted(set(result.misaligned_end.values())), realign)
         self.results.append((stream, self.config(), self.lock_word, end, result))
         assert all(line < 1 << 16 for line in result.trigger_lines)
         self.trigger_lines.extend((self.play << 16) | line for line in result.trigger_lines)
@@ -440,7 +464,8 @@ class Run:
             value = result.map_reads[key]
             code, a, _, c = self.ops[position]
             self.ops[position] = (code, a, (value >> (32 * index)) & 0xFFFFFFFF, c)
-        assert all(word >= self.first_error * frame_words for word in result.trigger_words)
+        cleared = self.clear_window[0] if self.clear_window is not None else 0
+        assert all(word >= self.first_error * frame_words or word < cleared for word in result.trigger_words)
         self.lock_word = None
         self.anchor = None
         self.partial = False
@@ -448,6 +473,7 @@ class Run:
         self.map_reads = []
         self.deferred = []
         self.clear_word = None
+        self.clear_window = None
         return result
 
     # reads of counters and maps
@@ -588,6 +614,7 @@ class Run:
         self.map_reads = []
         self.deferred = []
         self.clear_word = None
+        self.clear_window = None
 
     def clear_counters(self):
         assert self.lock_word is None and not self.control["run"]
@@ -1576,13 +1603,16 @@ def case_false_lock(run, depth):
     true_phase = 0
     false_phase = 100
 
-    # a lock on word 100 has four misaligned frames, one on word 0 none
+    # a lock on word 100 has four misaligned frames, each with 32 bad words and no frame control
+    # code, and one on word 0 none
     config = model.Configuration(UHBR, 1, "table", False, table)
     false_lock = model.Block().receive(config, lines, 0, 6 * frame_words, alignment={0: 2000})
     assert false_lock.misaligned_end == {0: model.MISALIGNED_FRAMES - 1}, false_lock.bad_words
     assert min(words[0] for words in false_lock.bad_words.values()) >= model.MISALIGNED_WORDS, false_lock.bad_words
+    assert all(lanes == [0] for lanes in false_lock.no_control.values()), false_lock.no_control
     true_lock = model.Block().receive(config, lines, 0, 6 * frame_words, alignment={0: 0})
     assert not true_lock.misaligned_end and not any(words[0] for words in true_lock.bad_words.values())
+    assert not any(true_lock.no_control.values())
     assert not any(true_lock.wrong_symbols)
 
     run.write_table(table)
@@ -1779,10 +1809,11 @@ def case_false_lock_near(run, depth):
 def case_false_lock_block(run, depth):
     # The one-entry table holds the last 16 bits of the alignment word at payload bits 72 to 87, so
     # the header of every block from 1 to 29 starts a whole alignment word, at the same frame bits
-    # in every frame. A lock on a block start compares mostly right, but no codeword decodes, so the
-    # lane never confirms that timing. It drops at its pattern word in lock frame 7 and searches
-    # again from the next block start, until it meets the transmitter's frame start. The stream
-    # opens with two idle frames, so that the fresh play of each restart aligns on frame 2.
+    # in every frame. A lock on a block start compares mostly right, but its frame control copies
+    # are payload and hold no frame control code, so every frame of the lock is misaligned. The lane
+    # drops at its pattern word in lock frame 5 and searches again from the next block start, until
+    # it meets the transmitter's frame start. The stream opens with two idle frames, so that the
+    # fresh play of each restart aligns on frame 2.
     rng = random.Random(116)
     rate = model.RATES[UHBR]
     frame_words = rate.frame_words
@@ -1799,18 +1830,21 @@ def case_false_lock_block(run, depth):
     assert min(found) == 2 * rate.frame_bits + first_bit, "pattern in the idle frames"
     assert {(position - first_bit) % rate.frame_bits for position in found} == set(blocks), "table gives other patterns"
 
-    # the true lock is clean and kept, and a lock on any block start has no misaligned frame but
-    # never confirms, so it ends in lock frame 7
+    # the true lock is clean and kept, and a lock on any block start has fewer than 32 bad words in
+    # every frame but no frame control code, so it ends in lock frame 5
     config = model.Configuration(UHBR, 1, "table", False, table, trigger_mask=1)
     true_start = 2 * rate.frame_bits + first_bit
     clean = model.Block()
     result = clean.receive(config, lines[2 * frame_words:], 0, 12 * frame_words, alignment={0: first_bit})
-    assert result.realign_word is None and not any(clean.counters.error_fields().values())
+    assert result.realign_word is None and not any(result.no_control.values())
+    assert not any(clean.counters.error_fields().values())
     for block in range(1, 30):
         result = model.Block().receive(config, lines[2 * frame_words:], 0, 12 * frame_words,
                                        alignment={0: first_bit + blocks[block]})
-        assert not result.misaligned_end, result.bad_words
-        assert result.realign_frames == {0: model.CONFIRM_FRAME + 1} and result.unconfirmed == {0}, block
+        assert all(words[0] < model.MISALIGNED_WORDS for words in result.bad_words.values()), result.bad_words
+        assert all(lanes == [0] for lanes in result.no_control.values()), block
+        assert result.misaligned_end == {0: model.MISALIGNED_FRAMES - 1}, block
+        assert result.realign_frames == {0: model.MISALIGNED_FRAMES + 1}, block
 
     run.write_table(table)
     fields = dict(lanes=1, pattern="table", trigger_mask=1)
@@ -1843,7 +1877,7 @@ def case_false_lock_block(run, depth):
         end = 8 * frame_words + line - arrival
         aimed_restart(run, fields, end, frame_words)
 
-        # each lock on a block start rises at its phase and falls one word into lock frame 7, when
+        # each lock on a block start rises at its phase and falls one word into lock frame 5, when
         # the lane drops it at the pattern word
         counters = model.Counters()
         for _, starts, _, reception, lock_counters in walk:
@@ -1861,11 +1895,149 @@ def case_false_lock_block(run, depth):
         # the lock on the transmitter's frames outlasts any lock on a block start, and the counts
         # are those of the block starts alone
         run.op(WAIT_LOCK_PHASE, 5 * frame_words, true_phase, LOCK_SEEN)
-        run.op(WAIT_WORDS, (model.CONFIRM_FRAME + 4) * frame_words)
+        run.op(WAIT_WORDS, 2 * (model.MISALIGNED_FRAMES + 1) * frame_words)
         run.op(WAIT_LOCK, 1)
         run.write(COMMAND, SNAPSHOT)
         for name, value in counters.error_fields().items():
             run.read(counter_address(name), value)
+
+        # no error over six frames of the lock
+        run.read(LINK_STATUS, 0x63, 0xFF, link=False)
+        run.write(COMMAND, CLEAR_COUNTERS)
+        run.op(WAIT_WORDS, 6 * frame_words)
+        run.write(COMMAND, SNAPSHOT)
+        for name in counters.error_fields():
+            run.read(counter_address(name), 0)
+        span = APB_ARRIVAL[1] - APB_ARRIVAL[0]
+        run.read_range(CHECKED_LO, 6 * frame_words - int(span) - 1, 6 * frame_words + int(APB_LINK[1]) + 1)
+    run.write_control(run=False)
+    run.end()
+
+
+def case_false_lock_sync(run, depth):
+    # The 40-entry table puts the alignment word at frame word 100 of a frame without stuffing, the
+    # no-stuffing code in the first frame control copy of that timing (frame word 102), and the
+    # complement of the frame's own words 3 to 20 in words 103 to 120. A lock on word 100 sees a
+    # frame control code in every frame and loses sync within its first 20 words, so its frames
+    # reach 32 bad words only through the words lost to sync. The stream opens with two idle frames,
+    # so that the fresh play of each restart aligns on frame 2.
+    rng = random.Random(121)
+    rate = model.RATES[UHBR]
+    frame_words = rate.frame_words
+    false_word = 100
+    bits = [rng.getrandbits(1) for _ in range(128 * 40)]
+    frame = model.ExpectedFrame(model.Configuration(UHBR, 1, "table", False, [0]), False)
+    payload = {}
+    for bit in range(rate.frame_bits):
+        if frame.payload_mask[bit]:
+            payload[bit] = len(payload)
+
+    def sent(bit):
+        if bit in payload:
+            return bits[payload[bit]]
+        return (frame.symbols[bit // 10] >> (bit % 10)) & 1
+
+    # alignment word and no-stuffing code at the false timing
+    base = false_word * rate.bits
+    for i in range(rate.bits):
+        bits[payload[base + i]] = (model.alignment_pattern(rate) >> i) & 1
+    for i in range(10):
+        bits[payload[base + 2 * rate.bits + i]] = (model.UHBR_NO_STUFF >> i) & 1
+
+    # words 3 to 20 of the false timing wrong in every bit, set on whichever side is payload
+    for bit in range(3 * rate.bits, 21 * rate.bits):
+        if base + bit in payload:
+            bits[payload[base + bit]] = 1 - sent(bit)
+        else:
+            bits[payload[bit]] = 1 - sent(base + bit)
+    table = [sum(bits[128 * entry + i] << i for i in range(128)) for entry in range(40)]
+
+    lane_delay = (0, 3)
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "table", False, table),
+                        lanes_at(lane_delay, (1, 5), (0, 8), (1, 1)), stuffed(4, set()))
+    stream.transmitter.idle(0, 2 * frame_words)
+    run.add_stream(stream)
+    lines = stream.lines
+    first_bit = lane_delay[0] * rate.bits + lane_delay[1]
+    found = model.pattern_positions(model.lane_bits(lines, 0, rate), len(lines) * rate.bits, rate)
+    assert min(found) == 2 * rate.frame_bits + first_bit, "pattern in the idle frames"
+    assert {(position - first_bit) % rate.frame_bits for position in found} == {0, base}, "table gives other patterns"
+
+    # the true lock is clean and kept, and the false lock loses sync by word 20 of every frame, holds a
+    # frame control code, has fewer than 32 compared bad words and ends in lock frame 5
+    config = model.Configuration(UHBR, 1, "table", False, table, trigger_mask=1)
+    clean = model.Block()
+    result = clean.receive(config, lines[2 * frame_words:], 0, 12 * frame_words, alignment={0: first_bit})
+    assert result.realign_word is None and not any(result.no_control.values())
+    assert not any(clean.counters.error_fields().values())
+    result = model.Block().receive(config, lines[2 * frame_words:], 0, 12 * frame_words,
+                                   alignment={0: first_bit + base})
+    frames = sorted(result.bad_words)
+    assert frames and sorted(result.out_of_sync) == frames, result.out_of_sync
+    assert all(word <= 20 for word in result.out_of_sync.values()), result.out_of_sync
+    assert not any(result.no_control.values()), result.no_control
+    for f in frames:
+        compared = result.bad_words[f][0] - result.lost_bad_words[f][0]
+        assert compared < model.MISALIGNED_WORDS <= result.bad_words[f][0], (f, result.bad_words[f])
+    assert result.misaligned_end == {0: model.MISALIGNED_FRAMES - 1}
+    assert result.realign_frames == {0: model.MISALIGNED_FRAMES + 1}
+
+    run.write_table(table)
+    fields = dict(lanes=1, pattern="table", trigger_mask=1)
+    run.control = dict(run.control, **fields)
+    arrival = run.active_arrival() + SEARCH_DELAY
+
+    # restarts whose search begins at random lines of frame 8, two lines or more away from every
+    # line that holds a bit of a pattern, three of them meeting the false timing first and one the
+    # transmitter's
+    margin = 2
+    taken = set()
+    for start in (first_bit, first_bit + base):
+        taken |= set(range(start // rate.bits - margin, (start + rate.bits - 1) // rate.bits + margin + 1))
+    places = []
+    walks = []
+    wanted = {True: 3, False: 1}
+    while any(wanted.values()):
+        line = rng.randrange(frame_words)
+        if line in {place % frame_words for place in taken}:
+            continue
+        steps = model.settle(config, lines, 8 * frame_words + line)
+        assert steps[-1][0] == "kept" and (steps[-1][1][0] - first_bit) % rate.frame_bits == 0, steps[-1]
+        assert all(step[0] == "lock" and (step[1][0] - first_bit - base) % rate.frame_bits == 0
+                   for step in steps[:-1]), steps
+        walk = steps[:-1]
+        if wanted[bool(walk)]:
+            wanted[bool(walk)] -= 1
+            places.append(line)
+            walks.append(walk)
+    true_phase = (first_bit + rate.bits - 1) // rate.bits % frame_words
+
+    for line, walk in zip(places, walks):
+        end = 8 * frame_words + line - arrival
+        aimed_restart(run, fields, end, frame_words)
+
+        # a lock on word 100 rises at its phase and falls one word into lock frame 5
+        counters = model.Counters()
+        for _, starts, _, reception, lock_counters in walk:
+            phase = (starts[0] + rate.bits - 1) // rate.bits % frame_words
+            run.op(WAIT_LOCK_PHASE, 5 * frame_words, phase, LOCK_SEEN)
+            run.op(WAIT_WORDS, reception.end_word - LOCK_SEEN - 2)
+            run.op(WAIT_LOCK, 1)
+            run.op(WAIT_UNLOCK, 2 * LOCK_SEEN + 4)
+            for name, value in lock_counters.error_fields().items():
+                if name[-1].isdigit():
+                    counters.add(name[:-1], value, int(name[-1]))
+                else:
+                    counters.add(name, value)
+
+        # the lock on the transmitter's frames holds, with the counts of the false lock alone
+        run.op(WAIT_LOCK_PHASE, 5 * frame_words, true_phase, LOCK_SEEN)
+        run.op(WAIT_WORDS, 2 * (model.MISALIGNED_FRAMES + 1) * frame_words)
+        run.op(WAIT_LOCK, 1)
+        run.write(COMMAND, SNAPSHOT)
+        for name, value in counters.error_fields().items():
+            run.read(counter_address(name), value)
+        run.snapshots.append(counters.error_fields())
 
         # no error over six frames of the lock
         run.read(LINK_STATUS, 0x63, 0xFF, link=False)
@@ -1939,102 +2111,320 @@ def case_alignment_loss(run, depth):
     run.end()
 
 
-def case_confirmation(run, depth):
-    # Every lane confirms the first lock, which lane 3 ends by missing its pattern in frames 13 to
-    # 16, after lane 0 has carried uncorrectable codewords in frames 8 to 11. The locks that follow
-    # are fixed by the stream, and in each of them the lanes below have no verdict in which both
-    # codewords decode until the one taken in word 0 of lock frame 6, so they drop at their pattern
-    # words in lock frame 7 and the block locks again four frames later:
-    #   lock 20: lane 0 uncorrectable from lock frame 0 on, through the next lock
-    #   lock 31: lanes 0 and 2, lane 2 with wrong parity and leading the latest lane by two words
-    #   lock 42: sync lost in every frame through lanes 1 to 3, lane 0 clean
-    #   lock 53: lane 1 with interleave 0 uncorrectable and interleave 1 clean
-    #   lock 64: lane 3 miscorrected on both interleaves
-    #   lock 75: lane 0 uncorrectable but in lock frame 4
-    # In the lock at frame 86 lane 0 is uncorrectable but in lock frame 3, so its verdict in word 0
-    # of lock frame 6 confirms the timing, and the lock is kept through the errors that follow.
-    rng = random.Random(118)
-    frame_words = FRAME_WORDS[UHBR]
-    last_error = 95
-    frames = last_error + 6
-    stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
-                        lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(frames, {10, 44, 97}))
-    arrival = [(lane.delay_words * 20 + lane.offset_bits + 19) // 20 for lane in stream.transmitter.lanes]
-    lead = [max(arrival) - value for value in arrival]
-    positions = data_positions(UHBR)
-    length = model.RATES[UHBR].codeword
+def lane_leads(stream, lanes):
+    # words by which each active lane's frame start leads the latest lane's
+    width = model.RATES[stream.rate].bits
+    arrival = [(lane.delay_words * width + lane.offset_bits + width - 1) // width
+               for lane in stream.transmitter.lanes[:lanes]]
+    return [max(arrival) - value for value in arrival]
 
-    def failing(frame, lane, interleave, wanted="no root", places=None):
-        places = places or rng.sample(positions, 3)
-        stream.codeword(frame, lane, interleave, find_pattern(stream, frame, interleave, places, rng, wanted))
 
-    def both_failing(frames, lane):
-        for frame in frames:
-            for interleave in range(2):
-                failing(frame, lane, interleave)
+def drop_word(rate, frame, lead):
+    # first word not compared when a lane told to realign drops at its pattern word in this frame
+    return frame * FRAME_WORDS[rate] + (1 if rate == UHBR else 2) - lead
 
-    # wrong bits on lane 0 in the three words before the first word not compared and in the two
-    # words from it show that word
-    def pin(end):
-        for word in range(end - 3, end + 2):
-            frame, index = divmod(word, frame_words)
-            stream.flip(frame, 0, 2 * index + 1, 0x002)
 
-    # held after confirmation, then the lock lost at lane 3's fourth missed pattern
-    both_failing(range(8, 12), 0)
-    for frame in range(13, 17):
-        stream.flip(frame, 3, 1, 0x001)
-    first_end = 16 * frame_words + 1
-    pin(first_end)
+def control_hits(stream, hits):
+    # one wrong bit in each frame control copy named by (frame, lane, copy), so that it holds no
+    # frame control code
+    codes = set().union(*model._stuff_votes(model.Configuration(stream.rate)))
+    for frame, lane, copy in sorted(hits):
+        sent = stream.transmitter.frame_symbols(stream.transmitter.stuffing[frame])[4 + copy]
+        assert sent in codes and sent ^ 0x001 not in codes
+        stream.flip(frame, lane, 4 + copy, 0x001)
 
-    # one lane, then two
-    both_failing(range(20, 38), 0)
-    for frame in range(31, 38):
-        for interleave in range(2):
-            failing(frame, 2, interleave, places=list(range(length - 4, length)))
 
-    # sync lost in every frame, through sixteen bad words of lanes 1 to 3
-    for frame in range(42, 49):
-        for word in range(60, 76):
-            for lane in (1, 2, 3):
-                stream.flip(frame, lane, 2 * word, 0x3FF)
-                stream.flip(frame, lane, 2 * word + 1, 0x3FF)
+def pin_ends(stream, ends):
+    # wrong bits on lane 0 in the three words before each first word not compared and in the two
+    # from it show that word
+    rate = model.RATES[stream.rate]
+    words = set()
+    for end in ends:
+        words |= set(range(end - 3, end + 2))
+    for word in sorted(words):
+        frame, index = divmod(word, rate.frame_words)
+        stream.flip(frame, 0, rate.symbols * (index + 1) - 1, 0x002)
 
-    # one interleave, then miscorrected codewords
-    for frame in range(53, 60):
-        failing(frame, 1, 0)
-    for frame in range(64, 71):
-        failing(frame, 3, 0, "two roots")
-        stream.codeword(frame, 3, 1, codeword_pattern(stream, frame, 1, rng))
 
-    # lane 0 decodes only in lock frame 4, and then only in lock frame 3
-    both_failing([75, 76, 77, 78, 80, 81], 0)
-    both_failing([86, 87, 88] + list(range(90, last_error + 1)), 0)
+def realign_first_lock(stream, lane, lead):
+    # both frame control copies of a lane hit in four frames from the first error frame end the
+    # first lock, and the block locks again at a frame that the stream fixes
+    first = 8 if stream.rate == UHBR else 7
+    control_hits(stream, {(frame, lane, copy) for frame in range(first, first + model.MISALIGNED_FRAMES)
+                          for copy in range(2)})
+    drop = first + model.MISALIGNED_FRAMES + 1
+    end = drop_word(stream.rate, drop, lead)
+    pin_ends(stream, [end])
+    return end, drop + 4
 
-    # drops, with the first word not compared from the earliest lane that drops, and relocks
-    locks = [(20, [0], 0x1C), (31, [0, 2], 0x14), (42, [0, 1, 2, 3], 0x00), (53, [1], 0x1A), (64, [3], 0x0E),
-             (75, [0], 0x1C)]
-    drops = []
-    for lock, lanes, status in locks:
-        drop = lock + model.CONFIRM_FRAME + 1
-        end = drop * frame_words + 1 - max(lead[lane] for lane in lanes)
-        if lock != 42:
-            pin(end)
-        drops.append((end, drop + 4, status))
-    run.unlocked_frames = {28, 29, 30}
-    run.add_stream(stream)
 
-    run.write_control(run=True, pattern="prbs7", trigger_mask=1)
-    run.stream(UHBR)
-    run.wait_lock(8)
-    run.lost_lock(first_end, 17 * frame_words - int(run.elapsed[0]))
-    run.read(LINK_STATUS, 0x0E, 0xFF, link=False)
-    run.relock(20)
-    for end, relock, status in drops:
-        run.realigned_lock(end, relock, status=status)
-    run.wait_until_compared(frames - 1)
+def relocked_play(run, end, relock, status, last_frame):
+    # the first lock ends where the lane told to realign drops, and the lock that follows holds
+    # until the clean frames at the end of the stream are compared
+    run.check_lock(8 if run.rate == UHBR else 7)
+    run.hold_lock(end)
+    run.realigned_lock(end, relock, status=status)
+    run.hold_lock(last_frame * FRAME_WORDS[run.rate])
+    run.wait_until_compared(last_frame)
     run.write_control(run=False)
     run.check_counters()
+
+
+def cleared_play(run, clear_frame, last_error):
+    # errors from the first frame on, so the counts start at a CLEAR_COUNTERS that lands between
+    # the last error of its frame and word 0 of the next, once the lock stands
+    frame_words = FRAME_WORDS[run.rate]
+    run.check_lock(8 if run.rate == UHBR else 7)
+    run.wait_until_word(clear_frame * frame_words + (110 if run.rate == UHBR else 220))
+    run.timed_clear_counters()
+    run.hold_lock((last_error + 4) * frame_words)
+    run.wait_until_compared(last_error + 4)
+    run.write_control(run=False)
+    run.check_counters()
+
+
+def case_frame_timing(run, depth):
+    # Lanes keep the transmitter's frame timing through failing codewords and lost sync from lock
+    # frame 0 on, and through frames in which one frame control copy is hit or both are hit in three
+    # frames in a row. Both copies hit in four frames in a row, or 32 bad words in each of four
+    # frames, send that lane searching at its pattern word in the frame after the next, which ends
+    # the lock for every lane, and the block locks again four frames later. Each stream is played with four lanes (two at HBR) and then
+    # with lane 0 alone, whose UHBR play goes on past frame 70 with bursts that lose sync.
+    rng = random.Random(118)
+    fast = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
+                      lanes_at((0, 5), (1, 0), (0, 0), (1, 13)), stuffed(96, {10, 40, 41, 42, 43}))
+    slow = CaseStream(HBR, transmitter.Source(HBR, "prbs7", False),
+                      lanes_at((0, 4), (1, 3), (0, 7), (1, 0)), stuffed(38, {8, 9, 10, 11}))
+    positions = data_positions(UHBR)
+
+    def failing(frame, lane, interleave, wanted="no root"):
+        places = rng.sample(positions, 3)
+        fast.codeword(frame, lane, interleave, find_pattern(fast, frame, interleave, places, rng, wanted))
+
+    # uhbr, one copy hit in every frame: copy 0 of lane 2, copy 1 of lanes 0 and 1
+    hits = set()
+    hits |= {(frame, 2, 0) for frame in range(8, 49)}
+    hits |= {(frame, 0, 1) for frame in range(8, 49)}
+    hits |= {(frame, 1, 1) for frame in range(24, 49)}
+
+    # first lock: lane 0 uncorrectable in frames 8 to 11, then both copies of lane 3 hit in frames
+    # 12 to 15, so lane 3 drops in frame 17
+    for frame in range(8, 12):
+        for interleave in range(2):
+            failing(frame, 0, interleave)
+    hits |= {(frame, 3, copy) for frame in range(12, 16) for copy in range(2)}
+
+    # lock at frame 21: lane 0 uncorrectable and lane 3 miscorrected from lock frame 0, both copies
+    # of lane 1 hit in lock frames 0 to 2, and both copies of lane 2 in frames 28 to 31, so lane 2
+    # drops in frame 33
+    for frame in range(21, 33):
+        for interleave in range(2):
+            failing(frame, 0, interleave)
+        failing(frame, 3, 0, "two roots")
+        fast.codeword(frame, 3, 1, codeword_pattern(fast, frame, 1, rng))
+    hits |= {(frame, 1, copy) for frame in range(21, 24) for copy in range(2)}
+    hits |= {(frame, 2, copy) for frame in range(28, 32) for copy in range(2)}
+
+    # lock at frame 37: sync lost in frames 37 to 43 through lanes 1 to 3, stuffing in frames 40 to
+    # 43, and both copies of lane 0 hit in lock frames 0 to 2 and in frames 44 to 47, so lane 0
+    # drops in frame 49
+    for frame in range(37, 44):
+        for word in range(60, 76):
+            for lane in (1, 2, 3):
+                fast.flip(frame, lane, 2 * word, 0x3FF)
+                fast.flip(frame, lane, 2 * word + 1, 0x3FF)
+    hits |= {(frame, 0, copy) for frame in list(range(37, 40)) + list(range(44, 48)) for copy in range(2)}
+    control_hits(fast, hits)
+
+    # lock at frame 53: every bit of lane 1 wrong in 31 words of each of frames 53 to 56, and then
+    # in the last 32 words of each of frames 57 to 60, so lane 1 drops in frame 62 through its bad
+    # words alone. One lane of four is too few bits to lose sync.
+    for frame, words in [(frame, range(100, 131)) for frame in range(53, 57)] + \
+                         [(frame, range(166, 198)) for frame in range(57, 61)]:
+        for word in words:
+            fast.flip(frame, 1, 2 * word, 0x3FF)
+            fast.flip(frame, 1, 2 * word + 1, 0x3FF)
+
+    # Lane 0 alone, after the four-lane play has ended: a burst of 40 bad words from word 100 in
+    # frames 74 to 77, which loses sync at word 116, so that 24 of the 40 are lost to sync and lane 0
+    # drops in frame 79, and after the relock at frame 83 a burst of 20 in frames 84 to 89, whose 16
+    # compared and 4 lost bad words keep the lock.
+    for frames, words in ((range(74, 78), range(100, 140)), (range(84, 90), range(100, 120))):
+        for frame in frames:
+            for word in words:
+                fast.flip(frame, 0, 2 * word, 0x3FF)
+                fast.flip(frame, 0, 2 * word + 1, 0x3FF)
+
+    # lane 0 alone drops in frame 49 too, one word later than with the lane that it leads
+    lead = lane_leads(fast, 4)
+    fast_ends = [drop_word(UHBR, 17, lead[3]), drop_word(UHBR, 33, lead[2]), drop_word(UHBR, 49, lead[0]),
+                 drop_word(UHBR, 62, lead[1])]
+    fast_alone = [drop_word(UHBR, 49, 0), drop_word(UHBR, 79, 0)]
+    pin_ends(fast, fast_ends + fast_alone)
+
+    # hbr, one copy hit in every frame: copy 1 of lane 0 and copy 0 of lane 1, with the other copy
+    # holding K28.3 of negative and of positive disparity in frames 8 to 11, and K28.0 of positive
+    # disparity in copy 0 of lane 0 in frames 12 to 15
+    hits = set()
+    hits |= {(frame, 0, 1) for frame in range(7, 29)}
+    hits |= {(frame, 1, 0) for frame in range(7, 29)}
+    for frame in range(12, 16):
+        sent = slow.transmitter.frame_symbols(False)[4]
+        slow.flip(frame, 0, 4, sent ^ hbr_group(model.K28_0, False, True))
+
+    # both copies of lane 1 hit in frames 12 to 15, so lane 1 drops in frame 17, and both copies of
+    # lane 0 in lock frames 0 to 2 of the lock at frame 21 and in frames 25 to 28, so lane 0 drops in
+    # frame 30
+    hits |= {(frame, 1, copy) for frame in range(12, 16) for copy in range(2)}
+    hits |= {(frame, 0, copy) for frame in list(range(21, 24)) + list(range(25, 29)) for copy in range(2)}
+    control_hits(slow, hits)
+    lead = lane_leads(slow, 2)
+    slow_ends = [drop_word(HBR, 17, lead[1]), drop_word(HBR, 30, lead[0])]
+    slow_alone = drop_word(HBR, 30, 0)
+    pin_ends(slow, slow_ends + [slow_alone])
+    run.add_stream(fast)
+    run.add_stream(slow)
+
+    # uhbr, four lanes, then lane 0 alone
+    run.unlocked_frames = {18, 19, 20, 34, 35, 36}
+    run.write_control(run=True, pattern="prbs7", trigger_mask=1)
+    run.stream(UHBR)
+    run.check_lock(8)
+    for end, relock, status in zip(fast_ends, (21, 37, 53, 66), (0x0E, 0x16, 0x1C, 0x1A)):
+        run.hold_lock(end)
+        run.realigned_lock(end, relock, status=status)
+    run.hold_lock(69 * FRAME_WORDS[UHBR])
+    run.wait_until_compared(70)
+    run.write_control(run=False)
+    run.check_counters()
+
+    run.unlocked_frames = set()
+    run.write_control(lanes=1)
+    run.stream(UHBR)
+    run.write_control(run=True)
+    run.check_lock(8)
+    for end, relock in zip(fast_alone, (53, 83)):
+        run.hold_lock(end)
+        run.realigned_lock(end, relock, status=0x00)
+    run.hold_lock(94 * FRAME_WORDS[UHBR])
+    run.wait_until_compared(95)
+    run.write_control(run=False)
+    run.check_counters()
+    dropped, held = run.results[-2][4], run.results[-1][4]
+    assert all(dropped.bad_words[frame][0] == 40 and dropped.lost_bad_words[frame][0] == 24 for frame in range(74, 78))
+    assert all(held.bad_words[frame][0] == 20 and held.lost_bad_words[frame][0] == 4 for frame in range(84, 90))
+
+    # hbr, two lanes, then lane 0 alone
+    run.unlocked_frames = {18, 19, 20}
+    run.write_control(lanes=2)
+    run.switch_rate(HBR)
+    run.write_control(run=True)
+    run.stream(HBR)
+    run.check_lock(7)
+    for end, relock, status in zip(slow_ends, (21, 34), (0x02, 0x04)):
+        run.hold_lock(end)
+        run.realigned_lock(end, relock, status=status)
+    run.hold_lock(36 * FRAME_WORDS[HBR])
+    run.wait_until_compared(37)
+    run.write_control(run=False)
+    run.check_counters()
+
+    run.unlocked_frames = set()
+    run.write_control(lanes=1)
+    run.stream(HBR)
+    run.write_control(run=True)
+    relocked_play(run, slow_alone, 34, 0x00, 37)
+    run.end()
+
+
+def case_failing_codewords(run, depth):
+    # Lane 0 alone with bit 0 wrong in the symbols at codeword positions 20, 60 and 100 of
+    # interleave 0 (frame symbols 40, 120 and 200) in every frame from the first, which the decoder
+    # gives up on. The counters are cleared once the lock stands, and the lock must hold over the
+    # 47 UHBR frames (12 at HBR) that follow.
+    plays = {UHBR: (9, 9 + 47), HBR: (8, 8 + 12)}
+    for rate in (UHBR, HBR):
+        clear_frame, last_error = plays[rate]
+        stream = CaseStream(rate, transmitter.Source(rate, "prbs7", False),
+                            lanes_at((0, 0), (0, 0), (0, 0), (0, 0)), stuffed(last_error + 5, set()))
+        length = model.RATES[rate].codeword
+        errors = [(position, 0x001) for position in (20, 60, 100)]
+        received = [0] * length
+        for position, value in errors:
+            received[position] = value
+        assert model.decode(received).verdict == model.FAILED
+        for frame in range(last_error + 1):
+            stream.codeword(frame, 0, 0, errors)
+        run.add_stream(stream)
+
+        if rate == HBR:
+            run.switch_rate(HBR)
+        run.write_control(run=True, lanes=1, pattern="prbs7", trigger_mask=0)
+        run.stream(rate)
+        cleared_play(run, clear_frame, last_error)
+    run.end()
+
+
+def case_failing_verdicts(run, depth):
+    # At HBR, two lanes with a miscorrecting pattern of three errors in interleave 0 of lane 1 from
+    # lock frame 0 of a lock that the stream fixes, with mask bit 2 alone, so every verdict of the
+    # lock counts MISCORRECTED and raises err_trigger. At UHBR, lane 0 alone with words 4 to 19
+    # wrong in every bit from lock frame 0, so the rest of every frame is lost to sync and no
+    # codeword gets a verdict.
+    rng = random.Random(119)
+    slow = CaseStream(HBR, transmitter.Source(HBR, "prbs7", False),
+                      lanes_at((1, 2), (0, 5), (0, 0), (1, 0)), stuffed(33, {20}))
+    slow_end, slow_lock = realign_first_lock(slow, 0, lane_leads(slow, 2)[0])
+    for frame in range(slow_lock, slow_lock + 12):
+        places = rng.sample(data_positions(HBR), 3)
+        slow.codeword(frame, 1, 0, find_pattern(slow, frame, 0, places, rng, "two roots"))
+
+    fast = CaseStream(UHBR, transmitter.Source(UHBR, "prbs7", False),
+                      lanes_at((0, 0), (1, 0), (0, 9), (1, 3)), stuffed(33, {24}))
+    fast_end, fast_lock = realign_first_lock(fast, 0, 0)
+    for frame in range(fast_lock, fast_lock + 12):
+        for symbol in range(8, 40):
+            fast.flip(frame, 0, symbol, 0x3FF)
+    run.add_stream(slow)
+    run.add_stream(fast)
+
+    run.switch_rate(HBR)
+    run.write_control(run=True, lanes=2, pattern="prbs7", trigger_mask=4)
+    run.stream(HBR)
+    relocked_play(run, slow_end, slow_lock, 0x04, 32)
+
+    run.switch_rate(UHBR)
+    run.write_control(run=True, lanes=1, trigger_mask=0)
+    run.stream(UHBR)
+    relocked_play(run, fast_end, fast_lock, 0x00, 32)
+    run.end()
+
+
+def case_bit_error_rate(run, depth):
+    # Four lanes at UHBR with random bit errors at a rate of 3e-3 on lane 2 from lock frame 0 of a
+    # lock that the stream fixes, over twelve frames. Lane 2 never misses its alignment word in two
+    # frames in a row, so only the compare sees the errors.
+    rng = random.Random(120)
+    rate = model.RATES[UHBR]
+    stream = CaseStream(UHBR, transmitter.Source(UHBR, "prbs31", True),
+                        lanes_at((1, 6), (0, 0), (0, 12), (1, 1)), stuffed(33, {18, 25}))
+    lead = lane_leads(stream, 4)
+    end, lock = realign_first_lock(stream, 2, lead[2])
+    missed = []
+    for frame in range(lock, lock + 12):
+        masks = {}
+        for bit in range(rate.frame_bits):
+            if rng.random() < 3e-3:
+                masks[bit // 10] = masks.get(bit // 10, 0) | 1 << (bit % 10)
+        for symbol, mask in sorted(masks.items()):
+            stream.flip(frame, 2, symbol, mask)
+        missed.append(0 in masks or 1 in masks)
+    assert not any(missed[i] and missed[i + 1] for i in range(len(missed) - 1)), missed
+    run.add_stream(stream)
+
+    run.write_control(run=True, lanes=4, pattern="prbs31", scramble=True, trigger_mask=3)
+    run.stream(UHBR)
+    relocked_play(run, end, lock, 0x16, 32)
     run.end()
 
 
@@ -2058,8 +2448,12 @@ CASES = [
     ("false_lock_lanes", case_false_lock_lanes),
     ("false_lock_near", case_false_lock_near),
     ("false_lock_block", case_false_lock_block),
+    ("false_lock_sync", case_false_lock_sync),
     ("alignment_loss", case_alignment_loss),
-    ("confirmation", case_confirmation),
+    ("frame_timing", case_frame_timing),
+    ("failing_codewords", case_failing_codewords),
+    ("failing_verdicts", case_failing_verdicts),
+    ("bit_error_rate", case_bit_error_rate),
 ]
 
 
