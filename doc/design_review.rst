@@ -212,16 +212,18 @@ and the bench measured it at the largest skew. One fault was shown.
        clear. The RTL is unchanged.
      - skew run, sixth play (lock lost with word 0 of frame 39)
 
-Frame timing confirmation
--------------------------
+Frame timing rule
+-----------------
 
-The rule that confirms a lane's frame timing by decoded codewords (see the
-specification, Lock and sync) changes the alignment rules of R4 and was
-reviewed the same way, in two rounds, from the requirements, the
-specification and the RTL, with streams built from the specification and
-played at the ports. The first round read an earlier form of the rule, in
-which a frame that lost sync, or whose two verdicts of a lane both failed,
-was a misaligned frame of that lane.
+The rule by which a lane leaves a frame timing (see the specification, Lock
+and sync) changes the alignment rules of R4 and was reviewed the same way,
+from the requirements, the specification and the RTL, with streams built from
+the specification and played through the link datapath of the RTL. A lane
+leaves a timing after four misaligned frames in a row, and a frame is
+misaligned for a lane when 32 of its words are bad for that lane or when
+neither of the lane's frame control copies holds a frame control code. The
+cases below were found against this rule and against the forms that came
+before it.
 
 .. list-table::
    :header-rows: 1
@@ -233,48 +235,54 @@ was a misaligned frame of that lane.
      - Fix
      - Covered by
    * - F1
-     - Counted as misaligned frames, failed verdicts dropped a lane on the
-       transmitter's own timing. A transmitter with wrong parity, three
-       symbol errors in every codeword, or random bit errors at 5e-3 on one
-       of four lanes relocked again and again (9 locks in 100 frames,
-       UNCORRECTABLE 98 where 194 codewords failed), so the analyzer missed
-       a third of the failures that it exists to count.
+     - A one-entry table that carries the alignment word at every UHBR
+       block start compares mostly right at every block start, 3 to 4 bad
+       words a frame, so a lock there was never misaligned and the block
+       counted thousands of bit errors on a clean link.
      - high
-     - A lane confirms its timing once in each lock, by the verdicts taken
-       in frames 3 to 6, and a confirmed lane keeps it whatever its later
-       verdicts. A link whose codewords fail from the first frame of a lock
-       still relocks, and the specification says so.
-     - confirmation case (lanes run): errors after confirmation held,
-       errors from the lock start relocking
+     - A frame without a frame control code of a lane is a misaligned frame
+       of that lane. At a block start the copies hold table bits that carry
+       no code, so the lane leaves after four frames.
+     - false_lock_block case (false_lock run)
    * - F2
-     - A false timing whose frames lose sync every other frame (17 bad
-       words in a row) kept the lock for good, because frames without
-       verdicts broke the run of four.
+     - A lane that had to confirm its timing with a verdict in which both of
+       its codewords decode left the transmitter's own timing whenever its
+       codewords failed from the start of a lock. PRBS7 with three symbol
+       errors in one codeword of every frame relocked every 11 frames and
+       counted 20 uncorrectable codewords in 47 frames, where 42 failed.
      - high
-     - Confirmation needs a verdict in which the lane's codewords decode,
-       and frames that lose sync give none, so the lane leaves.
-     - confirmation case (lanes run): sync lost in every frame
+     - Codeword verdicts no longer move the alignment. A lane leaves a
+       timing only on misaligned frames.
+     - failing_codewords, failing_verdicts and bit_error_rate cases (lanes_hold
+       run); frame_timing case (lanes run)
    * - F3
-     - A table that makes the frame, parity included, repeat every 33 words
-       locked on a shifted timing with no error and mapped every position
-       at the shifted place.
-     - low
-     - None is possible, because the stream is the same at both timings.
-       The specification names such streams.
-     - none
+     - A false timing whose payload carries the pattern and a frame control
+       code, and whose following words compare so badly that sync is lost
+       within the first 20 words of every frame, counted only the 16
+       compared bad words and kept the lock (492 of 1,000 restarts).
+     - high
+     - A lane's bad words are counted over every locked word, compared or
+       lost to sync. A true link whose bursts reach 32 bad words of one lane
+       in four frames in a row now drops that lane, and the specification
+       says so.
+     - false_lock_sync case (false_lock run); frame_timing case (lanes run),
+       40-word and 20-word bursts
    * - F4
-     - With one decoded codeword enough, the same table with one payload
-       bit changed confirmed a false timing through its unchanged
-       interleave and counted about 44 bit errors a frame on a clean link.
-     - medium
-     - Both codewords of the lane must decode in one verdict.
-     - confirmation case (lanes run): one interleave decodable
-   * - F5
-     - The specification still said that every lane without misaligned
-       frames keeps its alignment, and its table of verdicts at the end of
-       a lock did not name the drop of an unconfirmed lane. Links that lose
-       sync in every frame, or whose pattern table differs from the
-       transmitter's, never confirm and were not named.
+     - A stream that shows the pattern and a frame control code at a shifted
+       timing and compares mostly right there (the block-start table with
+       10'h155 two words after each copy of the pattern) keeps that timing.
+       A table that makes the frame repeat within it is the same at both
+       timings.
      - low
-     - The specification states each of them.
-     - confirmation case (lanes run); false_lock_block case (false_lock run)
+     - None is possible without a feature that the block does not have. The
+       specification names such streams.
+     - none
+   * - F5
+     - The specification said that a false timing's frame control copies are
+       payload and hold the same bits in every frame. They can also be
+       parity, block headers or alignment symbols, and after word 17 they
+       move with the stuffing of the frame.
+     - low
+     - The specification says that the copies are other symbols of the
+       transmitted frame.
+     - none
