@@ -1,19 +1,19 @@
 name,figure,value
 cerredo_dprx,bench_checked_mbps,80000
 cerredo_dprx,bench_checked_mbps_hbr,32401
-cerredo_dprx,cell_area_um2,8030.14
+cerredo_dprx,cell_area_um2,8022.98
 cerredo_dprx,core_area_um2,21463.5
 cerredo_dprx,die_area_um2,22753.5
 cerredo_dprx,excepted_endpoints,1144
 cerredo_dprx,exceptions,27
-cerredo_dprx,hold_slack_ns,0.011539
+cerredo_dprx,hold_slack_ns,0.013253
 cerredo_dprx,max_delays_ns,1
 cerredo_dprx,period_ns,1
-cerredo_dprx,power_mw,94.0649
-cerredo_dprx,setup_slack_ns,0.072096
-cerredo_dprx,synth_cells,51460
-cerredo_dprx,timed_endpoints,65693
-cerredo_dprx,wire_length_um,290522
+cerredo_dprx,power_mw,94.0091
+cerredo_dprx,setup_slack_ns,0.072763
+cerredo_dprx,synth_cells,51402
+cerredo_dprx,timed_endpoints,65644
+cerredo_dprx,wire_length_um,289375
 cerredo_dprx-trigger,bench_checked_mbps,80000
 cerredo_dprx-trigger,bench_checked_mbps_hbr,32401
 cerredo_dprx-trigger,cell_area_um2,7967.75
