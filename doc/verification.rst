@@ -983,6 +983,10 @@ about 30 minutes more.
      - CHECK PASS: BENCH PASS at SS and FF (rate mux delay 55.0 ps at SS,
        32.0 ps at FF), locks at 2,050, 7,805 and 12,610 ns
      - 43 min
+   * - ``make check-rate-switch``, run 24
+     - CHECK PASS: BENCH PASS at SS and FF (rate mux delay 55.0 ps at SS,
+       32.0 ps at FF), locks at 2,050, 7,805 and 12,610 ns
+     - 41 min
 
 Two earlier attempts failed and led to the present check. In the first, every
 run stopped at 20 ns with ``apb_pready=x while presetn is asserted``. Icarus
@@ -1030,9 +1034,9 @@ copy of every lane and fewer than 32 bad words at a second timing, which the
 specification lists among the links not held on the transmitter's timing. Scan
 shift is checked by its own simulation. The cases of the misaligned-frame rule
 (frame_timing, failing_codewords, failing_verdicts, bit_error_rate,
-false_lock_sync and the present false_lock_block) have been played on the RTL
-only, not on a netlist, and the sign-off's gate-level runs were not made with
-them.
+false_lock_sync and the present false_lock_block) were played on the
+synthesized and the final netlist by the gate-level runs of run 24's sign-off
+(24 of 24 items passed).
 
 The release order of the link reset and the four-edge datapath hold are not
 checked to the edge. Both end a few clk_link edges after link_rst_n rises or

@@ -243,6 +243,15 @@ included.
      - 0 in detailed routing; deck clean
      - cell area 8,030.1
      - this page, :doc:`signoff`
+   * - 24 (``base_eco``)
+     - sign-off passed; every own check passed
+     - +72.8 (hbr +186.6, shift +443.7)
+     - 0
+     - +13.3 (FF), every mode
+     - 0
+     - 0 in detailed routing; deck clean
+     - cell area 8,023.0
+     - this page, :doc:`signoff`
 
 Run 10 was the first to route clean: with every SRAM pin on an M4 track,
 detailed routing ended with no violation after five passes (8,109, 803, 345,
@@ -587,3 +596,104 @@ The own checks started once the views were written, and the rate-switch
 simulation, the longest of them, took 43 minutes. The whole run took 2 hours
 18 minutes and ended with exit status 0. The gating table of the clock checks document is that of
 run 23.
+
+Release 1.4 comes from a fault of release 1.3 on the transmitter's own
+timing. A lane that got no verdict in which both of its codewords decode,
+among those taken in lock frames 3 to 6, was sent searching at the start of
+lock frame 6, so a link whose codewords fail from the start of a lock
+relocked every 11 frames: PRBS7 with three symbol errors in one codeword of
+lane 0 in every frame, miscorrecting patterns, random bit errors at 3e-3 on
+one lane, and frames lost to sync. The directed case failing_codewords shows
+it on the RTL of release 1.3::
+
+   BENCH FAIL status_lock=0 after 18 of 9584 words that must stay locked (script line 6, 2163.600 ns, word edge 1987)
+
+A lane now leaves a timing only after four misaligned frames in a row, and a
+frame is misaligned for a lane when neither of the lane's frame control
+copies holds a frame control code, beside the 32 bad words of release 1.2
+(commit 51cb60d). A review of that commit from the specification and the RTL
+found a false timing whose payload carries the pattern and a frame control
+code and loses sync within the first 20 words of every frame: it counted only
+its 16 compared bad words, and 492 of 1,000 RUN restarts in a throwaway
+simulation of the link datapath ended there. Counting a lane's bad words over
+the words lost to sync as well (commit 69cb21c) ended it in all 1,000. A
+``make signoff`` of 51cb60d was stopped in detailed routing when the rule
+changed.
+
+Run 24 is ``make signoff`` on a clean checkout of commit 69cb21c, at 12 flow
+threads, with bench and review simulations beside it. Synthesis gave 51,402
+cells in sign-off's count, placement timing read -6.8 ps in uhbr (the link
+reset synchronizer to ``u_counters.held[647]`` with ideal clocks, met after
+the tree), and ``base`` reached its GDS in 42 minutes (detailed routing at
+15,141, 1,260, 624, 10 and 0 violations, no global route overflow). The
+window round found the port registers 32.3 ps wide at FF and moved
+``status_lock`` and ``status_aligned[0]`` and ``[1]`` from leaves at about
+224 ps to one at 190.2 ps. The other rounds buffered 7 input ports, found
+nothing to repair in hbr setup, repaired hold in uhbr (196 buffers), hbr (7)
+and shift (144), and put 9 balance buffers after the apb test mux (88.2 ps
+before the link tree at FF with none, 4.7 ps after it with nine). The route
+on their guides ended at 0 violations (14,795, 1,280, 563, 12, 1, 1 and 0),
+and the closing rounds found nothing to repair (setup +72.76 ps uhbr and
++186.58 ps hbr, hold +11.14 ps in shift, no pin over its slew or capacitance
+limit). ``base_eco`` was complete 1 hour 28 minutes in and the views 1 hour
+36 minutes in.
+
+That checkout's bench still held the cases of release 1.3, so its sign-off
+run passed every other check and failed the bench, coverage, mutants and
+gatesim on the two runs that play confirmation and false_lock_block, which
+expect release 1.3's drops::
+
+   fail run/test=lanes,lane_gating,alignment_loss,confirmation: BENCH FAIL status_lock=1, not 0, after 1599 words (script line 6, 54253.600 ns, word edge 5567)
+   fail run/test=false_lock,false_lock_lanes,false_lock_near,false_lock_block: BENCH FAIL status_lock=0, not 1, after 1 words (script line 17, 93785.600 ns, word edge 3577)
+
+The ``make signoff`` was stopped in its rate-switch simulation, and run 24
+was completed by ``make signoff`` at commit 5c7ce23 in the same checkout,
+whose bench holds the cases of release 1.4. The RTL, constraints, flow and
+scripts are the same at both commits, so the flow stages from synthesis to
+the final report were kept by their content stamps, and the ECO rounds,
+the views, the sign-off run with ``--record`` and the own checks ran again.
+The ECO rounds gave the same results as the first time, round by round
+(the same moves, buffers and violation counts, and the same figures in the
+sign-off), and
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --record`` ended at
+SIGNOFF PASS (28 checks passed) and wrote the figures in
+``runs/signoff.csv``. The worst setup path at SS in uhbr, +72.8 ps, runs from
+``u_counters.count[192]`` to ``u_counters.count[197]``, and hbr rose from
++97.0 to +186.6 ps. Equivalence was proved for every output and register,
+where run 23 left 7 compare points to random simulation. Every own check
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 23
+     - Run 24
+   * - four-state reset simulation
+     - 12 runs, none unknown
+     - 12 runs, none unknown
+   * - scan shift
+     - 8 chains of 1,126 to 1,127 flops (9,015), 3 lockup latches
+     - 8 chains of 1,126 flops (9,008), 3 lockup latches
+   * - rate switch with SDF
+     - BENCH PASS at SS and FF, three locks (rate mux delay 55.0 / 32.0 ps)
+     - BENCH PASS at SS and FF, three locks (rate mux delay 55.0 / 32.0 ps)
+   * - insertion at SS, uhbr / hbr
+     - 314.4 / 318.6 ps
+     - 327.4 / 332.3 ps
+   * - skew at SS / FF
+     - 43.6 / 44.8 ps
+     - 54.7 / 56.6 ps
+   * - port-register window at SS / FF
+     - 17.0 / 13.0 ps
+     - 11.7 / 12.5 ps
+   * - SLVT share
+     - 6.93%
+     - 7.04%
+   * - gating table
+     - every margin positive
+     - every margin positive
+
+The own checks started once the views were written, and the rate-switch
+simulation, the longest of them, took 41 minutes. The second ``make signoff``
+took 1 hour 39 minutes and ended with exit status 0. The gating table of the clock checks document is that of run 24.

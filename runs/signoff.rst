@@ -396,3 +396,52 @@ and confirmation (14 minutes)::
 
 Coverage is 99.38% of lines and 98.91% of branches, and the mutant run caught
 30 of 30 (one more proved equivalent) and 18 of 20, with survivors 95 and 99.
+
+Run 24, release 1.4
+-------------------
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --record -j 8`` on
+run 24's database, from ``make signoff`` on a clean checkout of commit
+69cb21c, completed by ``make signoff`` at commit 5c7ce23 in the same
+checkout::
+
+   PASS  lock, placement, size, structure, grid, design, lvs, crossings,
+         parasitics, electrical, corners, bench, macros, power, coverage,
+         equiv, routing, clocks, exceptions, sdc, constrained, ir, drc, rtl,
+         mutants, gatesim, goals
+   PASS  slack        72 of 72 items passed, 294 s
+   N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels,
+         faults, record (15 figures written, not compared)
+   figures: bench_checked_mbps=80000 bench_checked_mbps_hbr=32401 synth_cells=51402
+            die_area_um2=22754 core_area_um2=21464 cell_area_um2=8023
+            wire_length_um=2.8937e+05 power_mw=94.009 period_ns=1
+            setup_slack_ns=0.072763 hold_slack_ns=0.013253 timed_endpoints=65644
+   SIGNOFF PASS cerredo_dprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack by mode at SS: setup +72.8 ps (uhbr, ``u_counters.count[192]``
+to ``u_counters.count[197]``), +186.6 ps (hbr) and +443.7 ps (shift); hold
++13.3 ps at FF (shift), +13.5 ps at FF in uhbr and hbr, on a syndrome
+register of decoder 2. IR drop VDD 2.04% and VSS 1.80%. Coverage is 99.38%
+of lines and 98.91% of branches, and the mutant run caught 30 of 30 (one
+more proved equivalent) and 18 of 20, with survivors 94 and 98. Equivalence
+proved every output, register, clock, reset and macro input, with scan_en
+and test_mode at 0. The deck ran on 48 of the 238 windows. This run's bench
+is that of release 1.4, with the cases frame_timing, failing_codewords,
+failing_verdicts, bit_error_rate and false_lock_sync, and the gate-level runs
+played it on the synthesized and the final netlist. The own checks' results
+are in :doc:`runs`.
+
+Release run of 1.4
+------------------
+
+``signoff run signoff/cerredo_dprx.toml -D run=base_eco --release -j 12`` on
+run 24's database at commit 1068b8c, whose ``runs/signoff.csv`` holds the
+figures that run 24 wrote (15 minutes)::
+
+   PASS  bench        18 of 18 items passed, 85 s
+   PASS  coverage     3 of 3 items passed, 119 s
+   PASS  drc          3 of 3 items passed, 730 s
+   PASS  mutants      2 of 2 items passed, 854 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cerredo_dprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
