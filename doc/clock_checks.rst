@@ -203,8 +203,8 @@ timing. The legs (``u_clocks.u_rate_mux.u_uhbr_gate.u_cell`` and
 number of clocked pins behind the gate with the pins where the trace stopped,
 and the arrival of the clock at the gate for each check. ``GATING_DOC`` names
 the document that receives the table, so a trial database can be checked
-without rewriting this one. The table below is that of run 23, the released
-database.
+without rewriting this one. The table below is that of run 24, the database
+described in CERREDO-DPRX integration.
 
 .. gating table begins
 
@@ -214,33 +214,33 @@ The check passes on this database.
 ==========================================  =============  =====  =============  ============  =============  ============
 Gate                                        Kind           Mode   Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)
 ==========================================  =============  =====  =============  ============  =============  ============
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   678.9          412.4         926.0          221.3
-``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    671.9          412.4         919.0          221.3
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   uhbr   565.8          501.0         869.0          267.5
+``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   hbr    558.8          501.0         862.0          267.5
 ``u_clocks.u_rate_mux.u_hbr_gate.u_cell``   rate mux leg   shift  no register    no register   no register    no register
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   315.3          516.8         625.8          279.5
-``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    308.3          516.8         618.8          279.5
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   uhbr   331.5          501.1         635.1          269.8
+``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   hbr    324.5          501.1         628.1          269.8
 ``u_clocks.u_rate_mux.u_uhbr_gate.u_cell``  rate mux leg   shift  no register    no register   no register    no register
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   652.2          227.4         773.9          130.3
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    879.7          227.4         1001.4         130.3
-``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9382.2         227.4         9503.9         130.3
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   658.8          221.9         780.9          126.0
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    886.3          221.9         1008.4         126.0
-``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9388.8         221.9         9510.9         126.0
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   665.5          215.9         789.0          120.6
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    893.0          215.9         1016.5         120.6
-``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9395.5         215.9         9519.0         120.6
-``u_map_gate.u_cell``                       map gate       uhbr   641.0          225.6         760.4          125.9
-``u_map_gate.u_cell``                       map gate       hbr    868.5          225.6         987.9          125.9
-``u_map_gate.u_cell``                       map gate       shift  9371.0         225.6         9490.4         125.9
-``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   625.4          244.2         750.6          139.0
-``lane1_u_map_gate.u_cell``                 map gate copy  hbr    852.9          244.2         978.1          139.0
-``lane1_u_map_gate.u_cell``                 map gate copy  shift  9355.4         244.2         9480.6         139.0
-``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   633.4          237.6         758.7          134.3
-``lane2_u_map_gate.u_cell``                 map gate copy  hbr    860.9          237.6         986.2          134.3
-``lane2_u_map_gate.u_cell``                 map gate copy  shift  9363.4         237.6         9488.7         134.3
-``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   642.2          229.8         769.2          127.4
-``lane3_u_map_gate.u_cell``                 map gate copy  hbr    869.7          229.8         996.7          127.4
-``lane3_u_map_gate.u_cell``                 map gate copy  shift  9372.2         229.8         9499.2         127.4
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      uhbr   679.9          204.0         796.1          118.2
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      hbr    907.4          204.0         1023.6         118.2
+``gen_gate[1].u_lane_gate.u_cell``          lane gate      shift  9409.9         204.0         9526.1         118.2
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      uhbr   677.2          203.3         792.6          120.3
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      hbr    904.7          203.3         1020.1         120.3
+``gen_gate[2].u_lane_gate.u_cell``          lane gate      shift  9407.2         203.3         9522.6         120.3
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      uhbr   678.8          201.6         794.7          118.3
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      hbr    906.3          201.6         1022.2         118.3
+``gen_gate[3].u_lane_gate.u_cell``          lane gate      shift  9408.8         201.6         9524.7         118.3
+``u_map_gate.u_cell``                       map gate       uhbr   632.3          229.1         755.8          127.1
+``u_map_gate.u_cell``                       map gate       hbr    859.8          229.1         983.3          127.1
+``u_map_gate.u_cell``                       map gate       shift  9362.3         229.1         9485.8         127.1
+``lane1_u_map_gate.u_cell``                 map gate copy  uhbr   617.8          247.0         747.4          139.4
+``lane1_u_map_gate.u_cell``                 map gate copy  hbr    845.3          247.0         974.9          139.4
+``lane1_u_map_gate.u_cell``                 map gate copy  shift  9347.8         247.0         9477.4         139.4
+``lane2_u_map_gate.u_cell``                 map gate copy  uhbr   627.2          238.8         757.3          133.3
+``lane2_u_map_gate.u_cell``                 map gate copy  hbr    854.7          238.8         984.8          133.3
+``lane2_u_map_gate.u_cell``                 map gate copy  shift  9357.2         238.8         9487.3         133.3
+``lane3_u_map_gate.u_cell``                 map gate copy  uhbr   636.6          230.5         768.3          125.8
+``lane3_u_map_gate.u_cell``                 map gate copy  hbr    864.1          230.5         995.8          125.8
+``lane3_u_map_gate.u_cell``                 map gate copy  shift  9366.6         230.5         9498.3         125.8
 ==========================================  =============  =====  =============  ============  =============  ============
 
 A cell marked no register belongs to a gate whose output reaches no clocked pin in that mode, because the case analysis stops it at ``u_clocks.u_link_mux.u_cell/A1``.

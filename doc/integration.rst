@@ -9,9 +9,10 @@ pins are on the west, north and east edges, and the supplies are straps on M8
 and M9. Every view is written from one database, so the abstract, the
 netlists, the parasitics and the timing models describe the same layout.
 
-Figures come from run 23 unless another run is named. Run 23 is the database
-``base_eco`` built by ``make signoff`` on a clean checkout of commit 873fd81,
-and it passed the sign-off run (SIGNOFF PASS, 28 checks).
+Figures come from run 24 unless another run is named. Run 24 is the database
+``base_eco`` that ``make signoff`` built on a clean checkout of 69cb21c and
+completed at commit 5c7ce23 in the same checkout (flow stages kept by their
+content stamps), and it passed the sign-off run (SIGNOFF PASS, 28 checks).
 
 Placement
 ---------
@@ -63,8 +64,7 @@ corner, kept for the PHY's LC-PLL. It has no rows, no cells and no M1 to M5
 metal, and its M1 to M5 obstruction reaches out to the die corner, 35.64 um on
 each side. The block's own metal inside it is on M6 to M9 only. Its signals
 may cross on M6 and M7, and its supply straps cross on M8 and M9 with the V8
-cuts where they meet. On run 23 two signal nets cross the keep-out, each with
-one M6 wire, one M7 wire and the via between them. It also holds six M8
+cuts where they meet. On run 24 the keep-out holds no signal wire, six M8
 straps and thirteen M9 straps, the easternmost of which lies only partly
 inside.
 
@@ -94,11 +94,11 @@ obstructions:
        own out.
    * - M8
      - every M8 pad of the supply via stacks, each about 0.19 x 0.04 um
-       (11,230 rectangles on run 23)
+       (11,230 rectangles on run 24)
      - These are the block's only M8 shapes outside the straps. The top may
        route M8 between them.
    * - M9
-     - none on run 23
+     - none on run 24
      - Every M9 shape of the block lies within a strap.
    * - LVTN, LVTP, SLVTN, SLVTP
      - the whole outline
@@ -155,11 +155,11 @@ The top must hold its own drop, up to those straps, to the remainder.
    :header-rows: 1
 
    * - Rail
-     - Block (run 23)
+     - Block (run 24)
      - Left to the top
    * - VDD
-     - 2.05% (14.4 mV)
-     - 0.95%
+     - 2.04% (14.2 mV)
+     - 0.96%
    * - VSS
      - 1.80% (12.6 mV)
      - 1.20%
@@ -301,8 +301,8 @@ load.
 
 The specification's clock tree budget keeps the registers on port paths (the
 PHY input registers and the trigger and status registers) within 25 ps of
-their mean clock arrival at SS and FF. On run 23 the port-register window is
-17.0 ps at SS and 13.0 ps at FF in both uhbr and hbr, and the budget is met at
+their mean clock arrival at SS and FF. On run 24 the port-register window is
+11.7 ps at SS and 12.5 ps at FF in both uhbr and hbr, and the budget is met at
 both corners.
 
 Test mode and scan
@@ -327,7 +327,7 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
    :header-rows: 1
 
    * - Chain
-     - Flops (run 23)
+     - Flops (run 24)
      - Clock trees, in shift order (flops)
      - Lockup latches
      - scan_out
@@ -338,42 +338,42 @@ is driven by a BUFx2_ASAP7_75t_L output buffer beside its pin.
      - 3
      - not inverted
    * - 1
-     - 1,127
+     - 1,126
      - link
      - 0
-     - inverted
+     - not inverted
    * - 2
-     - 1,127
+     - 1,126
      - link
      - 0
-     - inverted
+     - not inverted
    * - 3
-     - 1,127
+     - 1,126
      - link
      - 0
-     - inverted
+     - not inverted
    * - 4
-     - 1,127
+     - 1,126
      - link
      - 0
-     - inverted
+     - not inverted
    * - 5
-     - 1,127
+     - 1,126
      - link
      - 0
-     - inverted
+     - not inverted
    * - 6
-     - 1,127
+     - 1,126
      - link
      - 0
-     - inverted
+     - not inverted
    * - 7
-     - 1,127
+     - 1,126
      - link
      - 0
-     - inverted
+     - not inverted
 
-The chains hold 9,015 flops in all (run 23). Twelve registers stay off them,
+The chains hold 9,008 flops in all (run 24). Twelve registers stay off them,
 because they have an asynchronous reset and ASAP7 has no scan flop with one:
 both stages of the APB, link and leg reset synchronizers, the two leg
 enable flops of the rate mux, and both stages of the hold acknowledge
@@ -447,17 +447,17 @@ where its clock-to-trigger arc must be faster at FF than at SS.
    :header-rows: 1
 
    * - Clock to err_trigger, rising
-     - SS (run 23)
-     - FF (run 23)
+     - SS (run 24)
+     - FF (run 24)
    * - uhbr, from clk_uhbr
-     - 418.6 ps
-     - 266.2 ps
+     - 430.6 ps
+     - 269.9 ps
    * - hbr, from clk_hbr
-     - 422.5 ps
-     - 268.1 ps
+     - 435.1 ps
+     - 272.1 ps
    * - shift, from scan_clk
-     - 408.3 ps
-     - 265.0 ps
+     - 420.4 ps
+     - 268.7 ps
 
 Each model is written in an OpenROAD session of its own, with only its
 corner's libraries loaded, from its mode's constraints without
@@ -515,7 +515,7 @@ exceeds 5 ps.
 .. list-table::
    :header-rows: 1
 
-   * - Port figure in ps (run 23)
+   * - Port figure in ps (run 24)
      - SS database
      - SS model
      - SS difference
@@ -523,133 +523,133 @@ exceeds 5 ps.
      - FF model
      - FF difference
    * - uhbr, err_trigger from clk_uhbr
-     - 447.6
-     - 444.2
-     - -3.4
-     - 280.7
-     - 277.9
-     - -2.8
+     - 460.6
+     - 456.2
+     - -4.4
+     - 285.6
+     - 281.6
+     - -4.0
    * - uhbr, status_lock from clk_uhbr
-     - 488.5
-     - 488.0
+     - 487.0
+     - 486.5
      - -0.5
-     - 299.6
-     - 299.1
-     - -0.5
+     - 294.7
+     - 294.3
+     - -0.4
    * - uhbr, apb_psel setup at pclk
-     - 345.8
-     - 345.8
+     - 214.1
+     - 214.1
      - 0.0
-     - 145.9
-     - 145.9
+     - 81.5
+     - 81.5
      - 0.0
    * - uhbr, apb_psel hold at pclk
-     - 86.9
-     - 86.9
+     - 111.6
+     - 111.6
      - 0.0
-     - 86.3
-     - 86.3
+     - 98.4
+     - 98.4
      - 0.0
    * - uhbr, phy_rx_data[0] setup at clk_uhbr
-     - 297.4
-     - 297.4
+     - 294.0
+     - 294.0
      - 0.0
-     - 103.7
-     - 103.7
+     - 101.2
+     - 101.2
      - 0.0
    * - uhbr, phy_rx_data[0] hold at clk_uhbr
-     - -132.0
-     - -132.0
+     - -128.3
+     - -128.3
      - 0.0
-     - -41.0
-     - -41.0
+     - -38.6
+     - -38.6
      - 0.0
    * - hbr, err_trigger from clk_hbr
-     - 451.5
-     - 448.2
-     - -3.4
-     - 282.6
-     - 279.8
-     - -2.8
+     - 465.2
+     - 460.8
+     - -4.4
+     - 287.7
+     - 283.8
+     - -4.0
    * - hbr, status_lock from clk_hbr
-     - 492.4
-     - 491.9
+     - 491.5
+     - 491.1
      - -0.5
-     - 301.5
-     - 301.0
-     - -0.5
+     - 296.9
+     - 296.4
+     - -0.4
    * - hbr, apb_psel setup at pclk
-     - 345.8
-     - 345.8
+     - 214.1
+     - 214.1
      - 0.0
-     - 145.9
-     - 145.9
+     - 81.5
+     - 81.5
      - 0.0
    * - hbr, apb_psel hold at pclk
-     - 86.9
-     - 86.9
+     - 111.6
+     - 111.6
      - 0.0
-     - 86.3
-     - 86.3
+     - 98.4
+     - 98.4
      - 0.0
    * - hbr, phy_rx_data[0] setup at clk_hbr
-     - 293.9
-     - 293.9
+     - 289.9
+     - 289.9
      - 0.0
-     - 102.1
-     - 102.1
+     - 99.4
+     - 99.4
      - 0.0
    * - hbr, phy_rx_data[0] hold at clk_hbr
-     - -128.0
-     - -128.0
+     - -123.8
+     - -123.8
      - 0.0
-     - -39.1
-     - -39.1
+     - -36.5
+     - -36.5
      - 0.0
    * - shift, err_trigger from scan_clk
-     - 437.3
-     - 433.9
-     - -3.4
-     - 279.4
-     - 276.7
-     - -2.8
+     - 450.5
+     - 446.1
+     - -4.4
+     - 284.4
+     - 280.4
+     - -4.0
    * - shift, status_lock from scan_clk
-     - 478.2
-     - 477.6
+     - 476.9
+     - 476.4
      - -0.5
-     - 298.3
-     - 297.9
-     - -0.5
+     - 293.5
+     - 293.1
+     - -0.4
    * - shift, apb_psel setup at scan_clk
-     - 330.1
-     - 330.1
+     - 198.5
+     - 198.5
      - 0.0
-     - 131.5
-     - 131.5
+     - 67.6
+     - 67.6
      - 0.0
    * - shift, apb_psel hold at scan_clk
-     - 103.4
-     - 103.4
+     - 127.9
+     - 127.9
      - 0.0
-     - 101.1
-     - 101.1
+     - 112.8
+     - 112.8
      - 0.0
    * - shift, phy_rx_data[0] setup at scan_clk
-     - 306.8
-     - 306.8
+     - 303.2
+     - 303.2
      - 0.0
-     - 104.6
-     - 104.6
+     - 102.0
+     - 102.0
      - 0.0
    * - shift, phy_rx_data[0] hold at scan_clk
-     - -142.3
-     - -142.3
+     - -138.4
+     - -138.4
      - 0.0
-     - -42.3
-     - -42.3
+     - -39.8
+     - -39.8
      - 0.0
 
-Setup and hold agree to 0.1 ps. The model gives clock-to-output up to 3.4 ps
+Setup and hold agree to 0.1 ps. The model gives clock-to-output up to 4.4 ps
 early, because it puts the external load on its output driver and leaves out
 the wire between that driver and the pin. On run 13, with no external load,
 the two agreed to 0.1 ps at uhbr and SS.
@@ -661,7 +661,7 @@ value already contains the insertion delay.
 The netlists leave out fill, tap and decap cells. Where the database gives a net
 the name of an instance, which Verilog does not allow, the net is written with
 the suffix ``_net``, in the netlists and in the SPEF alike, so the two agree
-with each other but not with the database on these names. Run 23 has no such
+with each other but not with the database on these names. Run 24 has no such
 net, because the scan stitch names the output net of each lockup latch apart
 from the latch (``scan_lockup_q_0_0`` beside ``scan_lockup_0_0``).
 
