@@ -203,8 +203,8 @@ timing. The legs (``u_clocks.u_rate_mux.u_uhbr_gate.u_cell`` and
 number of clocked pins behind the gate with the pins where the trace stopped,
 and the arrival of the clock at the gate for each check. ``GATING_DOC`` names
 the document that receives the table, so a trial database can be checked
-without rewriting this one. The table below is that of run 24, the database
-described in CERREDO-DPRX integration.
+without rewriting this one. The table below is that of run 24, the released
+database.
 
 .. gating table begins
 
