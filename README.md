@@ -83,7 +83,7 @@ and passes now.
 |---|---|---|
 | 1.2 | PAYLOAD_ERRORS and the error maps take every compared word up to the end of a lock. The payload count reaches the counters at the edge of the word's other counts, and a datapath hold lets the map updates in flight finish. | lock_end_counts |
 | 1.2 | A CONTROL write that adds lanes keeps the verdicts of word 0. The deskew and the frame timing see the new lane mask with the datapath reset that it starts, as the comparator does. | lanes_hold |
-| 1.2, 1.3 | A lock on a false frame timing (a table whose payload holds the alignment word) ends by itself. A lane with four misaligned frames of its own in a row searches again from the next pattern position, and lanes aligned on positions that never deskew search again after four frames. A frame is misaligned for a lane when 32 of its words are more than half wrong on that lane, or when neither of the lane's frame control copies holds a frame control code (1.4, in place of the confirmation by decoded codewords of 1.3). A table that compares mostly right at a shifted timing, such as one entry that puts the alignment word at every UHBR block start, therefore does not hold the block there. | false_lock, false_lock_lanes, false_lock_near (1.2), false_lock_block (1.3), false_lock_sync (1.4) |
+| 1.2 to 1.4 | A lock on a false frame timing (a table whose payload holds the alignment word) ends by itself. A lane with four misaligned frames of its own in a row searches again from the next pattern position, and lanes aligned on positions that never deskew search again after four frames. A frame is misaligned for a lane when 32 of its words are more than half wrong on that lane, or when neither of the lane's frame control copies holds a frame control code (1.4, in place of the confirmation by decoded codewords of 1.3). A table that compares mostly right at a shifted timing, such as one entry that puts the alignment word at every UHBR block start, therefore does not hold the block there. | false_lock, false_lock_lanes, false_lock_near (1.2), false_lock_block (1.3), false_lock_sync (1.4) |
 | 1.4 | The lock on the transmitter's frame timing holds whatever the verdicts of a lane's codewords and whether its frames lose sync, as in 1.2. Release 1.3 sent a lane searching when no verdict of lock frames 3 to 6 decoded both of its codewords, so a link with more than two symbol errors in a codeword, with miscorrections or with frames lost to sync relocked every eleven frames. | failing_codewords, failing_verdicts, bit_error_rate and frame_timing; false_lock_sync for the false timing that loses sync |
 | 1.2 | No word from before a link reset reaches err_trigger, a count or a map. The datapath takes the synchronized link reset as well as the datapath reset, and the map writes are gated by it. | reset_trigger |
 
